@@ -1,0 +1,438 @@
+.. ----------------------------------------------------------------------
+.. interface.rst
+.. Ports, packets, registers and ordering rules
+.. ----------------------------------------------------------------------
+
+==================================
+Arosa-TEQ interface specification
+==================================
+
+Arosa-TEQ separates two QPSK streams received on eight hydrophones. It
+takes one complex sample per hydrophone per symbol on the sample port,
+equalizes each 128-symbol block in up to four passes, and exchanges LLRs
+with a channel decoder on the host over a byte link. This document gives
+what is seen at the pins and in the registers, with every number that a
+testbench needs. Section numbers are referred to as "section N".
+
+1 Pins
+======
+
+The chip has the signal pins below. Every input is sampled on the rising
+edge of the clock named in the table, and every output changes after it.
+
+=====================  ====  ==========  =====================================
+Pin                    Dir   Clock       Function
+=====================  ====  ==========  =====================================
+``core_clk``           in    --          core clock, 115 MHz (scan clock in shift)
+``rst_n``              in    async       chip reset, active low
+``test_mode``          in    static      1 selects scan and test clocking
+``scan_en``            in    core_clk    scan shift enable (test mode only)
+``bist_done``          out   core_clk    memory BIST finished
+``bist_fail``          out   core_clk    memory BIST found a fault
+``bist_bank[2:0]``     out   core_clk    index of the first failing macro
+``smp_clk``            in    --          sample clock from the ADC board, 12.288 MHz
+``smp_frame``          in    smp_clk     first word of a frame
+``smp_data[11:0]``     in    smp_clk     sample word, two's complement
+``host_clk``           in    --          host link clock, 50 MHz
+``host_rx_data[7:0]``  in    host_clk    byte from the host (scan input i in test mode)
+``host_rx_valid``      in    host_clk    byte valid
+``host_rx_ready``      out   host_clk    chip accepts a byte
+``host_tx_data[7:0]``  out   host_clk    byte to the host (scan output i in test mode)
+``host_tx_valid``      out   host_clk    byte valid
+``host_tx_ready``      in    host_clk    host accepts a byte
+=====================  ====  ==========  =====================================
+
+The three clocks are asynchronous to each other. Pin timing is given in
+the integration notes.
+
+2 Sample port
+=============
+
+2.1 Frames
+----------
+
+One frame carries the samples of one symbol for all eight hydrophones in
+16 words on 16 consecutive ``smp_clk`` cycles. ``smp_frame`` is high with
+word 0 only. The words are ordered I0, Q0, I1, Q1, ... I7, Q7, where Ih
+and Qh are the in-phase and quadrature samples of hydrophone h, each a
+12-bit two's complement number. Between frames the port is idle and
+``smp_data`` is ignored.
+
+The following rules apply to framing.
+
+===============================  ===============================================
+Case                             Outcome
+===============================  ===============================================
+16 words after ``smp_frame``     frame accepted
+``smp_frame`` within words 1-15  the open frame is discarded (STATUS.SHORT), and a new frame starts
+words after the 16th             ignored until the next ``smp_frame``
+frame starts closer than 48      not allowed; the capture FIFO can overflow, see section 2.3
+``smp_clk`` cycles apart
+===============================  ===============================================
+
+The minimum frame spacing is 48 ``smp_clk`` cycles from one ``smp_frame``
+to the next (3.9 us, a frame rate of 256 kHz). The design keeps up with
+this rate in capture, but not with four passes over every block at it, so
+blocks are dropped as section 2.3 describes.
+
+2.2 Sample ring and blocks
+--------------------------
+
+Accepted frames are written in arrival order into a ring of 512 symbols
+held in four sample banks. The ring is divided into four slots of 128
+symbols, and every block starts at the first word of a slot. Symbol n of
+the block in slot b is ring word 128b + n. A block is complete when its
+128th frame is written.
+
+The filter of a block reaches 31 symbols back (taps k = 0 to 31). These
+history samples come from the last
+symbols of the previous slot. They are valid only when the previous slot
+holds the block captured immediately before, with no frame lost in
+between. Otherwise every sample before symbol 0 reads as zero. History is
+invalid for the first block after ``rst_n``, after a capture reset, after
+the memory BIST, and after a dropped block.
+
+2.3 Block admission
+-------------------
+
+With CTRL.RUN = 0 the ring is written continuously, no block is queued,
+and no block is protected.
+
+With CTRL.RUN = 1, a block that completes its capture joins the block
+queue, which the sequencer serves in order. At most two blocks wait in the
+queue. The slot of the block in process, the slot before it (its
+history), and the slots of queued blocks are protected. When the first
+frame of a new block would be written to a protected slot, the whole
+block is dropped: its 128 frames are received and discarded, STATUS.DROP
+is set, DROPS is incremented, the write slot does not advance, and the
+next block written has invalid history. A block is never partly written.
+
+Each block whose 128 frames have been received gets a tag, an 8-bit
+count that starts at 0 after ``rst_n`` and wraps. Dropped blocks consume a
+tag, so the host sees the gap. A block cut short by a capture reset or the
+BIST gets no tag.
+
+The capture FIFO holds four frames. A frame that arrives while it is full
+is lost, STATUS.OVERRUN is set, and the block that it belongs to is
+dropped as above. Overrun cannot happen at the minimum frame spacing.
+
+3 Equalizer
+===========
+
+3.1 Processing of a block
+-------------------------
+
+A block is processed in P passes, where P = CTRL.PASSES + 1. Each pass
+runs over symbols n = 0 to 127, and for each symbol over the enabled
+streams in order, stream 0 before stream 1. The taps persist from pass to
+pass and from block to block. The arithmetic below is exact. Every
+quantity is a two's complement integer unless stated, ``>>`` is an
+arithmetic shift, and ``sat_N(v)`` clamps v to the N-bit signed range.
+``rnd(v, s)`` is ``(v + 2^(s-1)) >> s`` for s > 0 and v for s = 0.
+
+============  ==========  =================================================
+Quantity      Width       Meaning
+============  ==========  =================================================
+x_h(t)        12+12       sample of hydrophone h at symbol t (I, Q)
+w_s,h,k       16+16       tap k of hydrophone h for stream s
+y_s(n)        38+38       filter output, full precision
+c_s           16+16       canceller coefficient (CANCELs), 1.0 = 2^14
+z_s(n)        16+16       equalizer output after cancellation
+La, Le, Lp    8 (I, Q)    a priori, extrinsic and a posteriori LLRs
+r_s(n)        12+12       soft symbol (reference and canceller input)
+e_s(n)        16+16       error
+E(n)          32          regressor energy, unsigned
+u_s(n)        16+16       scaled error for the tap update
+============  ==========  =================================================
+
+For stream s at symbol n of a pass the equalizer computes, in order:
+
+1. Tap update, for every h and k, when n > 0::
+
+      g      = min(GAMMA + ((|wr| + |wi|) >> 10), 127)
+      dr     = ur * xr' + ui * xi'            (x' = x_h(n-1-k), u = u_s(n-1))
+      di     = ui * xr' - ur * xi'
+      wr    <= sat16(wr + rnd(dr * g, 22))
+      wi    <= sat16(wi + rnd(di * g, 22))
+
+   At n = 0 the taps are not updated. A stream's first sweep after
+   ``rst_n``, a datapath reset or the BIST replaces every read tap by the
+   initial value before the update: INITs at k = 0 and zero elsewhere, for
+   every hydrophone.
+
+2. Filter::
+
+      y_s(n) = sum over h = 0..7, k = 0..31 of w_s,h,k * x_h(n-k)
+
+   with the complex product (wr xr - wi xi, wr xi + wi xr), summed exactly.
+
+3. Cancellation::
+
+      y16 = sat16(rnd(y_s(n), 14))
+      z_s(n) = sat16(y16 - rnd(c_s * q, 14))
+
+   where q is the newest soft symbol of the other stream: r_1(n-1) for
+   stream 0, r_0(n) for stream 1. q is zero at n = 0 for stream 0, and
+   always zero when the other stream is disabled.
+
+4. Soft mapping, for the I part and likewise for Q::
+
+      La = a priori LLR of (n, s) for this pass; 0 in pass 1
+      Le = sat8'(rnd(z * LLR_GAIN, 16))
+      Lp = sat8'(La + Le)
+      r  = sign(Lp) * T[|Lp| >> 2]
+      e  = sat16(r - z)
+
+   sat8' clamps to -127..127. T has 32 entries,
+   T[i] = round(1024 * tanh((4i + 2) / 16)), rounded half away from zero.
+
+5. Step, once per symbol::
+
+      E(n) = sum over h, k = 0..31 of (xr^2 + xi^2) of x_h(n-k)
+      v    = E(n) + (DELTA << 8), taken to 32 bits unsigned (saturating)
+      m    = index of the leading one of v (v = 0 counts as m = 0)
+      f    = bits m-1 .. m-8 of v, zero-filled below bit 0
+      R    = floor((2^24 - 1) / (256 + f))
+      s1   = (MU * R) >> 16
+      sh   = max(m - 16, 0)
+      u_s(n) = sat16(rnd(e * s1, sh))        for I and for Q
+
+Samples before symbol 0 come from the history, or are zero (section 2.2).
+The update at symbol n uses the u of symbol n-1 of the same stream in the
+same pass. Le is sent to the host (section 4.4).
+
+3.2 Throughput
+--------------
+
+With two lanes a symbol of both streams takes 265 core cycles and a pass
+over a block about 34,000, under the bound of 40,000. With one stream
+enabled a symbol takes about 160 cycles, since the next sweep of that
+stream waits for its error.
+
+4 Host link
+===========
+
+4.1 Byte transfer
+-----------------
+
+Each direction is a byte channel with valid and ready. A byte moves on a
+rising ``host_clk`` edge where valid and ready are both high. The sender
+holds data and valid until the byte moves. ``host_rx_ready`` is low while
+``rst_n`` is low and until both the host and core domains have left reset.
+``host_tx_valid`` is low in reset.
+
+4.2 Packets from the host
+-------------------------
+
+Every packet starts with a header byte. Multi-byte values are sent high
+byte first.
+
+=================  ===================================  ==========================
+Packet             Bytes                                Action
+=================  ===================================  ==========================
+Register write     0x10, ADDR, DATA[15:8], DATA[7:0]    writes a register
+Register read      0x20, ADDR                           chip sends a read reply
+A priori LLRs      0x30, TAG, PASS, then 2W bytes       LLRs for one pass
+=================  ===================================  ==========================
+
+Any other header byte is discarded and sets STATUS.PKTERR. A write to a
+read-only or unused address does nothing and sets STATUS.PKTERR; a read of
+an unused address returns 0.
+
+An a priori packet carries W words, one per symbol and enabled stream:
+W = 256 with both streams enabled, in the order (n, s) = (0,0), (0,1),
+(1,0) ..., and W = 128 with one. Each word is two bytes, LLR I then LLR
+Q. The packet is accepted when TAG is the tag of the block in process and
+PASS (2 to 4) is the pass after the one running or last finished, and that
+pass is not beyond P. Otherwise all 3 + 2W bytes are read and discarded,
+and STATUS.LLRREJ is set.
+
+4.3 LLR bank order
+------------------
+
+The LLR bank holds one word for each symbol and stream. The words of
+pass p + 1 overwrite those of pass p. The word of symbol n for pass p + 1
+is written only after pass p has read symbol n; until then the link stops
+taking bytes, and ``host_rx_ready`` falls when its FIFO is full. The
+sweep of symbol n in pass p + 1 waits until the words of symbol n for that
+pass are written. The host may therefore send the packet of pass p + 1 at
+any time after the pass p packet header has been received, and its bytes
+are taken as fast as pass p frees the words. A register packet behind a
+stalled a priori packet waits with it.
+
+4.4 Packets to the host
+-----------------------
+
+==============  =====================================  =========================
+Packet          Bytes                                  Sent
+==============  =====================================  =========================
+Read reply      0xA0, ADDR, DATA[15:8], DATA[7:0]      after a register read
+Extrinsic LLRs  0xB0, TAG, PASS, then 2W bytes         during every pass
+==============  =====================================  =========================
+
+The extrinsic packet of a pass has the same W and word order as the a
+priori packet. Its header is sent when the pass starts and each word when
+its symbol has been mapped. A read reply is sent between packets only, so
+it can wait for the end of a running extrinsic packet. When the host
+holds ``host_tx_ready`` low, the equalizer stalls before the next stream
+sweep; no LLR is lost.
+
+5 Registers
+===========
+
+The registers are 16 bits wide. Reset values apply after ``rst_n``.
+
+=======  ===========  ====  =========  ==========================================
+Address  Name         Type  Reset      Fields
+=======  ===========  ====  =========  ==========================================
+0x00     ID           RO    0xAE02     chip identifier
+0x01     CTRL         RW    0x001E     [0] RUN, [1] STREAM0, [2] STREAM1, [4:3] PASSES
+0x02     CMD          WO    --         [0] capture reset, [1] datapath reset, [2] BIST start, [3] clear sticky flags
+0x03     MU           RW    0x1000     step size, unsigned
+0x04     DELTA        RW    0x0100     regularization, unsigned
+0x05     GAMMA        RW    0x0010     [5:0] proportionate gain floor
+0x06     LLR_GAIN     RW    0x1000     extrinsic LLR scale, unsigned
+0x08     CANCEL0_RE   RW    0x0000     c_0, real part
+0x09     CANCEL0_IM   RW    0x0000     c_0, imaginary part
+0x0A     CANCEL1_RE   RW    0x0000     c_1, real part
+0x0B     CANCEL1_IM   RW    0x0000     c_1, imaginary part
+0x0C     INIT0_RE     RW    0x0800     initial tap k = 0 of stream 0, real
+0x0D     INIT0_IM     RW    0x0000     initial tap k = 0 of stream 0, imaginary
+0x0E     INIT1_RE     RW    0x0800     initial tap k = 0 of stream 1, real
+0x0F     INIT1_IM     RW    0x0000     initial tap k = 0 of stream 1, imaginary
+0x10     STATUS       RO    0x0000     flags, table below
+0x11     BLOCK        RO    0x0000     [7:0] tag, [10:8] pass, [12:11] queued blocks
+0x12     BIST         RO    0x0000     [7:0] failing macros, [10:8] first failing index
+0x13     DROPS        RO    0x0000     dropped blocks, saturating
+=======  ===========  ====  =========  ==========================================
+
+STATUS holds live flags in its low byte and sticky flags in its high
+byte. A sticky flag is set by its event and cleared by CMD bit 3 or
+``rst_n``.
+
+=====  ========  ======  =====================================================
+Bit    Name      Kind    Set when
+=====  ========  ======  =====================================================
+0      BUSY      live    a block is in process
+1      BISTRUN   live    the memory BIST is running
+2      BISTDONE  live    the BIST has finished (cleared by the next start)
+3      BISTFAIL  live    the last BIST found a fault
+4      SMPSTALL  live    a capture reset waits for ``smp_clk`` (section 6.2)
+8      DROP      sticky  a block was dropped
+9      SHORT     sticky  a frame was cut short
+10     OVERRUN   sticky  a frame was lost to a full capture FIFO
+11     PKTERR    sticky  a header or register address was not valid
+12     LLRREJ    sticky  an a priori packet was rejected
+13     BISTREF   sticky  a BIST start was refused
+=====  ========  ======  =====================================================
+
+MU, DELTA, GAMMA, LLR_GAIN, CANCEL and INIT are read at every symbol;
+CTRL.STREAM and CTRL.PASSES are read when a block starts. Write them only
+while STATUS.BUSY is 0: a write during a block takes effect at a symbol
+that is not specified. CTRL.RUN can be changed at any time. BLOCK gives
+the block in process, or the last one when idle, with pass 0 before the
+first block.
+
+6 Resets
+========
+
+6.1 Chip reset
+--------------
+
+``rst_n`` is asserted asynchronously and released through one
+synchronizer in each clock domain. It must be held low for at least 330
+ns (four ``smp_clk`` periods) with all three clocks running. It clears
+every flip-flop, every register to its reset value, both FIFOs of the host
+link and the capture FIFO, and the block queue. It does not clear the
+memories: the taps take their initial values at the first sweep, and
+history is invalid for the first block. The core is ready 4 core cycles
+after release. ``host_rx_ready`` rises no earlier than both the host and
+core domains are out of reset. A domain whose clock is stopped stays in
+reset.
+
+6.2 Capture reset
+-----------------
+
+CMD bit 0 resets the capture unit alone. The core side raises the reset,
+the ``smp_clk`` side takes it through its synchronizer and acknowledges,
+and the core side releases both FIFO pointers together after the
+acknowledge. This takes at most 8 ``smp_clk`` periods and 8 core cycles.
+The frame in progress and the frames in the FIFO are lost, the block being
+captured is discarded without a tag, and its slot is written again from
+its first word by the first complete frame after the reset, which is
+symbol 0 of the next block with invalid history. Blocks in process or in
+the queue are not affected. If ``smp_clk`` is stopped the acknowledge never
+comes, STATUS.SMPSTALL is set after 1024 core cycles, and the capture unit
+stays in reset until the clock returns.
+
+6.3 Datapath reset
+------------------
+
+CMD bit 1 resets the equalizer alone: the lanes, the adder tree, the
+canceller, the soft mapper and the block state of the sequencer. The block
+in process and the queue are abandoned, its extrinsic packet ends early
+without the missing words, and every stream's next sweep uses the initial
+taps. Capture and the host link go on. The reset lasts 4 core cycles, and
+the next register write or packet is taken normally.
+
+6.4 Test mode
+-------------
+
+With ``test_mode`` = 1 every domain takes its reset straight from
+``rst_n`` and the soft resets are masked.
+
+7 Memory BIST
+=============
+
+CMD bit 2 starts a March C- test of all seven macros, each through its
+BIST port. It is refused (STATUS.BISTREF) while a block is in process or
+queued. While it runs, every root clock gate is open, the capture unit is
+held in reset and STATUS.BISTRUN is 1. It takes about 5,200 core cycles. At
+the end ``bist_done`` and STATUS.BISTDONE rise, ``bist_fail`` shows
+whether any macro failed and ``bist_bank`` gives the lowest failing index
+(0 to 3 sample banks, 4 and 5 the tap banks of lanes 0 and 1, 6 the LLR
+bank). Then the datapath is reset, the ring is empty with the write slot at
+0 and history invalid, and capture starts again at the next frame. The
+BIST destroys the contents of every macro. ``bist_done`` stays high until
+the next start or ``rst_n``.
+
+8 Ordering on shared resources
+==============================
+
+Wherever two requests can meet on one address or resource, the outcome is
+given below.
+
+=======================================  ====================================================
+Resource and requests                    Outcome
+=======================================  ====================================================
+Sample bank: capture write and sweep     The sweep leaves one cycle free in every symbol and
+read                                     the capture writes then, or in any cycle while no
+                                         block is in process. A write never waits more than
+                                         one symbol period.
+Sample bank: capture write to a slot in  Never: the block is dropped (section 2.3).
+use
+Tap bank: read and write of one tap      The write trails the read of the same tap by the
+                                         update pipeline, fewer cycles than one sweep, and
+                                         the next read of that tap is one symbol later. A
+                                         read and a write never meet on one address.
+LLR bank: host write and mapper read     A word is written only after the running pass has
+                                         read it (section 4.3). The order is fixed.
+BIST start and block in process          Refused, STATUS.BISTREF set.
+Capture FIFO full                        Frame lost, STATUS.OVERRUN, block dropped.
+Capture FIFO empty                       No write.
+Host receive FIFO full                   ``host_rx_ready`` low; no byte is lost.
+Host transmit FIFO empty                 ``host_tx_valid`` low.
+Extrinsic words and a full transmit      The next stream sweep waits; no word is lost.
+FIFO
+Read reply and extrinsic packet          The reply waits for the packet's end.
+Two lanes on one sample bank (three      Each lane takes the shared bank in its own part of
+lanes)                                   the sweep (section 9). They never meet.
+=======================================  ====================================================
+
+9 Sizing option
+===============
+
+The lane count is 2. At 3 lanes the hydrophones split 3, 3 and 2, the
+chip has a third tap bank (index 6, the LLR bank becomes 7), bank 1 is read
+by lanes 0 and 1 in different parts of each sweep, and a symbol takes 201
+cycles. The results of section 3 do not depend on the lane count.
