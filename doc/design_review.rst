@@ -1,0 +1,156 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst
+.. Review findings of the plan and their cover
+.. ----------------------------------------------------------------------
+
+======================
+Plan review findings
+======================
+
+The plan was reviewed before design work by readers who had only the
+requirements, the plan and the locked limits. Each finding below is a
+failing case that was worked through the plan. A second reading of the
+plan, also before any run, added the cases S1 to S4. The table gives the
+severity, the fix made (or the reason for none) and the test or run that
+covers it. Test runs are named by file and plusarg, for example
+``tb/arosa_tb.sv +test=workload``.
+
+1 Findings
+==========
+
+The findings and their cover are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Cover
+   * - R1
+     - In shift mode the core reset synchronizer and the soft-reset
+       bits are scan flip-flops, so a flush pattern resets the lanes
+       and the mapper in mid-shift.
+     - high
+     - In test mode every domain takes its reset from ``rst_n``
+       directly and the soft resets are masked (``arosa_clocking``).
+       The shift constraints hold ``rst_n`` at 1.
+     - Scan shift simulation of every chain with a flush that sets
+       every synchronizer and soft-reset flip-flop to 0 and 1. Not
+       built yet; it follows scan insertion.
+   * - R2
+     - A root clock gate's enable flip-flop on a chain closes the gate
+       in half the shift cycles, so the chains through it lose data.
+     - high
+     - Every clock gate is ``sg13g2_slgcp_1`` with its test enable on
+       ``test_mode`` (``arosa_clock_gate``).
+     - The same scan shift simulation, and a netlist check that no
+       other clock gate cell is present. Not built yet.
+   * - R3
+     - A BIST start in mid-block destroys the block and its taps, and a
+       BIST at idle finds the lane gates closed and fails a good macro.
+     - medium
+     - A BIST start is refused while a block is in process or queued
+       (STATUS.BISTREF). During the BIST every root gate is open and
+       capture is held in reset. BIST_CLK is the macro's own clock.
+       Afterwards the datapath is reset and the ring is empty
+       (interface specification, section 7).
+     - ``tb/arosa_tb.sv +test=bist`` (BIST from idle, and a start in
+       mid-block that is refused). BIST simulation on the final
+       netlist: not built yet.
+   * - R4
+     - Resetting only the ``smp_clk`` side of the capture FIFO lets
+       stale frames into the ring and misaligns every later block.
+     - medium
+     - The capture reset is raised in ``core_clk``, reaches
+       ``smp_clk`` through its reset synchronizer, and the core side is
+       released only after the acknowledge. The block being captured is
+       discarded and its slot rewritten from the first word. A stopped
+       ``smp_clk`` shows in STATUS.SMPSTALL.
+     - ``tb/arosa_tb.sv +test=capture_reset`` (in mid-frame and
+       mid-block, next block against the model, stopped clock).
+   * - R5
+     - The size check passes up to 1.5 times the locked 64,000 cells.
+     - none
+     - Kept. The locked value is a ceiling. The planned size is held by
+       counting cells at the first synthesis at both lane counts.
+     - First synthesis record in ``runs/``.
+   * - R6
+     - With one stream the next sweep would start before the mapper
+       has the error of the previous symbol, so early taps use a stale
+       error.
+     - medium
+     - The sequencer starts a stream's sweep only after the mapper has
+       delivered that stream's scaled error of the previous symbol.
+     - ``tb/arosa_tb.sv +test=partial`` against the model.
+   * - R7
+     - Three lanes had no bank order and no floorplan.
+     - medium
+     - Lanes 0 and 1 read bank 1 in different parts of every sweep
+       (lane 1 first, lane 0 last); the floorplan variant of the plan
+       applies.
+     - The testbench at three lanes in CI, and synthesis at both
+       values in the first synthesis record.
+   * - R8
+     - A macro turned by 90 degrees cannot join the grid.
+     - medium
+     - No macro is turned; the LLR bank stands R0.
+     - ``scripts/check_floorplan.tcl`` (orientations) and the sign-off
+       macros and grid checks.
+   * - R9
+     - The east edge has no room for fillers beside supply pads.
+     - medium
+     - The die is about 2,700 um square with a filler beside each
+       supply pad.
+     - DRC of the pad ring at the first full pass. Not run yet.
+   * - R10
+     - Clocking macros early for SRAM input hold costs more than the
+       skew budget.
+     - medium
+     - SRAM input hold is met by delay cells only, with their area
+       reserved in the channels.
+     - Hold slack into every SRAM pin at both corners in sign-off, and
+       the project's clock script. Not run yet.
+   * - R11
+     - Insertion delay and skew are not in the locked limits.
+     - medium
+     - Kept out of the lock. The project's clock script measures them
+       from the pad over all ``core_clk`` sinks.
+     - Clock script on every routed database. Not built yet.
+   * - S1
+     - Capture cannot stall. With a slow host or slow passes it
+       overwrites the history and then the block in process, and the
+       frame rate had no limit.
+     - high
+     - The minimum frame spacing is 48 ``smp_clk`` cycles. A block whose
+       first frame would enter a protected slot (the block in process,
+       its history or a queued block) is dropped whole, with
+       STATUS.DROP, the DROPS counter and a gap in the tags.
+     - ``tb/arosa_tb.sv +test=overrun``.
+   * - S2
+     - Nothing initializes the taps or the first block's history, so
+       the first LLRs depend on the power-up contents of the macros.
+     - medium
+     - The first sweep of each stream after ``rst_n``, a datapath reset
+       or the BIST uses the initial taps of the INIT registers.
+       History before the first block after a reset, a drop or the
+       BIST reads as zero.
+     - ``tb/arosa_tb.sv +test=workload`` (first block after reset) and
+       ``+test=datapath_reset``, both against the model.
+   * - S3
+     - The next pass's LLRs could overwrite words that the running pass
+       has not read.
+     - medium
+     - The word of symbol n for pass p + 1 is written only after pass
+       p has read symbol n; the link stalls until then.
+     - ``tb/arosa_tb.sv +test=llr_order`` (packet sent at the earliest
+       moment).
+   * - S4
+     - After a capture reset the start of the next block was ambiguous.
+     - medium
+     - The first complete frame after the reset is symbol 0 of the next
+       block, written from the first word of the same slot, with
+       invalid history.
+     - ``tb/arosa_tb.sv +test=capture_reset``.

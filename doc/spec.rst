@@ -1,0 +1,339 @@
+.. ----------------------------------------------------------------------
+.. spec.rst
+.. Design plan, floorplan, clocking and budgets
+.. ----------------------------------------------------------------------
+
+=========================
+Arosa-TEQ design plan
+=========================
+
+Arosa-TEQ is a 2x8 MIMO turbo equalizer for underwater acoustic array
+modems. It is one chip in IHP SG13G2 with a 60-pad ring, clocked at 115
+MHz. Two QPSK streams received on eight hydrophones are separated in
+blocks of 128 symbols, in up to four passes per block, while a channel
+decoder on the host returns a priori LLRs between passes. What is seen
+at the pins and registers, and the exact arithmetic, are given in the
+Arosa-TEQ interface specification. This document gives the
+implementation: units, memories, schedule, clocks, floorplan and budgets.
+
+1 Data flow
+===========
+
+Each stream has 8 x 32 complex taps, 32 for each hydrophone. The 512 taps
+of both streams are split across the lanes by hydrophone, so with two
+lanes each lane holds the taps of four hydrophones for both streams (256
+words) in its own tap bank. In one sweep a lane reads a tap, updates it
+with the scaled error of the previous symbol, writes it back and
+multiplies it with the new sample. The lane partial sums meet in the
+adder tree, the canceller subtracts the other stream's newest soft
+symbol times a coefficient, and the soft mapper forms the extrinsic LLR,
+the soft symbol, the error and the scaled error for the next sweep.
+
+The units are listed below with the cell counts planned for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Module
+     - Cells
+     - Function
+   * - ``arosa_capture``
+     - 1,500
+     - Frame deserializer in ``smp_clk``, four-frame asynchronous FIFO
+       to ``core_clk``, capture reset handshake
+   * - ``arosa_lane`` (x2)
+     - 9,000 each
+     - Tap read, proportionate NLMS update, tap write, complex MAC,
+       regressor energy
+   * - ``arosa_adder_tree``
+     - 500
+     - Exact sum of the lane partial sums
+   * - ``arosa_canceller``
+     - 1,000
+     - Scaling of the filter output and cross-stream cancellation
+   * - ``arosa_soft_mapper``
+     - 3,500
+     - Extrinsic LLR, soft symbol, error, reciprocal of the energy,
+       scaled error
+   * - ``arosa_host_link``
+     - 3,500
+     - Byte link each way with asynchronous FIFOs, packet parser and
+       builder, registers
+   * - ``arosa_sequencer``
+     - 1,500
+     - Blocks, passes and symbols, sweep schedule, ring and queue, bank
+       access, clock gate enables
+   * - ``arosa_mbist``
+     - 2,000
+     - March C- controller and a collar at each macro
+   * - ``arosa_clocking``
+     - 500
+     - Root clock gates, test clock muxes, reset synchronizers, scan
+       output mux
+
+SRAMs, clock gates, clock muxes and synchronizers are used only through
+the wrappers ``arosa_sram_sample``, ``arosa_sram_tap``,
+``arosa_sram_llr``, ``arosa_clock_gate``, ``arosa_clock_mux`` and
+``arosa_sync``. ``arosa_chip`` holds the pads and ``arosa_core``.
+
+2 Memories
+==========
+
+The chip uses the seven kit macros below (two lanes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 14 28
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+   * - Sample banks 0 to 3
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.5 x 191.3
+     - Bank b holds hydrophones 2b and 2b+1 (48 of 64 bits); ring of
+       512 symbols
+   * - Tap bank of each lane
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.8 x 137.0
+     - Port A reads, port B writes
+   * - LLR bank
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - 420.0 x 137.0
+     - Port A written by the host link, port B read by the mapper
+
+The macros cover 0.851 mm2. Every macro output goes straight into a
+flip-flop in its wrapper, because a read takes 6.4 to 6.7 ns at the slow
+corner. A read therefore has a latency of two cycles from the caller's
+registered request. A macro is enabled only in a cycle in which it is
+accessed. ``A_DLY`` and ``B_DLY`` are tied to 1.
+
+The ring holds four slots of 128 symbols. The block in process, the 31
+symbols of its history at the end of the slot before it and up to two
+queued blocks fit without overlap, and capture drops a whole block
+rather than enter a protected slot (interface specification, section
+2.3).
+
+3 Sweep schedule
+================
+
+The sequencer runs every lane in lock step. A symbol period starts with
+one cycle in which a captured frame can be written into all four sample
+banks at one address. Then each enabled stream is swept, stream 0
+first. A lane sweeps a stream in segments, one per sample bank that it
+reads. A pair segment covers two hydrophones of one bank in 66 cycles.
+
+Within a pair segment the bank is read at words n, n-1, ... n-32. The
+tap of hydrophone h and delay k needs x_h(n-k) for the filter and
+x_h(n-k-1) for its update, so each read serves the two taps of one delay
+and the update of the delay before it. The reads are issued at relative
+cycles 0, 1, 3, 5 ... 63 and the taps at cycles 2k+2 and 2k+3, so that
+both samples of a tap are in the lane's two sample registers when it is
+processed. A single segment (three lanes) covers one hydrophone in 34
+cycles.
+
+The symbol period and the pass length follow from this.
+
+============================  ==========  ==========  ===========
+Case                          Stream      Symbol      Pass
+============================  ==========  ==========  ===========
+Two lanes, two streams        132         265         about 34,000
+Two lanes, one stream         132         about 160   about 20,500
+Three lanes, two streams      100         201         about 26,000
+============================  ==========  ==========  ===========
+
+With one stream the next sweep of that stream waits for its scaled
+error, which is ready about 25 cycles after its last tap (lane pipeline,
+adder tree, canceller, mapper and the scaled error). With two streams the
+other stream's sweep hides that wait. The bound of 40,000 cycles a pass
+holds in every case.
+
+At three lanes the hydrophones split 3, 3 and 2 (lanes 0, 1 and 2). Lane
+0 sweeps the pair of bank 0 and then hydrophone 2 of bank 1; lane 1
+sweeps hydrophone 3 of bank 1 first and then the pair of bank 2; lane 2
+sweeps the pair of bank 3. Bank 1 is read by lane 1 in cycles 0 to 33 of
+a stream and by lane 0 in cycles 66 to 99, so no two lanes meet on a
+bank.
+
+4 Cross-stream loop
+===================
+
+The soft symbol of one stream must be ready, multiplied by the other
+stream's coefficient, within 9 cycles of that stream's last lane product.
+The budget is spent as below.
+
+=====================================  ======
+Step                                   Cycles
+=====================================  ======
+Adder tree (latch and sum)             2
+Scaling and cancellation               1
+Extrinsic LLR, a posteriori, table     4
+Coefficient times soft symbol          2
+Total                                  9
+=====================================  ======
+
+The other stream's filter output arrives a whole stream sweep later (100
+or more cycles), so the loop never stalls the schedule.
+
+5 Clocks and resets
+===================
+
+The chip has the clocks below. The constraints use these names.
+
+============  ===========================  =========  =====================================
+Clock         Source                       Period     Domain
+============  ===========================  =========  =====================================
+core_clk      pad ``core_clk``, south      8.695 ns   everything but the two port stages
+smp_clk       pad ``smp_clk``, west        81.38 ns   capture input stage and FIFO write side
+host_clk      pad ``host_clk``, east       20.0 ns    host byte interface and FIFO sides
+scan_clk      pad ``core_clk`` in shift    40.0 ns    every flip-flop through the test muxes
+============  ===========================  =========  =====================================
+
+The functional clocks are asynchronous to each other. They cross only
+through the capture FIFO, the two host FIFOs, and two-flop synchronizers
+of resets and single-bit events. FIFO pointers cross in Gray code, and a
+FIFO word is read only behind a synchronized pointer.
+
+``core_clk`` has three kinds of root clock gate: one for each lane with
+its tap bank, one for the adder tree, canceller, mapper and LLR bank, and
+one for the BIST controller. Each is an ``sg13g2_slgcp_1`` with its test
+enable on ``test_mode``. The root gate sees the clock about 2 ns before
+the leaves, so its enable comes from one flip-flop placed beside it. The
+sequencer opens the lane and mapper gates 4 cycles before the first tap
+of a block and closes them 64 cycles after the block's last LLR, and the
+BIST opens every gate. Register banks get leaf gates from synthesis.
+
+``rst_n`` is asserted asynchronously and released through one
+synchronizer per domain. The capture reset and the datapath reset are
+soft resets raised by configuration packets. In test mode every domain
+takes ``rst_n`` directly and the soft resets are masked.
+
+6 Modes
+=======
+
+Sign-off times the three modes below.
+
+=====  ===============================  =========================================
+Mode   Clocks                           Case analysis
+=====  ===============================  =========================================
+func   core_clk, smp_clk, host_clk      test_mode 0, scan_en 0
+shift  scan_clk                         test_mode 1, rst_n 1, scan_en timed
+bist   core_clk, smp_clk, host_clk      test_mode 0, scan_en 0, BIST pins timed
+=====  ===============================  =========================================
+
+7 Pad ring and die
+==================
+
+The ring holds 60 pads: 44 signal pads and four each of core VDD, core
+VSS, IOVDD and IOVSS, one of each kind per edge.
+
+=====  ==========================================================  =====
+Edge   Signal pads                                                 Pads
+=====  ==========================================================  =====
+West   ``smp_clk``, ``smp_frame``, ``smp_data[11:0]``              18
+East   ``host_clk``, ``host_rx_*``, ``host_tx_*``                  25
+South  ``core_clk``, ``rst_n``, ``test_mode``, ``scan_en``,        13
+       ``bist_done``, ``bist_fail``, ``bist_bank[2:0]``
+North  none                                                        4
+=====  ==========================================================  =====
+
+The east edge sets the die. Its 25 pads of 80 um take 2,000 um, the two
+corner cells 360 um, and the bond pad and seal ring offsets 140 um at
+each end. A filler beside each of the four supply pads, which break the
+kit's spacing rules where they abut another pad, brings the side to
+about 2,700 um.
+
+The core box is sized from a starting utilization of 52%: standard
+cells of the first synthesis plus 0.851 mm2 of macros. With about 0.55
+mm2 of cells that is a square core of about 1,640 um, centred, which
+leaves about 210 um between the core and the pads for the core power
+ring and the pad connections.
+
+8 Floorplan
+===========
+
+Data flows from west to east. The macros are placed as below, by a
+script that finds them by master and instance name.
+
+=============================  =========================================  ==============
+Block                          Place                                      Orientation
+=============================  =========================================  ==============
+Sample banks 0 and 1           north-west corner, a 70 um channel         bank 0 R0,
+                               between them                               bank 1 MX
+Sample banks 2 and 3           south-west corner, mirrored                pins face the
+                                                                          channel
+Capture, sequencer, BIST       west middle band between the two pairs
+Tap bank of lane 0 and lane 0  north edge, east of the channel's mouth    R0
+Tap bank of lane 1 and lane 1  south edge, mirrored                       MX
+Adder tree, canceller, mapper  centre and east middle band
+LLR bank                       east edge, just below lane 0               R0
+Host link                      east edge, below the LLR bank
+=============================  =========================================  ==============
+
+A lane reads the banks of its hydrophones through the channel of that
+pair, which opens east into the lane. The strips of sample banks block
+Metal1 to Metal4 and Metal5 runs east and west only, so no signal
+crosses a strip north to south. The capture writes reach the channels
+around the east ends of the strips. Each macro keeps a halo, and the
+channel mouths get soft placement blockages. No macro is turned by 90
+degrees, because its supply pins are upright Metal4 stripes that only
+horizontal Metal5 straps can cross.
+
+The grid is a TopMetal1 (vertical) and TopMetal2 (horizontal) mesh over
+the core, joined to a core ring and to the four core VDD and VSS pads.
+Standard cells take their rails on Metal1. Over each macro, Metal5 straps
+cross its supply pins and are tied to TopMetal1. Signals use Metal1 to
+Metal5.
+
+9 Timing budgets
+================
+
+The main budgets at the slow corner, with 5% derate and 0.26 ns of setup
+uncertainty, are given below.
+
+===========================  =============================================================
+Path                         Budget
+===========================  =============================================================
+Sample bank read             6.7 ns access, 0.34 ns derate, 0.26 ns uncertainty, about
+                             0.2 ns setup and wire: 1.2 ns left of 8.695 ns
+SRAM input hold              up to 1.05 ns on DIN and BM, 1.38 ns on ADDR at large slews;
+                             met by delay cells, about two ``sg13g2_dlygate4sd3_1`` a pin
+Cross-stream loop            9 cycles (section 4)
+Root clock gate enable       one flip-flop beside the gate, no logic
+Host output                  12 ns clock-to-out into 10 pF: output delay 8 ns
+Host input                   9 ns maximum, 2 ns minimum against ``host_clk``
+Sample input                 35 ns maximum, 2 ns minimum against ``smp_clk``
+core_clk tree                insertion delay at most 3.5 ns, skew at most 0.6 ns over every
+                             ``core_clk`` sink, SRAM clock pins included
+===========================  =============================================================
+
+10 Power
+========
+
+Full load runs two streams and four passes back to back with the host
+streaming. Partial load runs one stream and four passes at the same
+block rate. Idle keeps capture running with CTRL.RUN at 0 and the host
+quiet. At the slow corner, idle standard-cell power must be at most 15%
+of full-load standard-cell power, and partial-load core power with the
+SRAMs at most 60% of full load. The root gates stop the lanes, tap banks
+and mapper group at idle, where most clock power would otherwise go. At
+partial load the lanes sweep only one stream and every macro is disabled
+when it is not accessed. Static IR drop at 1.25 times full-load power
+must be at most 2% per core rail, so at most 1.6% at full-load power.
+
+11 Test
+=======
+
+Eight scan chains of equal length run from ``host_rx_data[i]`` to
+``host_tx_data[i]`` under ``test_mode``, shifted by ``scan_clk`` at 25
+MHz with ``scan_en``. Flip-flops are swapped for scan flip-flops after
+the floorplan, and the chains are stitched by location after the first
+global placement. A lockup latch separates flip-flops of different trees,
+and no chain ends on the first stage of a synchronizer.
+
+The memory BIST runs March C- on all seven macros through their BIST
+ports, with a collar at each macro that makes the data and compares the
+output locally. Only the address and a few control bits travel from the
+controller in the west middle band.
