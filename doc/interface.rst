@@ -183,7 +183,8 @@ For stream s at symbol n of a pass the equalizer computes, in order:
       r  = sign(Lp) * T[|Lp| >> 2]
       e  = sat16(r - z)
 
-   sat8' clamps to -127..127. T has 32 entries,
+   sat8' clamps to -127..127, and sign(0) is 0, so Lp = 0 gives r = 0.
+   The complex product c_s * q is rounded once per part. T has 32 entries,
    T[i] = round(1024 * tanh((4i + 2) / 16)), rounded half away from zero.
 
 5. Step, once per symbol::
