@@ -1,0 +1,21 @@
+// ----------------------------------------------------------------------
+// arosa_clock_gate.sv
+// Latch-based clock gate with test enable
+// ----------------------------------------------------------------------
+
+module arosa_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  (* keep *)
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,162 @@
+// ----------------------------------------------------------------------
+// arosa_clocking.sv
+// Clock muxes, root gates, resets and scan pad mux
+// ----------------------------------------------------------------------
+
+module arosa_clocking
+  import arosa_pkg::*;
+(
+  // pads
+  input  logic             core_clk,
+  input  logic             smp_clk,
+  input  logic             host_clk,
+  input  logic             rst_n,
+  input  logic             test_mode,
+
+  // clocks
+  output logic             clk_core,
+  output logic             clk_smp,
+  output logic             clk_host,
+  output logic [LANES-1:0] clk_lane,
+  output logic             clk_map,
+  output logic             clk_bist,
+
+  // resets
+  output logic             rst_core_n,
+  output logic             rst_dp_n,
+  output logic             rst_smp_n,
+  output logic             rst_host_n,
+
+  // gate enables and soft resets
+  input  logic [LANES-1:0] lane_clk_en,
+  input  logic             map_clk_en,
+  input  logic             bist_clk_en,
+  input  logic             bist_active,
+  input  logic             dp_rst_req,
+  input  logic             cap_rst_req,
+
+  // scan output pads
+  input  logic [7:0]       tx_data,
+  input  logic [7:0]       scan_out,
+  output logic [7:0]       host_tx_data_core
+);
+
+  // ====================================================================
+  // Test clock muxes
+  // ====================================================================
+
+  assign clk_core = core_clk;
+
+  arosa_clock_mux u_smp_clock_mux (
+    .clk0    (smp_clk),
+    .clk1    (core_clk),
+    .select  (test_mode),
+    .clk_out (clk_smp)
+  );
+
+  arosa_clock_mux u_host_clock_mux (
+    .clk0    (host_clk),
+    .clk1    (core_clk),
+    .select  (test_mode),
+    .clk_out (clk_host)
+  );
+
+  // ====================================================================
+  // Reset synchronizers
+  // ====================================================================
+
+  logic cap_rst_masked;
+  logic smp_rst_source_n;
+  logic dp_rst_masked;
+
+  assign cap_rst_masked   = cap_rst_req && !test_mode;
+  assign smp_rst_source_n = rst_n && !cap_rst_masked;
+  assign dp_rst_masked    = dp_rst_req && !test_mode;
+
+  arosa_reset_sync u_core_reset_sync (
+    .clk       (clk_core),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_core_n)
+  );
+
+  arosa_reset_sync u_smp_reset_sync (
+    .clk       (clk_smp),
+    .rst_n     (smp_rst_source_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_smp_n)
+  );
+
+  arosa_reset_sync u_host_reset_sync (
+    .clk       (clk_host),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_host_n)
+  );
+
+  // The request is a core_clk flop, so the datapath reset releases in step
+  // with core_clk and needs no synchronizer of its own.
+  assign rst_dp_n = test_mode ? rst_n : (rst_core_n && !dp_rst_masked);
+
+  // ====================================================================
+  // Root clock gates
+  // ====================================================================
+
+  // Every enable is registered beside its gate, because the gate sees the
+  // clock well ahead of the leaves. A running BIST opens every gate.
+  logic [LANES-1:0] lane_enable_q;
+  logic             map_enable_q;
+  logic             bist_enable_q;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      lane_enable_q <= '0;
+      map_enable_q  <= 1'b0;
+      bist_enable_q <= 1'b0;
+    end else begin
+      lane_enable_q <= lane_clk_en | {LANES{bist_active}};
+      map_enable_q  <= map_clk_en || bist_active;
+      bist_enable_q <= bist_clk_en || bist_active;
+    end
+  end
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lane_gate
+    arosa_clock_gate u_lane_clock_gate (
+      .clk         (clk_core),
+      .enable      (lane_enable_q[i]),
+      .test_enable (test_mode),
+      .gclk        (clk_lane[i])
+    );
+  end
+
+  arosa_clock_gate u_map_clock_gate (
+    .clk         (clk_core),
+    .enable      (map_enable_q),
+    .test_enable (test_mode),
+    .gclk        (clk_map)
+  );
+
+  arosa_clock_gate u_bist_clock_gate (
+    .clk         (clk_core),
+    .enable      (bist_enable_q),
+    .test_enable (test_mode),
+    .gclk        (clk_bist)
+  );
+
+  // ====================================================================
+  // Scan output pads
+  // ====================================================================
+
+  // Kit cells keep the chain ends as pins that the scan stitching can
+  // reconnect, where RTL logic would fold the tied-low inputs away.
+  for (genvar i = 0; i < 8; i++) begin : g_scan_out
+    (* keep *)
+    sg13g2_mux2_1 u_scan_out_mux (
+      .A0 (tx_data[i]),
+      .A1 (scan_out[i]),
+      .S  (test_mode),
+      .X  (host_tx_data_core[i])
+    );
+  end
+
+endmodule
