@@ -484,7 +484,6 @@ module arosa_core
     .r1_re      (r1_re),
     .r1_im      (r1_im),
     .r_update   (r_update),
-    .r_stream   (r_stream),
     .z_valid    (z_valid),
     .z_stream   (z_stream),
     .z_re       (z_re),
