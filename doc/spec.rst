@@ -197,8 +197,9 @@ of resets and single-bit events. FIFO pointers cross in Gray code, and a
 FIFO word is read only behind a synchronized pointer.
 
 ``core_clk`` has three kinds of root clock gate: one for each lane with
-its tap bank, one for the adder tree, canceller, mapper and LLR bank, and
-one for the BIST controller. Each is an ``sg13g2_slgcp_1`` with its test
+its tap bank, one for the adder tree, canceller and mapper, and one for
+the BIST controller. The LLR bank stays on the ungated clock, because the
+host link writes it whenever an a priori packet arrives. Each is an ``sg13g2_slgcp_1`` with its test
 enable on ``test_mode``. The root gate sees the clock about 2 ns before
 the leaves, so its enable comes from one flip-flop placed beside it. The
 sequencer opens the lane and mapper gates 4 cycles before the first tap

@@ -531,7 +531,7 @@ module arosa_core
   // ====================================================================
 
   arosa_sram_llr u_llr_bank (
-    .clk         (clk_map),
+    .clk         (clk_core),
     .rst_n       (rst_core_n),
     .a_wen       (llr_wen),
     .a_addr      (llr_waddr),
