@@ -1,0 +1,105 @@
+# ----------------------------------------------------------------------
+# tools.mk
+# Tool commands and options for the Makefile
+# ----------------------------------------------------------------------
+
+# ================================================================ tools
+SYNTH_TOOL  ?= gatesyn
+LAYOUT_TOOL ?= laypnr
+EQUIV_TOOL  ?= eqcheck
+SIM_TOOL    ?= poppy
+IMAGE_TOOL  ?= openroad
+
+# Every run is pinned to this many threads
+THREADS ?= 8
+
+# ================================================================ synthesis
+# $(call synthesize,OUT,RTL,SDC,UNITS) runs tools/synth.tcl into folder OUT
+define synthesize
+	mkdir -p $(1)
+	SYNTH_OUT=$(1) \
+	SYNTH_TOP=$(TOP) \
+	SYNTH_RTL="$(2)" \
+	SYNTH_SDC=$(3) \
+	SYNTH_SDC_DIRS="$(SIGNOFF_HOME) constraints" \
+	SYNTH_LIBS="$(KIT_SLOW_LIBS)" \
+	SYNTH_LEFS="$(KIT_LEFS)" \
+	SYNTH_UNITS="$(4)" \
+	SYNTH_THREADS=$(THREADS) \
+	$(SYNTH_TOOL) --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
+	    || { tail -20 $(1)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(1)/synth.log
+endef
+
+# ================================================================ layout
+# $(call layout,SCRIPT,IN,OUT,REPORTS[,SDC]) runs one stage script on the
+# database IN and saves OUT, with the flow's constraints unless SDC is given
+define layout
+	mkdir -p $(4)
+	FLOW_IN=$(2) \
+	FLOW_OUT=$(3) \
+	FLOW_SDC=$(or $(5),$(FLOW_SDC)) \
+	FLOW_REPORTS=$(4) \
+	FLOW_THREADS=$(THREADS) \
+	$(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(THREADS) \
+	    -log $(4)/$(basename $(notdir $(1))).log $(1) > /dev/null 2>&1 \
+	    || { tail -30 $(4)/$(basename $(notdir $(1))).log; exit 1; }
+endef
+
+# $(call picture,SCRIPT,DEF,PNG) draws a placed DEF with the open tool,
+# since the layout tool draws no pictures and its .odb stays its own
+define picture
+	QT_QPA_PLATFORM=offscreen \
+	FLOW_IN=$(2) \
+	FLOW_OUT=$(3) \
+	KIT_LEFS="$(KIT_LEFS)" \
+	$(IMAGE_TOOL) -no_init -no_splash -exit -threads $(THREADS) $(1) > $(3).log 2>&1 \
+	    || { tail -20 $(3).log; exit 1; }
+endef
+
+# ================================================================ equivalence
+# $(call equivalence,FOLDER,NETLIST,STAGES) proves NETLIST equal to the RTL
+# in functional mode. The checker takes pads for boxes, which stop held
+# inputs, so it reads a run-time copy of the pad library without the pad
+# marks and scan_en and test_mode reach the core as 0.
+EQUIV_IO_LIB = $(filter %/sg13g2_io_slow_1p08V_3p0V_125C.lib,$(KIT_SLOW_LIBS))
+EQUIV_LIBS   = $(filter-out $(EQUIV_IO_LIB),$(KIT_SLOW_LIBS))
+
+define equivalence
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	$(SYNTH_TOOL) ref --top $(TOP) --all-boxes $(foreach lib,$(KIT_SLOW_LIBS),--lib $(lib)) \
+	    --threads $(THREADS) --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
+	    || { tail -20 $(1)/ref.log; exit 1; }
+	cp $(2) $(1)/in/net.v
+	cp -r $(3) $(1)/in/stages
+	sed -e '/pad_cell : true;/d' -e '/is_pad : true;/d' $(EQUIV_IO_LIB) > $(1)/in/io.lib
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: '$(TOP)'" \
+	    "verilog_design2_top: '$(TOP)'" \
+	    "liberty_files: [$(foreach lib,$(EQUIV_LIBS),'$(lib)',) 'in/io.lib']" \
+	    "mode: replace" \
+	    "golden_x: dont_care" \
+	    "coarse_cells: true" \
+	    "control_rule: off" \
+	    "clock: ['core_clk', 'smp_clk', 'host_clk']" \
+	    "constants: {scan_en: 0, test_mode: 0}" \
+	    "hints: ['in/stages']" \
+	    "threads: $(THREADS)" \
+	    "budget_wall_s: 3600" > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 \
+	    || { tail -8 equiv.log; exit 1; }
+	grep -o 'Verdict: [A-Z-]*' $(1)/equiv.log
+endef
+
+# ================================================================ simulation
+# $(call simulate,TOP,FILES,SEED,LOG) runs a testbench in four states. The
+# SRAM models' timing checks are left out, as RTL has no delays.
+define simulate
+	mkdir -p $(dir $(4))
+	$(SIM_TOOL) sim -nospecify $(2) --top $(1) --seed $(3) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+	tail -3 $(4)
+endef
