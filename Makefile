@@ -1,0 +1,183 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Build of the Arosa-TEQ chip
+# ----------------------------------------------------------------------
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+TOP          := arosa_chip
+DESIGN       := arosa
+SIGNOFF_HOME ?= /opt/signoff
+
+# ================================================================ kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_REF      ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_DIR     ?= $(KIT_REF)/sg13g2_sram
+MACROS       := RM_IHPSG13_1P_512x64_c2_bm_bist \
+                RM_IHPSG13_2P_256x32_c2_bm_bist \
+                RM_IHPSG13_2P_256x16_c2_bm_bist
+
+# SRAM views come from the kit's SRAM folder. The platform's copy of the
+# 512x64 Liberty writes the DOUT load limit as a string that reads as 0 pF.
+# The pads' Liberty is the kit's own, as sign-off's corners name it.
+macro_view = $(SRAM_DIR)/$(2)/$(1)$(3)
+
+KIT_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                 $(foreach macro,$(MACROS),$(call macro_view,$(macro),lib,_slow_1p08V_125C.lib))
+KIT_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                 $(KIT_REF)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                 $(foreach macro,$(MACROS),$(call macro_view,$(macro),lib,_fast_1p32V_m55C.lib))
+KIT_LEFS      := $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+                 $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                 $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+                 $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+                 $(foreach macro,$(MACROS),$(call macro_view,$(macro),lef,.lef))
+export PLATFORM_DIR KIT_SLOW_LIBS KIT_FAST_LIBS KIT_LEFS
+
+# ================================================================ sources
+# LANES=3 builds from a copy of the package with that lane count, in a
+# folder of its own.
+LANES ?=
+BUILD := build/$(DESIGN)$(if $(LANES),-lanes$(LANES))
+
+RTL_PACKAGE := $(if $(LANES),$(BUILD)/arosa_pkg.sv,rtl/arosa_pkg.sv)
+RTL_FILES   ?= $(RTL_PACKAGE) $(filter-out rtl/arosa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILES   := $(sort $(wildcard constraints/*.sdc))
+FLOW_SDC    := constraints/arosa_func.sdc
+FLOW_COMMON := flow/load.tcl flow/settings.tcl
+
+# Units whose cells are counted apart in the count by unit
+UNITS := arosa_capture arosa_lane arosa_adder_tree arosa_canceller \
+         arosa_soft_mapper arosa_host_link arosa_sequencer arosa_mbist arosa_clocking
+
+# ================================================================ content stamps
+# A stage is redone when the content of its inputs changes, not their
+# time. Each stage's .inputs file holds the sums of its inputs and its
+# settings, and is written only when these differ from the last run.
+define inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ================================================================ synthesis
+SYNTH_NETLIST := $(BUILD)/synth/synth.v
+
+$(BUILD)/arosa_pkg.sv: rtl/arosa_pkg.sv
+	mkdir -p $(@D)
+	sed -E 's/(localparam int LANES *= *)[0-9]+;/\1$(LANES);/' $< > $@
+	grep -q 'LANES *= *$(LANES);' $@
+
+$(BUILD)/synth.inputs: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
+	$(call inputs,$(TOP) $(THREADS) $(KIT_SLOW_LIBS) $(KIT_LEFS))
+
+$(SYNTH_NETLIST): $(BUILD)/synth.inputs
+	$(call synthesize,$(BUILD)/synth,$(RTL_FILES),$(FLOW_SDC),)
+
+$(BUILD)/units.inputs: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
+	$(call inputs,$(TOP) $(UNITS) $(KIT_SLOW_LIBS))
+
+$(BUILD)/units/units.txt: $(BUILD)/units.inputs
+	$(call synthesize,$(BUILD)/units,$(RTL_FILES),$(FLOW_SDC),$(UNITS))
+	cat $@
+
+.PHONY: synth synth-units
+synth: $(SYNTH_NETLIST)
+synth-units: $(BUILD)/units/units.txt
+
+# ================================================================ layout
+# floorplan, scan, power grid, placement; each stage reads the database
+# of the one before it, and the kit's views count among its inputs
+KIT_VIEWS := $(KIT_LEFS) $(KIT_SLOW_LIBS) $(KIT_FAST_LIBS)
+
+$(BUILD)/floorplan.inputs: $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+	$(call inputs,$(KIT_VIEWS))
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
+	$(call layout,flow/floorplan.tcl,$(SYNTH_NETLIST),$@,$(BUILD)/reports/floorplan)
+
+$(BUILD)/scan.inputs: $(BUILD)/floorplan.odb flow/scan.tcl $(FLOW_COMMON) FORCE
+	$(call inputs,$(KIT_VIEWS))
+$(BUILD)/scan.odb: $(BUILD)/scan.inputs
+	$(call layout,flow/scan.tcl,$(BUILD)/floorplan.odb,$@,$(BUILD)/reports/scan)
+
+$(BUILD)/pdn.inputs: $(BUILD)/scan.odb flow/pdn.tcl $(FLOW_COMMON) FORCE
+	$(call inputs,$(KIT_VIEWS))
+$(BUILD)/pdn.odb: $(BUILD)/pdn.inputs
+	$(call layout,flow/pdn.tcl,$(BUILD)/scan.odb,$@,$(BUILD)/reports/pdn)
+
+$(BUILD)/place.inputs: $(BUILD)/pdn.odb flow/place.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+	$(call inputs,$(KIT_VIEWS))
+$(BUILD)/place.odb: $(BUILD)/place.inputs
+	$(call layout,flow/place.tcl,$(BUILD)/pdn.odb,$@,$(BUILD)/reports/place)
+
+# Fails on an unconstrained endpoint, a constraint that matches nothing,
+# an illegal macro or an unconnected supply pin, in each mode
+MODES := func bist shift
+
+$(BUILD)/checks.inputs: $(BUILD)/place.odb flow/checks.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+	$(call inputs,$(MODES) $(KIT_VIEWS))
+$(BUILD)/checks-%.txt: $(BUILD)/checks.inputs
+	$(call layout,flow/checks.tcl,$(BUILD)/place.odb,$@,$(BUILD)/reports/checks-$*,constraints/arosa_$*.sdc)
+$(BUILD)/checks.txt: $(foreach mode,$(MODES),$(BUILD)/checks-$(mode).txt)
+	cat $^ > $@
+	cat $@
+
+$(BUILD)/image.inputs: $(BUILD)/place.odb flow/image.tcl FORCE
+	$(call inputs,$(KIT_VIEWS))
+$(BUILD)/place.png: $(BUILD)/image.inputs
+	$(call picture,flow/image.tcl,$(BUILD)/place.def,$@)
+
+.PHONY: floorplan scan pdn place checks image
+floorplan: $(BUILD)/floorplan.odb
+scan:      $(BUILD)/scan.odb
+pdn:       $(BUILD)/pdn.odb
+place:     $(BUILD)/place.odb
+checks:    $(BUILD)/checks.txt
+image:     $(BUILD)/place.png
+
+# ================================================================ project checks
+# Holds the placed design and the flow's settings to the floorplan and
+# scan targets of the plan. CHECK_DB points it at another database.
+CHECK_DB ?= $(BUILD)/place.odb
+
+.PHONY: check-floorplan
+check-floorplan: $(if $(filter $(BUILD)/place.odb,$(CHECK_DB)),$(BUILD)/place.odb)
+	$(call layout,scripts/check_floorplan.tcl,$(CHECK_DB),,$(BUILD)/reports/check_floorplan)
+	cat $(BUILD)/reports/check_floorplan/check_floorplan.txt
+
+# ================================================================ equivalence
+# The placed netlist, with its scan chains and repairs, and the netlist
+# of synthesis, each against the RTL
+.PHONY: equiv equiv-synth
+equiv: $(BUILD)/place.odb
+	$(call equivalence,$(BUILD)/equiv,$(BUILD)/place.v,$(BUILD)/synth/stages)
+equiv-synth: $(SYNTH_NETLIST)
+	$(call equivalence,$(BUILD)/equiv-synth,$(SYNTH_NETLIST),$(BUILD)/synth/stages)
+
+# ================================================================ simulation
+SIM_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
+              $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+              $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v)
+TB_FILES   ?= tb/arosa_model_pkg.sv $(filter-out tb/arosa_model_pkg.sv tb/arosa_tb.sv,$(sort $(wildcard tb/*.sv))) tb/arosa_tb.sv
+SIM_TOP    ?= arosa_tb
+SEED       ?= 1
+
+.PHONY: sim
+sim: $(RTL_FILES)
+	$(call simulate,$(SIM_TOP),$(SIM_MODELS) $(RTL_FILES) $(TB_FILES),$(SEED),$(BUILD)/sim/$(SIM_TOP)_$(SEED).log)
+
+# ================================================================ clean
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,6 @@
+# ----------------------------------------------------------------------
+# arosa_shift.sdc
+# Scan shift mode constraints
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] test.sdc]

@@ -1,0 +1,120 @@
+# ----------------------------------------------------------------------
+# settings.tcl
+# Layout settings of the chip, by stage
+# ----------------------------------------------------------------------
+
+# ================================================================ kit
+# The Makefile passes the views in the environment, the same ones that
+# synthesis reads, so both see one set of files.
+set kit(lefs)      $::env(KIT_LEFS)
+set kit(slow_libs) $::env(KIT_SLOW_LIBS)
+set kit(fast_libs) $::env(KIT_FAST_LIBS)
+set kit(rc)        $::env(PLATFORM_DIR)/setRC.tcl
+set kit(site)      CoreSite
+
+# ================================================================ design
+set design(top)          arosa_chip
+set design(sample_macro) RM_IHPSG13_1P_512x64_c2_bm_bist
+set design(tap_macro)    RM_IHPSG13_2P_256x32_c2_bm_bist
+set design(llr_macro)    RM_IHPSG13_2P_256x16_c2_bm_bist
+
+# ================================================================ floorplan
+# Die and pad ring
+set floorplan(die)           2700.0
+set floorplan(io_length)     180.0
+set floorplan(io_offset)     140.0
+set floorplan(bondpad)       bondpad_70x70
+set floorplan(corner)        sg13g2_Corner
+set floorplan(io_fillers)    {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# Core box from the cell area of synthesis plus the macros. The least
+# side is the one that the macro arrangement needs.
+set floorplan(utilization)   0.52
+set floorplan(core_least)    1640.0
+
+# Macro keep-outs and channels
+set floorplan(halo)          10.0
+set floorplan(channel)       70.0
+set floorplan(mouth)         60.0
+
+# Tap banks start this far east of the sample strips (x 880 in a 1,640 um
+# core), and the LLR bank's top edge stands at this share of the core height
+set floorplan(tap_offset)    95.0
+set floorplan(llr_top)       0.62
+
+# Pads of each edge, from the lower or left end. VDD, VSS, IOVDD and IOVSS
+# stand for the supply pads of that edge.
+set floorplan(pads,west) {
+    IOVSS
+    smp_data[0] smp_data[1] smp_data[2] smp_data[3] smp_data[4] smp_data[5]
+    VSS smp_clk smp_frame VDD
+    smp_data[6] smp_data[7] smp_data[8] smp_data[9] smp_data[10] smp_data[11]
+    IOVDD
+}
+set floorplan(pads,east) {
+    IOVSS
+    host_tx_ready host_tx_valid
+    host_tx_data[0] host_tx_data[1] host_tx_data[2] host_tx_data[3]
+    host_tx_data[4] host_tx_data[5] host_tx_data[6] host_tx_data[7]
+    VSS host_clk VDD
+    host_rx_data[0] host_rx_data[1] host_rx_data[2] host_rx_data[3]
+    host_rx_data[4] host_rx_data[5] host_rx_data[6] host_rx_data[7]
+    host_rx_valid host_rx_ready
+    IOVDD
+}
+set floorplan(pads,south) {
+    IOVSS
+    bist_done bist_fail bist_bank[0] bist_bank[1] bist_bank[2]
+    VSS core_clk VDD
+    rst_n test_mode scan_en
+    IOVDD
+}
+set floorplan(pads,north) {
+    IOVSS VSS VDD IOVDD
+}
+
+# ================================================================ tracks and layers
+# Metal1 to Metal5 take the cells' grid (0.48 um sites, 3.78 um rows) in
+# place of the platform's pitches, which miss it.
+set routing(tracks) {
+    Metal1    0.0  0.48 0.0  0.42
+    Metal2    0.0  0.48 0.0  0.42
+    Metal3    0.0  0.48 0.0  0.42
+    Metal4    0.0  0.48 0.0  0.42
+    Metal5    0.0  0.48 0.0  0.42
+    TopMetal1 1.46 2.28 1.46 2.28
+    TopMetal2 2.0  4.0  2.0  4.0
+}
+set routing(signal_bottom) Metal2
+set routing(signal_top)    Metal5
+set routing(clock_bottom)  Metal2
+set routing(clock_top)     Metal5
+set routing(adjustment)    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# ================================================================ power grid
+set pdn(ring_layers)   {TopMetal1 TopMetal2}
+set pdn(ring_width)    10.0
+set pdn(ring_spacing)  5.0
+set pdn(ring_offset)   40.0
+set pdn(rail_width)    0.44
+set pdn(mesh_width)    5.0
+set pdn(mesh_pitch)    75.6
+set pdn(mesh_offset)   13.6
+set pdn(macro_width)   2.8
+set pdn(macro_pitch)   20.0
+set pdn(macro_offset)  6.0
+set pdn(pad_reach)     60.0
+
+# ================================================================ scan
+set scan(chains)       8
+set scan(twins)        {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set scan(lockup)       sg13g2_dllrq_1
+set scan(buffer)       sg13g2_buf_8
+set scan(fanout)       8
+set scan(band)         40.0
+set scan(first_stage)  {*.meta* *.meta\[*}
+
+# ================================================================ placement
+set place(density)     0.60
+set place(seed)        1
+set place(hold_margin) 0.1
