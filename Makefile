@@ -181,3 +181,43 @@ sim: $(RTL_FILES)
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)
+
+# ================================================================ sign-off
+# Each sign-off run writes to a folder of its own, which it empties first.
+SIGNOFF_CONFIG := signoff/arosa.toml
+FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: signoff-function early
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/signoff-function
+
+early: $(BUILD)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j $(THREADS) --out build/signoff-early
+
+# ================================================================ testbench at three lanes
+# The bench in Verilator on a copy of the package with LANES = 3; every
+# run must pass there too, since the results do not depend on the lanes.
+BENCH3      := build/bench-lanes3
+BENCH_RUNS  := $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+BENCH_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
+                $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v)
+
+.PHONY: bench-lanes3
+bench-lanes3:
+	mkdir -p $(BENCH3)
+	sed -E 's/(localparam int LANES *= *)[0-9]+;/\13;/' rtl/arosa_pkg.sv > $(BENCH3)/arosa_pkg.sv
+	grep -q 'LANES *= *3;' $(BENCH3)/arosa_pkg.sv
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	    --top-module arosa_tb -Mdir $(BENCH3)/obj \
+	    $(BENCH3)/arosa_pkg.sv $(filter-out rtl/arosa_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+	    $(BENCH_MODELS) $(TB_FILES) > $(BENCH3)/build.log 2>&1 \
+	    || { tail -30 $(BENCH3)/build.log; exit 1; }
+	for run in $(BENCH_RUNS); do \
+	    $(BENCH3)/obj/Varosa_tb +test=$$run +period_ns=8.695 > $(BENCH3)/$$run.log 2>&1; \
+	    if tail -1 $(BENCH3)/$$run.log | grep -qx 'BENCH PASS'; then echo "pass $$run"; \
+	    else echo "FAIL $$run"; tail -5 $(BENCH3)/$$run.log; fail=1; fi; \
+	done; exit $${fail:-0}
