@@ -24,7 +24,8 @@
     "rtl/arosa_sram_sample.sv",
     "rtl/arosa_sram_tap.sv",
     "rtl/arosa_sweep.sv",
-    "rtl/arosa_sync.sv"
+    "rtl/arosa_sync.sv",
+    "rtl/arosa_test_mux.sv"
   ],
   "inc": [],
   "clocks": [

@@ -96,7 +96,16 @@ module arosa_clocking
 
   // The request is a core_clk flop, so the datapath reset releases in step
   // with core_clk and needs no synchronizer of its own.
-  assign rst_dp_n = test_mode ? rst_n : (rst_core_n && !dp_rst_masked);
+  logic dp_rst_functional_n;
+
+  assign dp_rst_functional_n = rst_core_n && !dp_rst_masked;
+
+  arosa_test_mux u_dp_reset_bypass (
+    .functional (dp_rst_functional_n),
+    .test       (rst_n),
+    .test_mode  (test_mode),
+    .selected   (rst_dp_n)
+  );
 
   // ====================================================================
   // Root clock gates

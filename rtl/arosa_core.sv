@@ -440,7 +440,6 @@ module arosa_core
   logic signed [11:0]       r1_re;
   logic signed [11:0]       r1_im;
   logic                     r_update;
-  logic                     r_stream;
 
   logic                     llr_ren;
   logic [7:0]               llr_raddr;
@@ -515,7 +514,6 @@ module arosa_core
     .r1_re      (r1_re),
     .r1_im      (r1_im),
     .r_update   (r_update),
-    .r_stream   (r_stream),
     .u0_re      (u0_re),
     .u0_im      (u0_im),
     .u1_re      (u1_re),

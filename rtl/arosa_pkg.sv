@@ -7,10 +7,6 @@ package arosa_pkg;
 
   // sizing
   localparam int LANES          = 2;
-  localparam int HYDROPHONES    = 8;
-  localparam int TAPS           = 32;
-  localparam int BLOCK_SYMBOLS  = 128;
-  localparam int RING_SLOTS     = 4;
   localparam int FRAME_WORDS    = 16;
 
   // memories

@@ -25,6 +25,11 @@ module arosa_reset_sync (
 
   // In test mode the synchronizer flops sit on the scan chains, so the
   // domain takes the pin directly and shift data can never reset it.
-  assign rst_out_n = test_mode ? rst_n : sync_n;
+  arosa_test_mux u_bypass (
+    .functional (sync_n),
+    .test       (rst_n),
+    .test_mode  (test_mode),
+    .selected   (rst_out_n)
+  );
 
 endmodule

@@ -42,7 +42,6 @@ module arosa_soft_mapper
   output logic signed [11:0]         r1_re,
   output logic signed [11:0]         r1_im,
   output logic                       r_update,
-  output logic                       r_stream,
 
   // scaled errors
   output logic signed [15:0]         u0_re,
@@ -334,13 +333,10 @@ module arosa_soft_mapper
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       r_update <= 1'b0;
-      r_stream <= 1'b0;
       le_valid <= 1'b0;
     end else begin
       r_update <= slot[1];
       le_valid <= slot[2];
-      if (slot[1])
-        r_stream <= symbol_stream;
     end
   end
 
