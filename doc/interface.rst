@@ -242,7 +242,9 @@ an unused address returns 0.
 
 An a priori packet carries W words, one per symbol and enabled stream:
 W = 256 with both streams enabled, in the order (n, s) = (0,0), (0,1),
-(1,0) ..., and W = 128 with one. Each word is two bytes, LLR I then LLR
+(1,0) ..., W = 128 with one, and W = 0 with none. With no stream enabled
+a block runs its passes with no sweep, every extrinsic packet has no
+words, and every a priori packet is rejected. Each word is two bytes, LLR I then LLR
 Q. The packet is accepted when TAG is the tag of the block in process and
 PASS (2 to 4) is the pass after the one running or last finished, and that
 pass is not beyond P. Otherwise all 3 + 2W bytes are read and discarded,
