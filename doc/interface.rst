@@ -245,10 +245,12 @@ W = 256 with both streams enabled, in the order (n, s) = (0,0), (0,1),
 (1,0) ..., W = 128 with one, and W = 0 with none. With no stream enabled
 a block runs its passes with no sweep, every extrinsic packet has no
 words, and every a priori packet is rejected. Each word is two bytes, LLR I then LLR
-Q. The packet is accepted when TAG is the tag of the block in process and
-PASS (2 to 4) is the pass after the one running or last finished, and that
-pass is not beyond P. Otherwise all 3 + 2W bytes are read and discarded,
-and STATUS.LLRREJ is set.
+Q. The packets of a block come in pass order. A packet is accepted when TAG
+is the tag of the block in process, PASS is 2 for the block's first
+packet and one more than the last accepted pass after that, and PASS is
+not beyond P. Whether the pass before it is still running does not
+matter. Otherwise all 3 + 2W bytes are read and discarded, and
+STATUS.LLRREJ is set.
 
 4.3 LLR bank order
 ------------------
@@ -259,8 +261,8 @@ is written only after pass p has read symbol n; until then the link stops
 taking bytes, and ``host_rx_ready`` falls when its FIFO is full. The
 sweep of symbol n in pass p + 1 waits until the words of symbol n for that
 pass are written. The host may therefore send the packet of pass p + 1 at
-any time after the pass p packet header has been received, and its bytes
-are taken as fast as pass p frees the words. A register packet behind a
+any time after the packet of pass p, and its bytes are taken as fast as
+pass p frees the words. A register packet behind a
 stalled a priori packet waits with it.
 
 4.4 Packets to the host

@@ -184,7 +184,7 @@ module arosa_core
 
   logic [7:0]            cur_tag;
   logic [2:0]            cur_pass;
-  logic [2:0]            llr_expect_pass;
+  logic [2:0]            llr_last_pass;
   logic [7:0]            llr_read_limit;
   logic [2:0]            apri_pass;
   logic [7:0]            apri_symbols;
@@ -239,7 +239,7 @@ module arosa_core
     .le_valid        (le_valid),
     .cur_tag         (cur_tag),
     .cur_pass        (cur_pass),
-    .llr_expect_pass (llr_expect_pass),
+    .llr_last_pass (llr_last_pass),
     .llr_read_limit  (llr_read_limit),
     .apri_pass       (apri_pass),
     .apri_symbols    (apri_symbols),
@@ -601,7 +601,7 @@ module arosa_core
     .llr_wdata       (llr_wdata),
     .cur_tag         (cur_tag),
     .cur_pass        (cur_pass),
-    .llr_expect_pass (llr_expect_pass),
+    .llr_last_pass (llr_last_pass),
     .llr_read_limit  (llr_read_limit),
     .apri_pass       (apri_pass),
     .apri_symbols    (apri_symbols),

@@ -65,7 +65,7 @@ module arosa_host_link (
   // a priori flow control
   input  logic [7:0]  cur_tag,
   input  logic [2:0]  cur_pass,
-  input  logic [2:0]  llr_expect_pass,
+  input  logic [2:0]  llr_last_pass,
   input  logic [7:0]  llr_read_limit,
   output logic [2:0]  apri_pass,
   output logic [7:0]  apri_symbols,
@@ -202,7 +202,7 @@ module arosa_host_link (
     .stream_en       (stream_en),
     .cur_tag         (cur_tag),
     .cur_pass        (cur_pass),
-    .llr_expect_pass (llr_expect_pass),
+    .llr_last_pass (llr_last_pass),
     .llr_read_limit  (llr_read_limit),
     .apri_pass       (apri_pass),
     .apri_symbols    (apri_symbols),

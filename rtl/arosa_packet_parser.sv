@@ -27,7 +27,7 @@ module arosa_packet_parser (
   input  logic [1:0]  stream_en,
   input  logic [7:0]  cur_tag,
   input  logic [2:0]  cur_pass,
-  input  logic [2:0]  llr_expect_pass,
+  input  logic [2:0]  llr_last_pass,
   input  logic [7:0]  llr_read_limit,
   output logic [2:0]  apri_pass,
   output logic [7:0]  apri_symbols,
@@ -84,8 +84,8 @@ module arosa_packet_parser (
 
   logic       tag_match;
   logic       apri_current;
+  logic [2:0] expected_pass;
   logic       accept;
-  logic       hold_back;
   logic [6:0] symbol;
   logic       stream;
   logic       write_allowed;
@@ -95,26 +95,28 @@ module arosa_packet_parser (
   assign packet_words = (stream_en == 2'b11) ? 9'd256 : (stream_en == 2'b00) ? 9'd0 : 9'd128;
   assign tag_match    = (packet_tag == cur_tag);
   assign apri_current = (apri_tag == cur_tag);
-  assign accept       = tag_match && (llr_expect_pass != 3'd0) && (packet_pass == {5'd0, llr_expect_pass}) && (stream_en != 2'b00);
 
-  // A header for the pass after the expected one arrives as soon as the
-  // expected pass is written in full, which can be before the pass that
-  // reads it has ended. It waits here instead of being rejected.
-  assign hold_back = tag_match && (llr_expect_pass != 3'd0)
-                  && (packet_pass == {5'd0, llr_expect_pass} + 8'd1)
-                  && apri_current && (apri_pass_q == llr_expect_pass)
-                  && (apri_count == 8'd128);
+  // Packets of a block come in pass order, so the next one is the pass
+  // after the last accepted, or pass 2. It is taken whether or not the
+  // pass before it has started.
+  assign expected_pass = (apri_current && (apri_pass_q >= 3'd2)) ? apri_pass_q + 3'd1 : 3'd2;
+  assign accept        = tag_match && (llr_last_pass != 3'd0) && (stream_en != 2'b00)
+                      && (packet_pass == {5'd0, expected_pass})
+                      && (expected_pass <= llr_last_pass);
 
   assign symbol = both_streams ? word_index[7:1] : word_index[6:0];
   assign stream = both_streams ? word_index[0] : single_stream;
 
-  // A word may overwrite the previous pass's word only after that pass has
-  // read it. A packet for a pass that has already started is never held.
-  assign write_allowed = (packet_pass[2:0] <= cur_pass) || ({1'b0, symbol} < llr_read_limit);
+  // A word overwrites the word of the pass before it, so it waits until
+  // that pass has read its symbol. Pass 2 overwrites only the words of an
+  // earlier block.
+  assign write_allowed = (apri_pass_q == 3'd2)
+                      || (cur_pass >= apri_pass_q)
+                      || ((cur_pass == apri_pass_q - 3'd1) && ({1'b0, symbol} < llr_read_limit));
 
   // Block abandoned by a datapath reset or a new block: the rest of the
   // packet is read and dropped, so the link cannot wait forever.
-  assign abandon = !tag_match || ((packet_pass[2:0] > cur_pass) && (packet_pass[2:0] != llr_expect_pass));
+  assign abandon = !tag_match || (llr_last_pass == 3'd0);
 
   // ====================================================================
   // Byte consumption
@@ -243,7 +245,7 @@ module arosa_packet_parser (
           word_index    <= '0;
           if (accept) begin
             state <= LLR_I;
-          end else if (!hold_back) begin
+          end else begin
             llr_reject    <= 1'b1;
             discard_count <= {packet_words, 1'b0};
             state         <= (packet_words == 9'd0) ? HEADER : DISCARD;

@@ -52,7 +52,7 @@ module arosa_sequencer
   // host link
   output logic [7:0]            cur_tag,
   output logic [2:0]            cur_pass,
-  output logic [2:0]            llr_expect_pass,
+  output logic [2:0]            llr_last_pass,
   output logic [7:0]            llr_read_limit,
   input  logic [2:0]            apri_pass,
   input  logic [7:0]            apri_symbols,
@@ -412,7 +412,7 @@ module arosa_sequencer
     end
   end
 
-  assign llr_expect_pass = (busy && cur_pass != last_pass) ? cur_pass + 3'd1 : 3'd0;
+  assign llr_last_pass = busy ? last_pass : 3'd0;
   assign tx_hdr_tag      = cur_tag;
   assign tx_hdr_pass     = cur_pass;
   assign tx_words        = words;
