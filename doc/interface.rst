@@ -103,9 +103,11 @@ queue, which the sequencer serves in order. At most two blocks wait in the
 queue. The slot of the block in process, the slot before it (its
 history), and the slots of queued blocks are protected. When the first
 frame of a new block would be written to a protected slot, the whole
-block is dropped: its 128 frames are received and discarded, STATUS.DROP
-is set, DROPS is incremented, the write slot does not advance, and the
-next block written has invalid history. A block is never partly written.
+block is dropped: its 128 frames are received and discarded, the write
+slot does not advance, and the next block written has invalid history. A
+block is never partly written. STATUS.DROP is set and DROPS is
+incremented when the last frame of the dropped block has been received,
+together with the tag gap.
 
 Each block whose 128 frames have been received gets a tag, an 8-bit
 count that starts at 0 after ``rst_n`` and wraps. Dropped blocks consume a
@@ -256,8 +258,9 @@ STATUS.LLRREJ is set.
 ------------------
 
 The LLR bank holds one word for each symbol and stream. The words of
-pass p + 1 overwrite those of pass p. The word of symbol n for pass p + 1
-is written only after pass p has read symbol n; until then the link stops
+pass p + 1 overwrite those of pass p. Pass 1 reads no LLRs, so the words
+of pass 2 are written as they arrive. For p of 2 or more, the word of
+symbol n for pass p + 1 is written only after pass p has read symbol n; until then the link stops
 taking bytes, and ``host_rx_ready`` falls when its FIFO is full. The
 sweep of symbol n in pass p + 1 waits until the words of symbol n for that
 pass are written. The host may therefore send the packet of pass p + 1 at
