@@ -9,9 +9,14 @@ LAYOUT_TOOL ?= laypnr
 EQUIV_TOOL  ?= eqcheck
 SIM_TOOL    ?= poppy
 IMAGE_TOOL  ?= openroad
+GDS_TOOL    ?= klayout
 
 # Every run is pinned to this many threads
 THREADS ?= 8
+
+# The layout tool's tree builder spends skew on setup timing unless it is
+# bounded. Half of the 0.6 ns budget leaves the rest to routing.
+LAYOUT_TREE_OPTIONS ?= -max_skew 0.3
 
 # ================================================================ synthesis
 # $(call synthesize,OUT,RTL,SDC,UNITS) runs tools/synth.tcl into folder OUT
@@ -41,6 +46,7 @@ define layout
 	FLOW_SDC=$(or $(5),$(FLOW_SDC)) \
 	FLOW_REPORTS=$(4) \
 	FLOW_THREADS=$(THREADS) \
+	FLOW_TREE_OPTIONS="$(LAYOUT_TREE_OPTIONS)" \
 	$(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(THREADS) \
 	    -log $(4)/$(basename $(notdir $(1))).log $(1) > /dev/null 2>&1 \
 	    || { tail -30 $(4)/$(basename $(notdir $(1))).log; exit 1; }
@@ -55,6 +61,59 @@ define picture
 	KIT_LEFS="$(KIT_LEFS)" \
 	$(IMAGE_TOOL) -no_init -no_splash -exit -threads $(THREADS) $(1) > $(3).log 2>&1 \
 	    || { tail -20 $(3).log; exit 1; }
+endef
+
+# $(call open_db,SCRIPT,DEF,ODB) writes a DEF into a database that the
+# open tools and sign-off read, since the layout tool's own stays its own
+define open_db
+	FLOW_IN=$(2) \
+	FLOW_OUT=$(3) \
+	KIT_LEFS="$(KIT_LEFS)" \
+	$(IMAGE_TOOL) -no_init -no_splash -exit -threads $(THREADS) $(1) > $(3).log 2>&1 \
+	    || { tail -20 $(3).log; exit 1; }
+endef
+
+# ================================================================ GDS
+# The kit's own seal ring and fill scripts run in KLayout with the kit's
+# technology, which they find through these two variables.
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS := $(KIT_KLAYOUT)/tech/scripts
+
+# $(call merge_gds,SCRIPT,DEF,GDS) streams a routed DEF with the layouts of
+# its cells in GDS_CELLS
+define merge_gds
+	mkdir -p $(dir $(3))
+	$(GDS_TOOL) -zz -r $(1) \
+	    -rd design=$(2) \
+	    -rd lefs="$(KIT_LEFS)" \
+	    -rd cells="$(GDS_CELLS)" \
+	    -rd layer_map=$(GDS_MAP) \
+	    -rd 'allow_empty=$(GDS_EMPTY)' \
+	    -rd output=$(3) > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+endef
+
+# $(call seal_ring,IN,OUT,SIDE) adds the kit's seal ring around a square die
+define seal_ring
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) \
+	$(GDS_TOOL) -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
+	    -rd width=$(3) -rd height=$(3) -rd input=$(1) -rd output=$(2) > $(2).log 2>&1 \
+	    || { tail -20 $(2).log; exit 1; }
+endef
+
+# $(call front_end_fill,SCRIPT,IN,OUT) fills Activ and GatPoly around the
+# cells, in place of the kit's own fill of these layers, which is far too
+# slow on a die of this size.
+define front_end_fill
+	$(GDS_TOOL) -zz -r $(1) -rd design=$(2) -rd output=$(3) > $(3).log 2>&1 \
+	    || { tail -20 $(3).log; exit 1; }
+endef
+
+# $(call metal_fill,IN,OUT) fills every metal inside the seal ring
+define metal_fill
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) \
+	$(GDS_TOOL) -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py \
+	    -rd output_file=$(2) -rd no_activ $(1) > $(2).log 2>&1 \
+	    || { tail -20 $(2).log; exit 1; }
 endef
 
 # ================================================================ equivalence
