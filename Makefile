@@ -130,10 +130,18 @@ $(BUILD)/checks.txt: $(foreach mode,$(MODES),$(BUILD)/checks-$(mode).txt)
 	cat $^ > $@
 	cat $@
 
+# IMAGE=final draws the routed chip as final.png
+IMAGE ?= place
+
 $(BUILD)/image.inputs: $(BUILD)/place.odb flow/image.tcl FORCE
 	$(call inputs,$(KIT_VIEWS))
 $(BUILD)/place.png: $(BUILD)/image.inputs
 	$(call picture,flow/image.tcl,$(BUILD)/place.def,$@)
+
+$(BUILD)/image-final.inputs: $(BUILD)/final/final.odb flow/image.tcl FORCE
+	$(call inputs,$(KIT_VIEWS))
+$(BUILD)/final.png: $(BUILD)/image-final.inputs
+	$(call picture,flow/image.tcl,$(BUILD)/final/final.def,$@)
 
 .PHONY: floorplan scan pdn place checks image
 floorplan: $(BUILD)/floorplan.odb
@@ -141,7 +149,73 @@ scan:      $(BUILD)/scan.odb
 pdn:       $(BUILD)/pdn.odb
 place:     $(BUILD)/place.odb
 checks:    $(BUILD)/checks.txt
-image:     $(BUILD)/place.png
+image:     $(BUILD)/$(IMAGE).png
+
+# ================================================================ clock tree and routing
+# Clock trees and repair, routing, and the filled final database. The
+# options of the tree builder count among the inputs of the tree.
+$(BUILD)/cts.inputs: $(BUILD)/place.odb flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+	$(call inputs,$(KIT_VIEWS) $(LAYOUT_TREE_OPTIONS))
+$(BUILD)/cts.odb: $(BUILD)/cts.inputs
+	$(call layout,flow/cts.tcl,$(BUILD)/place.odb,$@,$(BUILD)/reports/cts)
+
+$(BUILD)/route.inputs: $(BUILD)/cts.odb flow/route.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+	$(call inputs,$(KIT_VIEWS))
+$(BUILD)/route.odb: $(BUILD)/route.inputs
+	$(call layout,flow/route.tcl,$(BUILD)/cts.odb,$@,$(BUILD)/reports/route)
+
+$(BUILD)/finish.inputs: $(BUILD)/route.odb flow/finish.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+	$(call inputs,$(KIT_VIEWS))
+$(BUILD)/final/final.odb: $(BUILD)/finish.inputs
+	$(call layout,flow/finish.tcl,$(BUILD)/route.odb,$@,$(BUILD)/reports/finish)
+
+# Sign-off reads the final DEF through a database of the open tools, which
+# holds the pad and bond pad views that it leaves out of a DEF.
+$(BUILD)/export.inputs: $(BUILD)/final/final.odb flow/export.tcl FORCE
+	$(call inputs,$(KIT_LEFS))
+$(BUILD)/final/signoff.odb: $(BUILD)/export.inputs
+	$(call open_db,flow/export.tcl,$(BUILD)/final/final.def,$@)
+
+.PHONY: cts route finish final
+cts:    $(BUILD)/cts.odb
+route:  $(BUILD)/route.odb
+finish: $(BUILD)/final/final.odb $(BUILD)/final/signoff.odb
+final:  finish
+
+# ================================================================ GDS
+# The routed DEF with the layouts of the cells, pads and SRAMs, then the
+# kit's seal ring around the die, Activ and GatPoly fill around the cells
+# and the kit's metal fill. The die side is the floorplan's.
+GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+             $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+             $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+             $(foreach macro,$(MACROS),$(call macro_view,$(macro),gds,.gds))
+GDS_MAP   := $(PLATFORM_DIR)/sg13g2.map
+
+# Placeholder cells of the SRAM layouts, which are empty on purpose
+GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+DIE_SIDE  := $(shell sed -n 's/^set floorplan(die) *//p' flow/settings.tcl)
+
+$(BUILD)/gds.inputs: $(BUILD)/final/final.odb flow/gds.py flow/fill.py FORCE
+	$(call inputs,$(GDS_CELLS) $(GDS_MAP) $(DIE_SIDE))
+$(BUILD)/final/final.gds: $(BUILD)/gds.inputs
+	$(call merge_gds,flow/gds.py,$(BUILD)/final/final.def,$(BUILD)/final/merged.gds)
+	$(call seal_ring,$(BUILD)/final/merged.gds,$(BUILD)/final/sealed.gds,$(DIE_SIDE))
+	$(call front_end_fill,flow/fill.py,$(BUILD)/final/sealed.gds,$(BUILD)/final/front_end.gds)
+	$(call metal_fill,$(BUILD)/final/front_end.gds,$@)
+
+.PHONY: gds
+gds: $(BUILD)/final/final.gds $(BUILD)/final/signoff.odb
+
+# ================================================================ clock check
+# Insertion delay and skew of core_clk from its pad on the routed chip.
+# CLOCK_DB points it at another database.
+CLOCK_DB ?= $(BUILD)/final/final.odb
+
+.PHONY: clock-check
+clock-check: $(if $(filter $(BUILD)/final/final.odb,$(CLOCK_DB)),$(BUILD)/final/final.odb)
+	$(call layout,scripts/clock_tree.tcl,$(CLOCK_DB),,$(BUILD)/reports/clock_tree)
+	cat $(BUILD)/reports/clock_tree/clock_tree.txt
 
 # ================================================================ project checks
 # Holds the placed design and the flow's settings to the floorplan and

@@ -18,18 +18,47 @@ proc read_slow_views {} {
     foreach lib $::kit(slow_libs) { read_liberty $lib }
 }
 
-# The previous stage's database, with its views and constraints
-proc load_stage {} {
-    read_slow_views
+# Liberty of the slow and the fast corner, for the repairs behind the
+# clock tree, which must hold hold at both
+proc read_corner_views {} {
+    define_corners slow fast
+    foreach lib $::kit(slow_libs) { read_liberty -corner slow $lib }
+    foreach lib $::kit(fast_libs) { read_liberty -corner fast $lib }
+}
+
+# The previous stage's database, with its views and constraints. Stages
+# behind the clock tree set ::clock_tree_built first, so that the port
+# budgets of the SDC follow the tree and the clocks are propagated.
+proc load_stage {{corners slow}} {
+    if {$corners eq "slow"} { read_slow_views } else { read_corner_views }
     read_db $::stage(in)
     read_sdc $::stage(sdc)
     source $::kit(rc)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
 }
 
 # Database for the next stage, and DEF for the open tools and sign-off
 proc save_stage {} {
+    file mkdir [file dirname $::stage(out)]
     write_db $::stage(out)
     write_def [file rootname $::stage(out)].def
+}
+
+# Hold repair with a wider hold uncertainty at the SRAM clock pins, taken
+# off again afterwards so that reports use the SDC's own
+proc repair_hold {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+            if {[get_property $pin is_register_clock]} { lappend pins $pin }
+        }
+    }
+    set_clock_uncertainty -hold $::repair(sram_hold_uncertainty) $pins
+    repair_timing -hold -hold_margin $::repair(hold_margin)
+    unset_clock_uncertainty -hold $pins
 }
 
 # Report into the stage's folder

@@ -10,6 +10,7 @@ set kit(lefs)      $::env(KIT_LEFS)
 set kit(slow_libs) $::env(KIT_SLOW_LIBS)
 set kit(fast_libs) $::env(KIT_FAST_LIBS)
 set kit(rc)        $::env(PLATFORM_DIR)/setRC.tcl
+set kit(rcx)       $::env(PLATFORM_DIR)/rcx_patterns.rules
 set kit(site)      CoreSite
 
 # ================================================================ design
@@ -118,3 +119,27 @@ set scan(first_stage)  {*.meta* *.meta\[*}
 set place(density)     0.60
 set place(seed)        1
 set place(hold_margin) 0.1
+
+# ================================================================ clock tree
+# Leaf clusters stay within the kit's fan-out limit of 8, which binds
+# clock nets too.
+set cts(cluster_size)      8
+set cts(cluster_diameter)  60.0
+set cts(root_gates)        sg13g2_slgcp_*
+
+# Hold margins of the repair behind the tree. The SRAM clock pins get a
+# wider hold uncertainty (the SDC's 0.05 ns plus 0.1 ns) while hold is
+# repaired, because the macros' input hold grows with input slew and
+# reads worse once the wires are extracted.
+set repair(hold_margin)           0.03
+set repair(sram_hold_uncertainty) 0.15
+
+# ================================================================ routing
+set route(diode)           sg13g2_antennanp
+set route(antenna_margin)  10
+set route(end_iteration)   64
+
+# ================================================================ finish
+# Plain fill cells only: the decap cells break rule M1.b beside some
+# neighbours.
+set finish(fillers)        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -6,10 +6,13 @@
 include = "signoff/arosa.limits.toml"
 design  = "design.json"
 
+# The database is the open tools' copy of the final DEF. Read from the DEF
+# alone, the layout lacks the views of the pads and bond pads.
 [files]
 synth = "build/arosa/synth/synth.v"
 def   = "build/arosa/final/final.def"
 gds   = "build/arosa/final/final.gds"
+odb   = "build/arosa/final/signoff.odb"
 
 # ---------------------------------------------------------------- macros
 # Views from the kit's SRAM folder. The flow's platform copy of the
