@@ -92,3 +92,67 @@ load_ff   = 10000.0
 [[timing.port]]
 name   = ["*"]
 driver = "sg13g2_buf_4"
+
+# ---------------------------------------------------------------- board pins
+# The outputs drive the board's 10 pF, above the pads' own Liberty limits
+# on slew and load (1.2 ns, 2.1 pF) but inside their delay tables (15 pF).
+[[timing.macro_pin]]
+name   = ["u_pad_host_tx_data_*/pad", "u_pad_host_tx_valid/pad", "u_pad_host_rx_ready/pad",
+          "u_pad_bist_done/pad", "u_pad_bist_fail/pad", "u_pad_bist_bank_*/pad"]
+reason = "board load of 10 pF from the specification, inside the pad's timing tables"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_capture.u_frame_fifo.wr_gray", "u_core.u_capture.u_frame_fifo.rd_gray",
+          "u_core.u_host_link.u_rx_fifo.wr_gray", "u_core.u_host_link.u_rx_fifo.rd_gray",
+          "u_core.u_host_link.u_tx_fifo.wr_gray", "u_core.u_host_link.u_tx_fifo.rd_gray"]
+reason = "FIFO pointers in Gray code through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_capture.lost_toggle", "u_core.u_capture.short_toggle"]
+reason = "frame events as toggles, each changing at most once a frame"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_capture.smp_live", "u_core.u_host_link.core_live"]
+reason = "reset state of one domain seen by the other: the capture reset acknowledge and the ready gate of the host link"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_capture.u_frame_fifo.memory", "u_core.u_host_link.u_rx_fifo.memory",
+          "u_core.u_host_link.u_tx_fifo.memory"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "bist"]
+reason = "the chip reset pin, released through one synchronizer per domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core.u_sequencer.cap_rst_req"]
+modes  = ["func", "bist"]
+reason = "the capture reset request asserts the smp_clk reset synchronizer and is released through it"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+stage  = "layout"
+reason = "scan chains are stitched after placement; test_mode selects the chains onto the host data pads"
+
+# ---------------------------------------------------------------- power
+# Full load: the window of the workload run from the first to the last
+# extrinsic word of its block
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
