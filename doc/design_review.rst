@@ -70,7 +70,8 @@ The findings and their cover are listed below.
        discarded and its slot rewritten from the first word. A stopped
        ``smp_clk`` shows in STATUS.SMPSTALL.
      - ``tb/arosa_tb.sv +test=capture_reset`` (in mid-frame and
-       mid-block, next block against the model, stopped clock).
+       between blocks, next block against the model) and
+       ``+test=smp_stall`` (stopped clock).
    * - R5
      - The size check passes up to 1.5 times the locked 64,000 cells.
      - none
@@ -128,7 +129,7 @@ The findings and their cover are listed below.
        first frame would enter a protected slot (the block in process,
        its history or a queued block) is dropped whole, with
        STATUS.DROP, the DROPS counter and a gap in the tags.
-     - ``tb/arosa_tb.sv +test=overrun``.
+     - ``tb/arosa_tb.sv +test=drops``.
    * - S2
      - Nothing initializes the taps or the first block's history, so
        the first LLRs depend on the power-up contents of the macros.
@@ -145,8 +146,8 @@ The findings and their cover are listed below.
      - medium
      - The word of symbol n for pass p + 1 is written only after pass
        p has read symbol n; the link stalls until then.
-     - ``tb/arosa_tb.sv +test=llr_order`` (packet sent at the earliest
-       moment).
+     - ``tb/arosa_tb.sv +test=packets`` (packets sent at the earliest
+       moment, with the results against the model).
    * - S4
      - After a capture reset the start of the next block was ambiguous.
      - medium
