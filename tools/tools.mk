@@ -162,3 +162,16 @@ define simulate
 	$(SIM_TOOL) sim -nospecify $(2) --top $(1) --seed $(3) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 	tail -3 $(4)
 endef
+
+# $(call simulate_verdict,TOP,FILES,LOG,NAME[,PLUSARGS]) runs a testbench
+# in four states and passes only if it exits 0 and prints NAME PASS. A
+# netlist takes the kit's cell models and starts from X.
+define simulate_verdict
+	mkdir -p $(dir $(3))
+	$(SIM_TOOL) sim -nospecify $(2) --top $(1) --seed $(SEED) --threads $(THREADS) $(5) > $(3) 2>&1; \
+	status=$$?; \
+	grep -v ': warning: ' $(3) | tail -n 24; \
+	if [ $$status -ne 0 ] || ! grep -q '^$(4) PASS' $(3); then \
+	    echo "$(4) FAIL: exit $$status, see $(3)"; exit 1; \
+	fi
+endef
