@@ -251,6 +251,38 @@ SEED       ?= 1
 sim: $(RTL_FILES)
 	$(call simulate,$(SIM_TOP),$(SIM_MODELS) $(RTL_FILES) $(TB_FILES),$(SEED),$(BUILD)/sim/$(SIM_TOP)_$(SEED).log)
 
+# ================================================================ netlist simulation
+# Scan flush, start from X and memory BIST on the routed netlist, each a
+# run of a few seconds, so they are redone on every call. GATE_NETLIST
+# points them at another netlist, SRAM_MODEL_1P and SRAM_MODEL_2P at other
+# SRAM cores.
+GATE_NETLIST  ?= $(BUILD)/final/final.v
+SRAM_MODEL_1P ?= $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SRAM_MODEL_2P ?= $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+GATE_MODELS   := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                 $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                 $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
+                 $(SRAM_MODEL_1P) $(SRAM_MODEL_2P) \
+                 $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v)
+GATE_BUILD    := $(if $(filter $(BUILD)/final/final.v,$(GATE_NETLIST)),$(BUILD)/final/final.odb)
+DFT           := $(BUILD)/dft
+
+# The chain lengths, read from the netlist, reach the flush as plusargs
+.PHONY: scan-sim xcheck xcheck-rtl bist-sim
+scan-sim: $(GATE_BUILD)
+	mkdir -p $(DFT)
+	python3 scripts/scan_chains.py $(GATE_NETLIST) --plusargs $(DFT)/chains.plusargs --report $(DFT)/chains.txt
+	$(call simulate_verdict,scan_shift_tb,$(GATE_MODELS) $(GATE_NETLIST) tests/cases/scan_shift_tb.sv,$(DFT)/scan_shift.log,SCAN SHIFT,$$(cat $(DFT)/chains.plusargs))
+
+xcheck: $(GATE_BUILD)
+	$(call simulate_verdict,xcheck_tb,$(GATE_MODELS) $(GATE_NETLIST) tests/cases/host_port.sv tests/cases/xcheck_tb.sv,$(DFT)/xcheck.log,XCHECK)
+
+xcheck-rtl: $(RTL_FILES)
+	$(call simulate_verdict,xcheck_tb,$(SIM_MODELS) $(RTL_FILES) tests/cases/host_port.sv tests/cases/xcheck_tb.sv,$(DFT)/xcheck_rtl.log,XCHECK)
+
+bist-sim: $(GATE_BUILD)
+	$(call simulate_verdict,bist_netlist_tb,$(GATE_MODELS) $(GATE_NETLIST) tests/cases/host_port.sv tests/cases/bist_netlist_tb.sv,$(DFT)/bist.log,BIST SIM)
+
 # ================================================================ clean
 .PHONY: clean
 clean:

@@ -1,0 +1,136 @@
+// ----------------------------------------------------------------------
+// bist_netlist_tb.sv
+// Memory BIST run started over the host link
+// ----------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module bist_netlist_tb;
+
+  localparam real CORE_PERIOD = 8.695;
+  localparam real SMP_PERIOD  = 81.38;
+  localparam real HOST_PERIOD = 20.0;
+
+  localparam real RESET_NS    = 330.0;
+  localparam int  BIST_LIMIT  = 8000;
+
+  localparam byte unsigned HDR_WRITE = 8'h10;
+  localparam byte unsigned HDR_READ  = 8'h20;
+  localparam byte unsigned HDR_REPLY = 8'hA0;
+  localparam byte unsigned REG_CMD   = 8'h02;
+  localparam byte unsigned REG_BIST  = 8'h12;
+  localparam byte unsigned CMD_BIST  = 8'h04;
+
+  // ====================================================================
+  // Pins
+  // ====================================================================
+
+  logic        core_clk      = 1'b0;
+  logic        smp_clk       = 1'b0;
+  logic        host_clk      = 1'b0;
+  logic        rst_n         = 1'bx;
+  logic        test_mode     = 1'b0;
+  logic        scan_en       = 1'b0;
+  logic        smp_frame     = 1'b0;
+  logic [11:0] smp_data      = '0;
+  wire  [7:0]  host_rx_data;
+  wire         host_rx_valid;
+  wire         host_tx_ready;
+  wire         bist_done;
+  wire         bist_fail;
+  wire  [2:0]  bist_bank;
+  wire         host_rx_ready;
+  wire  [7:0]  host_tx_data;
+  wire         host_tx_valid;
+
+  arosa_chip dut (
+    .core_clk      (core_clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .bist_done     (bist_done),
+    .bist_fail     (bist_fail),
+    .bist_bank     (bist_bank),
+    .smp_clk       (smp_clk),
+    .smp_frame     (smp_frame),
+    .smp_data      (smp_data),
+    .host_clk      (host_clk),
+    .host_rx_data  (host_rx_data),
+    .host_rx_valid (host_rx_valid),
+    .host_rx_ready (host_rx_ready),
+    .host_tx_data  (host_tx_data),
+    .host_tx_valid (host_tx_valid),
+    .host_tx_ready (host_tx_ready)
+  );
+
+  host_port host (
+    .host_clk (host_clk),
+    .rx_data  (host_rx_data),
+    .rx_valid (host_rx_valid),
+    .rx_ready (host_rx_ready),
+    .tx_data  (host_tx_data),
+    .tx_valid (host_tx_valid),
+    .tx_ready (host_tx_ready)
+  );
+
+  initial #1.3 forever #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  initial #2.9 forever #(SMP_PERIOD / 2)  smp_clk  = ~smp_clk;
+  initial #4.1 forever #(HOST_PERIOD / 2) host_clk = ~host_clk;
+
+  // ====================================================================
+  // Test
+  // ====================================================================
+
+  initial begin
+    byte unsigned expected [4];
+    realtime      start_time;
+    int           cycles;
+    int           failed;
+
+    expected = '{HDR_REPLY, REG_BIST, 8'h00, 8'h00};
+    failed   = 0;
+
+    #100.0;
+    rst_n = 1'b0;
+    #RESET_NS;
+    rst_n = 1'b1;
+    #1000.0;
+
+    if (bist_done !== 1'b0) begin
+      $display("bist_done is %b before the start", bist_done);
+      failed++;
+    end
+
+    host.send_packet('{HDR_WRITE, REG_CMD, 8'h00, CMD_BIST});
+    start_time = $realtime;
+
+    for (cycles = 0; cycles < BIST_LIMIT && bist_done !== 1'b1; cycles++)
+      @(negedge core_clk);
+    $display("%24s %8s", "bist_done", bist_done === 1'b1 ? "rose" : "never rose");
+    $display("%24s %8d", "core cycles from packet", cycles);
+    $display("%24s %8s", "bist_fail", $sformatf("%b", bist_fail));
+    $display("%24s %8s", "bist_bank", $sformatf("%0d", bist_bank));
+    if (bist_done !== 1'b1 || bist_fail !== 1'b0 || bist_bank !== 3'd0)
+      failed++;
+
+    host.received.delete();
+    host.send_packet('{HDR_READ, REG_BIST});
+    host.wait_bytes(4, 200);
+    $display("%24s %p", "BIST register reply", host.received);
+    if (host.received.size() != 4)
+      failed++;
+    else
+      foreach (expected[index])
+        if (host.received[index] !== expected[index])
+          failed++;
+
+    if (failed != 0) begin
+      $display("BIST SIM FAIL");
+      $error("memory BIST on the netlist failed");
+    end else begin
+      $display("BIST SIM PASS");
+    end
+    $finish;
+  end
+
+endmodule
