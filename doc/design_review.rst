@@ -37,17 +37,18 @@ The findings and their cover are listed below.
      - In test mode every domain takes its reset from ``rst_n``
        directly and the soft resets are masked (``arosa_clocking``).
        The shift constraints hold ``rst_n`` at 1.
-     - Scan shift simulation of every chain with a flush that sets
-       every synchronizer and soft-reset flip-flop to 0 and 1. Not
-       built yet; it follows scan insertion.
+     - ``make scan-sim``: a 0011 flush and its complement through all
+       eight chains of the routed netlist, which puts 0 and 1 on every
+       synchronizer, soft-reset and root gate enable flip-flop.
    * - R2
      - A root clock gate's enable flip-flop on a chain closes the gate
        in half the shift cycles, so the chains through it lose data.
      - high
      - Every clock gate is ``sg13g2_slgcp_1`` with its test enable on
        ``test_mode`` (``arosa_clock_gate``).
-     - The same scan shift simulation, and a netlist check that no
-       other clock gate cell is present. Not built yet.
+     - ``make scan-sim``, and ``scripts/scan_chains.py``, which fails on
+       any clock gate other than ``sg13g2_slgcp_1`` with its test enable
+       on ``test_mode``.
    * - R3
      - A BIST start in mid-block destroys the block and its taps, and a
        BIST at idle finds the lane gates closed and fails a good macro.
@@ -58,8 +59,8 @@ The findings and their cover are listed below.
        Afterwards the datapath is reset and the ring is empty
        (interface specification, section 7).
      - ``tb/arosa_tb.sv +test=bist`` (BIST from idle, and a start in
-       mid-block that is refused). BIST simulation on the final
-       netlist: not built yet.
+       mid-block that is refused), and ``make bist-sim`` on the final
+       netlist.
    * - R4
      - Resetting only the ``smp_clk`` side of the capture FIFO lets
        stale frames into the ring and misaligns every later block.
