@@ -3,11 +3,12 @@
 # Host link pins, system-synchronous to host_clk
 # ----------------------------------------------------------------------
 
-source /opt/signoff/sdc.tcl
-
 set host_inputs  [get_ports {host_rx_data[*] host_rx_valid host_tx_ready}]
 set host_outputs [get_ports {host_rx_ready host_tx_data[*] host_tx_valid}]
-set host_board   [at_mean_arrival host_clk]
+
+# The board's budgets count from the clock at its pad, which is the
+# clock's source, so no insertion delay is added to them.
+set host_board [list -clock host_clk]
 
 # ---------------------------------------------------------------- inputs
 set_input_delay {*}$host_board -max 9.0 $host_inputs

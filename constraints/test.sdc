@@ -20,11 +20,12 @@ set_case_analysis 1 [get_ports rst_n]
 source [file join [file dirname [info script]] environment.sdc]
 
 # ---------------------------------------------------------------- tester
-source /opt/signoff/sdc.tcl
-
 set tester_inputs  [get_ports {scan_en host_rx_data[*] host_rx_valid host_tx_ready smp_frame smp_data[*]}]
 set tester_outputs [all_outputs]
-set tester         [at_mean_arrival scan_clk]
+
+# The board's budgets count from the clock at its pad, which is the
+# clock's source, so no insertion delay is added to them.
+set tester [list -clock scan_clk]
 
 set_input_delay  {*}$tester -max 10.0 $tester_inputs
 set_input_delay  {*}$tester -min 2.0  $tester_inputs

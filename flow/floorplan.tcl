@@ -141,6 +141,27 @@ connect_by_abutment
 # Bond pads sit outside each pad, and the ports land on them
 place_bondpad -bond $floorplan(bondpad) -offset [list 5.0 -70.0] $all_pads
 place_io_terminals [get_pins -of_objects [get_cells -filter "ref_name == $floorplan(bondpad)"] -filter "name == pad"]
+
+# The bond pad's metal stack runs from Metal2 to TopMetal2. Each port
+# shape is moved to Metal5 within it, since signals stay on Metal5 and
+# below, while the bond pad cell keeps its top metal for bonding.
+set port_layer [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    foreach bpin [$bterm getBPins] {
+        set shapes {}
+        foreach box [$bpin getBoxes] {
+            lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set moved [odb::dbBPin_create $bterm]
+        foreach shape [lsort -unique $shapes] {
+            odb::dbBox_create $moved $port_layer {*}$shape
+        }
+        $moved setPlacementStatus $status
+    }
+}
 remove_io_rows
 
 # ================================================================ macros
