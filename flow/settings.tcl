@@ -93,18 +93,40 @@ set routing(clock_top)     Metal5
 set routing(adjustment)    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # ================================================================ power grid
-set pdn(ring_layers)   {TopMetal1 TopMetal2}
-set pdn(ring_width)    10.0
-set pdn(ring_spacing)  5.0
-set pdn(ring_offset)   40.0
-set pdn(rail_width)    0.44
-set pdn(mesh_width)    5.0
-set pdn(mesh_pitch)    75.6
-set pdn(mesh_offset)   13.6
-set pdn(macro_width)   2.8
-set pdn(macro_pitch)   20.0
-set pdn(macro_offset)  6.0
-set pdn(pad_reach)     60.0
+# Full load is 51.2 mW at 1.08 V, so each rail carries 47 mA, or 12 mA
+# through each of its four pads. The drop budget is 1.2% (13 mV).
+#
+# Each pad is tied to the ring by two 30 um straps on each top metal,
+# which span the VDD pad's 65 um TopMetal2 pin, since TopMetal wider than
+# 30 um needs slots. TopMetal2 (14.5 mOhm/sq) runs 170 um from pin to ring
+# and TopMetal1 (21 mOhm/sq) 130 um beside it, about 30 mOhm in all, or
+# 0.4 mV at 12 mA. The TopVia2 arrays of 1,000 cuts a strap add 1 mOhm.
+#
+# The 10 um ring of TopMetal1 has 2.1 mOhm per um. Beside a pad it
+# carries up to 5 mA, which the mesh takes off within about 600 um, so it
+# drops under 2 mV.
+#
+# A mesh of 5 um per net every 75.6 um is 0.32 Ohm/sq on TopMetal1 and
+# 0.22 on TopMetal2. Fed along its edge it drops 0.074 I Rs at the centre,
+# 1 mV at 47 mA.
+#
+# Each Metal1 to TopMetal1 stack has 12 cuts on Via1 to Via4 and 5 on
+# TopVia1, about 7.5 Ohm. Some 3,400 stacks a net carry 10 uA each, which
+# is 0.1 mV and far from the kit's limit of 0.4 mA a cut.
+set pdn(ring_layers)     {TopMetal1 TopMetal2}
+set pdn(ring_width)      10.0
+set pdn(ring_spacing)    5.0
+set pdn(ring_offset)     40.0
+set pdn(rail_width)      0.44
+set pdn(mesh_width)      5.0
+set pdn(mesh_pitch)      75.6
+set pdn(mesh_offset)     13.6
+set pdn(macro_width)     2.8
+set pdn(macro_pitch)     20.0
+set pdn(macro_offset)    6.0
+set pdn(pad_strap_width) 30.0
+set pdn(pad_strap_gap)   5.0
+set pdn(pad_strap_count) 2
 
 # ================================================================ scan
 set scan(chains)       8
