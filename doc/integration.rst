@@ -26,12 +26,19 @@ Pins                           Clock      Min (ns)    Max (ns)    Load
 ``host_tx_*``, ``host_rx_ready``  host_clk   0.0         12.0 clock  10 pF
                                                       to out
 ``smp_frame``, ``smp_data``    smp_clk    2.0 hold    35.0        --
+``bist_*`` outputs             core_clk   --          12.0 clock  10 pF
+                                                      to out
 =============================  =========  ==========  ==========  =========
 
 The output figure of 12 ns clock-to-out includes the output pad, which
 takes about 4.2 ns into 10 pF, so the core is constrained to 8 ns from
 ``host_clk`` at the pad. ``smp_clk`` is forwarded by the ADC board with
-its data, so the input delay is counted from that clock at the pad.
+its data, so the input delay is counted from that clock at the pad. The
+BIST pins change once, at the end of a BIST, with ``bist_fail`` and
+``bist_bank`` set in the cycle in which ``bist_done`` rises. They are
+read by a tester after ``bist_done``, so they are bounded at 12 ns from
+the ``core_clk`` edge at its pad rather than timed against the next
+edge.
 
 2 Clocks
 ========

@@ -90,6 +90,50 @@ proc net_of {iterm block name} {
     return $net
 }
 
+# Output registers, moved before the chains are cut by place
+# An output pad takes over 4 ns into the board's 10 pF, so the flop that
+# drives an output pad, and a mux or buffer between them that has no other
+# load, is moved to the core edge nearest that pad. The long wire then
+# lies on the path into the flop, which has a whole period.
+proc load_count {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    return $loads
+}
+
+set core  [$block getCoreArea]
+set inset [expr {round($place(output_inset) * $dbu)}]
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [pad_net $block [$bterm getName] c2p]
+    foreach iterm [[[$block findBTerm [$bterm getName]] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isPad]} { set pad_box [[$iterm getInst] getBBox] }
+    }
+    set x [expr {min(max(([$pad_box xMin] + [$pad_box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max(([$pad_box yMin] + [$pad_box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    while {$net ne ""} {
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isPad] || [$inst isFixed]} break
+        set flop [string match sg13g2_sdf* [[$inst getMaster] getName]]
+        if {!$flop && [load_count $net] != 1} break
+        $inst setLocation $x $y
+        incr moved
+        if {$flop} break
+        set net ""
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getMTerm] getName] in {A A0 D}} {
+                set net [$input getNet]
+            }
+        }
+    }
+}
+puts "output path cells moved: $moved"
+
 set band [expr {round($scan(band) * $dbu)}]
 set flops {}
 set trees {}

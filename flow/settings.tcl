@@ -142,6 +142,9 @@ set place(density)     0.60
 set place(seed)        1
 set place(hold_margin) 0.1
 
+# Output flops sit this far inside the core edge nearest their pad
+set place(output_inset) 20.0
+
 # ================================================================ clock tree
 # Leaf clusters stay within the kit's fan-out limit of 8, which binds
 # clock nets too.

@@ -71,13 +71,8 @@ sdc  = ["constraints/arosa_bist.sdc"]
 # ---------------------------------------------------------------- ports
 # The budgets of the host link and sample port stand in the limits. The
 # entries below cover the remaining pins: the board's drivers for every
-# input, the BIST status pins, and the sample port in shift mode.
-[[timing.port]]
-name      = ["bist_*"]
-modes     = ["func", "bist"]
-output_ns = [0.0, 2.0]
-load_ff   = 10000.0
-
+# input, and the sample port and BIST pins in shift mode. In func and
+# bist the BIST pins are static outputs bounded by a maximum delay.
 [[timing.port]]
 name     = ["smp_*"]
 modes    = ["shift"]
@@ -88,6 +83,11 @@ name      = ["bist_*"]
 modes     = ["shift"]
 output_ns = [0.0, 10.0]
 load_ff   = 10000.0
+
+[[timing.port]]
+name    = ["bist_*"]
+modes   = ["func", "bist"]
+load_ff = 10000.0
 
 [[timing.port]]
 name   = ["*"]
