@@ -291,7 +291,7 @@ clean:
 # ================================================================ sign-off
 # Each sign-off run writes to a folder of its own, which it empties first.
 SIGNOFF_CONFIG := signoff/arosa.toml
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: signoff-function early
 signoff-function:
@@ -327,3 +327,71 @@ bench-lanes3:
 	    if tail -1 $(BENCH3)/$$run.log | grep -qx 'BENCH PASS'; then echo "pass $$run"; \
 	    else echo "FAIL $$run"; tail -5 $(BENCH3)/$$run.log; fail=1; fi; \
 	done; exit $${fail:-0}
+
+# ================================================================ power
+# Power of the routed chip at the slow corner in the full-load, partial
+# and idle runs of the testbench, and the two ratios of the plan. The
+# routed netlist runs each one and writes its activity over the run's
+# window, which the timer reads with the extracted parasitics. The kit's
+# cell models do not build in Verilator, so the cells and pads take
+# models written from their Liberty, and the clock gate a model of its
+# own. Verilator stands in for the simulator here, which took eleven times
+# as long for the idle window. POWER_WINDOW_NS cuts every window short.
+POWER           := $(BUILD)/power
+POWER_RUNS      := workload partial idle
+POWER_NETLIST   ?= $(BUILD)/final/final.v
+POWER_SPEF      ?= $(BUILD)/reports/route/route.spef
+POWER_WINDOW_NS ?=
+POWER_CELL_LIBS := $(filter-out $(foreach macro,$(MACROS),%/$(macro)_slow_1p08V_125C.lib),$(KIT_SLOW_LIBS))
+POWER_BENCH     := $(TB_FILES) tests/cases/arosa_power_tb.sv
+POWER_MODELS    := tests/cases/sg13g2_slgcp_1.v \
+                   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                   $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v)
+POWER_INPUTS    := $(POWER_NETLIST) $(POWER_SPEF) $(FLOW_SDC) $(KIT_SLOW_LIBS) \
+                   $(POWER_BENCH) $(POWER_MODELS) scripts/power.tcl
+POWER_MISSING    = $(filter-out $(wildcard $(POWER_INPUTS)),$(POWER_INPUTS))
+POWER_ENV        = POWER_DIR=$(POWER) POWER_RUNS="$(POWER_RUNS)" POWER_NETLIST=$(POWER_NETLIST) \
+                   POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(FLOW_SDC)
+
+$(POWER)/cells.v: $(POWER_CELL_LIBS)
+	mkdir -p $(@D)
+	yosys -q -p '$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@' \
+	    > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(POWER)/sim.inputs: $(POWER)/cells.v $(POWER_NETLIST) $(POWER_MODELS) $(POWER_BENCH) FORCE
+	$(call inputs,)
+$(POWER)/sim/arosa_power_tb: $(POWER)/sim.inputs
+	rm -rf $(POWER)/sim
+	verilator --binary --timing --x-initial unique --x-assign unique \
+	    --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	    -j $(THREADS) --top-module arosa_power_tb -Mdir $(POWER)/sim -o arosa_power_tb \
+	    $(POWER)/cells.v $(POWER_MODELS) $(POWER_NETLIST) $(POWER_BENCH) > $(POWER)/sim.log 2>&1 \
+	    || { tail -30 $(POWER)/sim.log; exit 1; }
+
+# Each run starts from a random state, which the testbench's reset must
+# clear, and ends with its window.
+.SECONDARY: $(foreach run,$(POWER_RUNS),$(POWER)/$(run).saif)
+
+$(POWER)/run.inputs: $(POWER)/sim/arosa_power_tb FORCE
+	$(call inputs,$(POWER_WINDOW_NS))
+$(POWER)/%.saif: $(POWER)/run.inputs
+	$(POWER)/sim/arosa_power_tb +verilator+rand+reset+2 +verilator+seed+1 +test=$* +saif=$@ \
+	    $(if $(POWER_WINDOW_NS),+window_limit_ns=$(POWER_WINDOW_NS)) > $(POWER)/$*.log 2>&1 \
+	    || { tail -20 $(POWER)/$*.log; exit 1; }
+
+$(POWER)/%.figures: $(POWER)/%.saif scripts/power.tcl $(POWER_NETLIST) $(POWER_SPEF) $(SDC_FILES)
+	rm -f $@
+	$(POWER_ENV) POWER_RUN=$* sta -no_init -no_splash -exit scripts/power.tcl \
+	    > $(POWER)/$*.power.log 2>&1 || { tail -8 $(POWER)/$*.power.log; exit 1; }
+	test -s $@ || { tail -8 $(POWER)/$*.power.log; exit 1; }
+
+# Every input is checked before anything runs, so that a missing one
+# fails here and not deep inside a run
+.PHONY: power power-missing
+power: $(if $(POWER_MISSING),power-missing,$(foreach run,$(POWER_RUNS),$(POWER)/$(run).figures))
+	$(POWER_ENV) POWER_RUN= sta -no_init -no_splash -exit scripts/power.tcl
+
+power-missing:
+	@printf 'missing input: %s\n' $(POWER_MISSING)
+	@exit 1
