@@ -324,7 +324,7 @@ bench-lanes3:
 	    || { tail -30 $(BENCH3)/build.log; exit 1; }
 	for run in $(BENCH_RUNS); do \
 	    $(BENCH3)/obj/Varosa_tb +test=$$run +period_ns=8.695 > $(BENCH3)/$$run.log 2>&1; \
-	    if tail -1 $(BENCH3)/$$run.log | grep -qx 'BENCH PASS'; then echo "pass $$run"; \
+	    if grep -qx 'BENCH PASS' $(BENCH3)/$$run.log && ! grep -qE 'BENCH FAIL|%Error' $(BENCH3)/$$run.log; then echo "pass $$run"; \
 	    else echo "FAIL $$run"; tail -5 $(BENCH3)/$$run.log; fail=1; fi; \
 	done; exit $${fail:-0}
 
