@@ -8,7 +8,8 @@ Runs table
 ==========
 
 Each run of the flow that decided something is listed below, with the
-stage it reached and its figures at the slow corner. Runs with a record
+stage it reached and its figures at the slow corner (hold at the fast
+corner for sign-off runs). DRC counts the router's markers. Runs with a record
 have an ``.rst`` file of the same number in this folder.
 
 ===  =======  ===============  ========  ========  ========  ========  =====  ===========
@@ -16,4 +17,6 @@ Run  Commit   Stage            WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC    Ar
 ===  =======  ===============  ========  ========  ========  ========  =====  ===========
 R01  70196c5  synthesis        --        --        --        --        --     0.626 cells
 R02  70196c5  global place     +0.466    0         +0.100    --        --     1.610
+R03  40216a6  sign-off         +0.871    0         +0.085    3 edges   0      1.629
+R04  23b38c6  sign-off         +1.045    0         +0.065    18 edges  0      1.629
 ===  =======  ===============  ========  ========  ========  ========  =====  ===========
