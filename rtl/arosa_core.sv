@@ -196,6 +196,7 @@ module arosa_core
   logic                  le_ready;
 
   logic                  bist_start;
+  logic                  bist_running;
   logic                  bist_done_pulse;
 
   arosa_sequencer u_sequencer (
@@ -254,6 +255,7 @@ module arosa_core
     .bist_clk_en     (bist_clk_en),
     .dp_rst_req      (dp_rst_req),
     .bist_start      (bist_start),
+    .bist_running    (bist_running),
     .bist_busy       (bist_busy),
     .bist_done_pulse (bist_done_pulse),
     .busy            (busy),
@@ -582,7 +584,7 @@ module arosa_core
     .cmd_dp_rst      (cmd_dp_rst),
     .cmd_bist_start  (cmd_bist_start),
     .busy            (busy),
-    .bist_running    (bist_busy),
+    .bist_running    (bist_running),
     .bist_done       (bist_done),
     .bist_fail       (bist_fail),
     .smp_stall       (smp_stall),

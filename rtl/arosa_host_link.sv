@@ -349,7 +349,7 @@ module arosa_host_link (
       ADDR_INIT0_IM:   reg_read_data = init0_im;
       ADDR_INIT1_RE:   reg_read_data = init1_re;
       ADDR_INIT1_IM:   reg_read_data = init1_im;
-      ADDR_STATUS:     reg_read_data = {2'd0, sticky, 3'd0, smp_stall, bist_fail, bist_done, bist_running, busy};
+      ADDR_STATUS:     reg_read_data = {2'd0, sticky, 3'd0, smp_stall, bist_fail, bist_done && !bist_running, bist_running, busy};
       ADDR_BLOCK:      reg_read_data = {3'd0, queued, block_pass, block_tag};
       ADDR_BIST:       reg_read_data = {5'd0, bist_first, bist_mask};
       ADDR_DROPS:      reg_read_data = drops;

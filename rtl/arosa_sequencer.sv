@@ -69,6 +69,7 @@ module arosa_sequencer
   output logic                  dp_rst_req,
   // memory BIST
   output logic                  bist_start,
+  output logic                  bist_running,
   input  logic                  bist_busy,
   input  logic                  bist_done_pulse,
   // status
@@ -476,6 +477,10 @@ module arosa_sequencer
   assign bist_active = (bist_state != BIST_IDLE);
   assign bist_accept = bist_cmd_q && !bist_active && !busy && (queued == 2'd0) && (state == IDLE);
   assign bist_finish = (bist_state == BIST_RUN) && bist_done_pulse;
+
+  // STATUS shows the run from the accepted start, because the March
+  // controller takes the start only after its clock gate has opened.
+  assign bist_running = (bist_state == BIST_OPEN) || (bist_state == BIST_RUN);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
