@@ -338,3 +338,13 @@ The memory BIST runs March C- on all seven macros through their BIST
 ports, with a collar at each macro that makes the data and compares the
 output locally. Only the address and a few control bits travel from the
 controller in the west middle band.
+
+12 RTL freeze
+=============
+
+The RTL is frozen with two lanes and the outline of the first routed
+passes: a die of 2,700 x 2,700 um and a core of 1,686 x 1,686 um,
+centred, sized from a starting utilization of 52% of 0.626 mm2 of
+standard cells and 0.850 mm2 of macros. A later RTL change needs a
+reason from a sign-off report, a review or a failing test, which its
+commit and run record give.
