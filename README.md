@@ -17,7 +17,8 @@ supply pair on each edge.
 
 The chip is **not signed off**. The last whole sign-off (run R04, commit
 23b38c6) ended SIGNOFF OPEN: 27 checks pass, and two stay open in
-`signoff/pending` (mutant score and metal coverage). The RTL is frozen
+`signoff/pending` (mutant score and metal coverage), with the two power
+ratios of the project's own check. The RTL is frozen
 (see below); the only RTL change after run R04 makes STATUS show a BIST
 as running from its accepted start. Figures come from run R04 unless a
 row names another run.
@@ -32,8 +33,8 @@ row names another run.
 | core_clk skew, SRAM clock pins included | <= 0.6 ns | 0.39 ns | R04, `make clock-check` |
 | Static IR drop at full load | <= 1.6% | 0.32% VDD, 0.31% VSS | R04 |
 | Full-load power, slow corner | -- | 52.6 mW | R04 |
-| Idle standard-cell power | <= 15% of full load | see below | `make power` |
-| Partial-load core power | <= 60% of full load | see below | `make power` |
+| Idle standard-cell power | <= 15% of full load | 28.0% (10.9 of 38.9 mW), open | `make power`, R04 layout |
+| Partial-load core power | <= 60% of full load | 61.3% at the same block rate, open | `make power`, R04 layout |
 | Die | about 2,700 um | 2,700 x 2,700 um | R02 |
 | Core start utilization | 52% | 51.9% (1,686 x 1,686 um core) | R02 |
 | Scan chains | 8 of equal length | 718 or 719 flip-flops, all shifted in simulation | `make scan-sim` |
@@ -90,6 +91,11 @@ variant in a folder of its own.
 
 ## Open items
 
+- Power: idle standard-cell power is 28% of full load against 15%, and
+  partial load 61.3% against 60%. The idle power is in the register
+  clock pins and tree branches of the host link, sequencer and capture,
+  which synthesis does not yet gate at the leaves; the lane gates stay
+  open for a whole block at partial load.
 - Mutants: 22 of 30 caught against 85%; the survivors need runs that
   reset pipeline registers while they hold other values.
 - DRC: Metal2 to Metal5 coverage under 25% in some 800 um windows; the
