@@ -100,19 +100,21 @@ define seal_ring
 	    || { tail -20 $(2).log; exit 1; }
 endef
 
-# $(call front_end_fill,SCRIPT,IN,OUT) fills Activ and GatPoly around the
-# cells, in place of the kit's own fill of these layers, which is far too
-# slow on a die of this size.
-define front_end_fill
-	$(GDS_TOOL) -zz -r $(1) -rd design=$(2) -rd output=$(3) > $(3).log 2>&1 \
+# $(call fill,SCRIPT,IN,OUT) fills Activ, GatPoly and Metal1 to Metal5, in
+# place of the kit's own fill of these layers. Its front-end fill is far
+# too slow on a die of this size, and its metal fill leaves the routed
+# core under the 25% coverage rule.
+define fill
+	$(GDS_TOOL) -zz -r $(1) -rd design=$(2) -rd output=$(3) -rd threads=$(THREADS) > $(3).log 2>&1 \
 	    || { tail -20 $(3).log; exit 1; }
 endef
 
-# $(call metal_fill,IN,OUT) fills every metal inside the seal ring
-define metal_fill
+# $(call top_metal_fill,IN,OUT) fills TopMetal1 and TopMetal2 inside the
+# seal ring
+define top_metal_fill
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) \
 	$(GDS_TOOL) -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py \
-	    -rd output_file=$(2) -rd no_activ $(1) > $(2).log 2>&1 \
+	    -rd output_file=$(2) -rd no_activ -rd no_metal $(1) > $(2).log 2>&1 \
 	    || { tail -20 $(2).log; exit 1; }
 endef
 
