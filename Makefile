@@ -184,8 +184,8 @@ final:  finish
 
 # ================================================================ GDS
 # The routed DEF with the layouts of the cells, pads and SRAMs, then the
-# kit's seal ring around the die, Activ and GatPoly fill around the cells
-# and the kit's metal fill. The die side is the floorplan's.
+# kit's seal ring around the die, Activ, GatPoly and Metal1 to Metal5 fill,
+# and the kit's fill of the top metals. The die side is the floorplan's.
 GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
              $(PLATFORM_DIR)/gds/sg13g2_io.gds \
              $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
@@ -201,8 +201,8 @@ $(BUILD)/gds.inputs: $(BUILD)/final/final.odb flow/gds.py flow/fill.py FORCE
 $(BUILD)/final/final.gds: $(BUILD)/gds.inputs
 	$(call merge_gds,flow/gds.py,$(BUILD)/final/final.def,$(BUILD)/final/merged.gds)
 	$(call seal_ring,$(BUILD)/final/merged.gds,$(BUILD)/final/sealed.gds,$(DIE_SIDE))
-	$(call front_end_fill,flow/fill.py,$(BUILD)/final/sealed.gds,$(BUILD)/final/front_end.gds)
-	$(call metal_fill,$(BUILD)/final/front_end.gds,$@)
+	$(call fill,flow/fill.py,$(BUILD)/final/sealed.gds,$(BUILD)/final/filled.gds)
+	$(call top_metal_fill,$(BUILD)/final/filled.gds,$@)
 
 .PHONY: gds
 gds: $(BUILD)/final/final.gds $(BUILD)/final/signoff.odb
