@@ -20,9 +20,6 @@ module arosa_host_bfm (
   // Controls and records
   // ====================================================================
 
-  // Inputs change on the falling edge and outputs are sampled there, so
-  // every transfer is decided half a cycle before the rising edge that
-  // moves it, whatever delta delays the pads add to the clock.
   byte unsigned send_queue[$];
   int           rx_gap_percent     = 0;
   int           tx_stall_percent   = 0;
@@ -32,7 +29,6 @@ module arosa_host_bfm (
   longint       bytes_sent         = 0;
   longint       bytes_received     = 0;
   longint       rx_stall_cycles    = 0;
-  realtime      last_sent_time     = 0;
   realtime      ready_rise_time    = 0;
   realtime      first_byte_time    = 0;
   realtime      release_time       = 0;
@@ -71,6 +67,9 @@ module arosa_host_bfm (
   // Host to chip
   // ====================================================================
 
+  // Inputs change on the falling edge and outputs are sampled there, so
+  // every transfer is decided half a cycle before the rising edge that
+  // moves it, whatever delta delays the pads add to the clock.
   logic ready_sampled = 1'b0;
   logic valid_driven  = 1'b0;
   logic gap           = 1'b0;
@@ -92,7 +91,6 @@ module arosa_host_bfm (
       valid_driven = 1'b0;
       void'(send_queue.pop_front());
       bytes_sent++;
-      last_sent_time = $realtime;
       if (first_byte_pending) begin
         first_byte_pending = 1'b0;
         first_byte_time    = $realtime;
@@ -100,7 +98,7 @@ module arosa_host_bfm (
     end
 
     if (!rst_n && rx_ready && $realtime > 100.0)
-      protocol_error($sformatf("host_rx_ready high while rst_n is low at %0t", $realtime));
+      protocol_error($sformatf("host_rx_ready high while rst_n is low at %0.0f ns", $realtime));
     if (rst_n && rx_ready && !ready_seen) begin
       ready_seen      = 1'b1;
       ready_rise_time = $realtime;
@@ -141,11 +139,11 @@ module arosa_host_bfm (
       void'(received.try_put(int'(data_seen)));
     end else if (valid_seen && rst_n && rst_seen) begin
       if (!tx_valid || tx_data !== data_seen)
-        protocol_error($sformatf("host_tx byte %02h withdrawn before it moved at %0t", data_seen, $realtime));
+        protocol_error($sformatf("host_tx byte %02h withdrawn before it moved at %0.0f ns", data_seen, $realtime));
     end
 
     if (!rst_n && tx_valid && $realtime > 100.0)
-      protocol_error($sformatf("host_tx_valid high while rst_n is low at %0t", $realtime));
+      protocol_error($sformatf("host_tx_valid high while rst_n is low at %0.0f ns", $realtime));
 
     if (tx_hold)
       ready_driven = 1'b0;

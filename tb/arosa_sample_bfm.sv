@@ -70,10 +70,6 @@ module arosa_sample_bfm (
       cooldown = 0;
   endfunction
 
-  function automatic int queued();
-    return pending.size();
-  endfunction
-
   // ====================================================================
   // Driver
   // ====================================================================

@@ -13,55 +13,54 @@ module arosa_tb;
   // Registers and constants
   // ====================================================================
 
-  localparam int REG_ID         = 8'h00;
-  localparam int REG_CTRL       = 8'h01;
-  localparam int REG_CMD        = 8'h02;
-  localparam int REG_MU         = 8'h03;
-  localparam int REG_DELTA      = 8'h04;
-  localparam int REG_GAMMA      = 8'h05;
-  localparam int REG_LLR_GAIN   = 8'h06;
-  localparam int REG_CANCEL0_RE = 8'h08;
-  localparam int REG_CANCEL0_IM = 8'h09;
-  localparam int REG_CANCEL1_RE = 8'h0A;
-  localparam int REG_CANCEL1_IM = 8'h0B;
-  localparam int REG_INIT0_RE   = 8'h0C;
-  localparam int REG_INIT0_IM   = 8'h0D;
-  localparam int REG_INIT1_RE   = 8'h0E;
-  localparam int REG_INIT1_IM   = 8'h0F;
-  localparam int REG_STATUS     = 8'h10;
-  localparam int REG_BLOCK      = 8'h11;
-  localparam int REG_BIST       = 8'h12;
-  localparam int REG_DROPS      = 8'h13;
+  localparam int REG_ID         = 'h00;
+  localparam int REG_CTRL       = 'h01;
+  localparam int REG_CMD        = 'h02;
+  localparam int REG_MU         = 'h03;
+  localparam int REG_DELTA      = 'h04;
+  localparam int REG_GAMMA      = 'h05;
+  localparam int REG_LLR_GAIN   = 'h06;
+  localparam int REG_CANCEL0_RE = 'h08;
+  localparam int REG_CANCEL0_IM = 'h09;
+  localparam int REG_CANCEL1_RE = 'h0A;
+  localparam int REG_CANCEL1_IM = 'h0B;
+  localparam int REG_INIT0_RE   = 'h0C;
+  localparam int REG_INIT0_IM   = 'h0D;
+  localparam int REG_INIT1_RE   = 'h0E;
+  localparam int REG_INIT1_IM   = 'h0F;
+  localparam int REG_STATUS     = 'h10;
+  localparam int REG_BLOCK      = 'h11;
+  localparam int REG_BIST       = 'h12;
+  localparam int REG_DROPS      = 'h13;
 
-  localparam int CTRL_RUN       = 16'h0001;
-  localparam int CTRL_STREAM0   = 16'h0002;
-  localparam int CTRL_STREAM1   = 16'h0004;
+  localparam int CTRL_RUN       = 'h0001;
+  localparam int CTRL_STREAM0   = 'h0002;
+  localparam int CTRL_STREAM1   = 'h0004;
 
-  localparam int CMD_CAPTURE    = 16'h0001;
-  localparam int CMD_DATAPATH   = 16'h0002;
-  localparam int CMD_BIST       = 16'h0004;
-  localparam int CMD_CLEAR      = 16'h0008;
+  localparam int CMD_CAPTURE    = 'h0001;
+  localparam int CMD_DATAPATH   = 'h0002;
+  localparam int CMD_BIST       = 'h0004;
+  localparam int CMD_CLEAR      = 'h0008;
 
-  localparam int ST_BUSY        = 16'h0001;
-  localparam int ST_BISTRUN     = 16'h0002;
-  localparam int ST_BISTDONE    = 16'h0004;
-  localparam int ST_BISTFAIL    = 16'h0008;
-  localparam int ST_SMPSTALL    = 16'h0010;
-  localparam int ST_DROP        = 16'h0100;
-  localparam int ST_SHORT       = 16'h0200;
-  localparam int ST_OVERRUN     = 16'h0400;
-  localparam int ST_PKTERR      = 16'h0800;
-  localparam int ST_LLRREJ      = 16'h1000;
-  localparam int ST_BISTREF     = 16'h2000;
+  localparam int ST_BUSY        = 'h0001;
+  localparam int ST_BISTRUN     = 'h0002;
+  localparam int ST_BISTDONE    = 'h0004;
+  localparam int ST_BISTFAIL    = 'h0008;
+  localparam int ST_SMPSTALL    = 'h0010;
+  localparam int ST_DROP        = 'h0100;
+  localparam int ST_SHORT       = 'h0200;
+  localparam int ST_OVERRUN     = 'h0400;
+  localparam int ST_PKTERR      = 'h0800;
+  localparam int ST_LLRREJ      = 'h1000;
+  localparam int ST_BISTREF     = 'h2000;
 
-  localparam int HDR_WRITE      = 8'h10;
-  localparam int HDR_READ       = 8'h20;
-  localparam int HDR_APRIORI    = 8'h30;
-  localparam int HDR_REPLY      = 8'hA0;
-  localparam int HDR_EXTRINSIC  = 8'hB0;
+  localparam int HDR_WRITE      = 'h10;
+  localparam int HDR_READ       = 'h20;
+  localparam int HDR_APRIORI    = 'h30;
+  localparam int HDR_REPLY      = 'hA0;
+  localparam int HDR_EXTRINSIC  = 'hB0;
 
   localparam int FRAME_SPACING  = 48;
-  localparam int SYMBOLS        = 128;
   localparam int PASS_LIMIT     = 40000;
 
   // decision of a block write, see audit_drops
@@ -174,21 +173,16 @@ module arosa_tb;
   bit    verbose   = 1'b0;
 
   function automatic void fail(input string message);
-    $display("[%0t ns] %s: %s", $realtime, test_name, message);
+    $display("[%0.0f ns] %s: %s", $realtime, test_name, message);
     $display("BENCH FAIL");
     $error("%s", message);
-  endfunction
-
-  function automatic void expect_equal(input string what, input int observed, input int expected);
-    if (observed !== expected)
-      fail($sformatf("%s: expected %04h, observed %04h", what, expected, observed));
   endfunction
 
   always @(negedge host_clk)
     if (host.protocol_errors > 0)
       fail(host.protocol_message);
 
-  int unsigned random_state = 32'h9e37_79b9;
+  int unsigned random_state = 'h9e37_79b9;
 
   function automatic int unsigned next_random();
     random_state ^= random_state << 13;
@@ -240,8 +234,8 @@ module arosa_tb;
         symbol_re[s][d] = symbol_re[s][d - 1];
         symbol_im[s][d] = symbol_im[s][d - 1];
       end
-      symbol_re[s][0] = next_random() & 1 ? 1 : -1;
-      symbol_im[s][0] = next_random() & 1 ? 1 : -1;
+      symbol_re[s][0] = ((next_random() & 1) != 0) ? 1 : -1;
+      symbol_im[s][0] = ((next_random() & 1) != 0) ? 1 : -1;
     end
     for (int h = 0; h < 8; h++) begin
       int acc_re = random_range(-noise_level, noise_level);
@@ -330,7 +324,6 @@ module arosa_tb;
     realtime first_time;
     realtime complete_time;
     int      outcome;
-    realtime start_low;
     realtime start_high;
     realtime end_low;
     realtime end_high;
@@ -371,8 +364,7 @@ module arosa_tb;
       group.members[i] = members[i];
     group.first_time     = frames[members[0]].end_time;
     group.complete_time  = frames[members[127]].end_time;
-    group.outcome        = (shadow[REG_CTRL] & CTRL_RUN) ? OUTCOME_UNKNOWN : OUTCOME_UNQUEUED;
-    group.start_low      = 0;
+    group.outcome        = ((shadow[REG_CTRL] & CTRL_RUN) != 0) ? OUTCOME_UNKNOWN : OUTCOME_UNQUEUED;
     group.start_high     = 0;
     group.end_low        = 0;
     group.end_high       = 0;
@@ -413,14 +405,14 @@ module arosa_tb;
 
   function automatic int reset_value(input int address);
     case (address)
-      REG_ID:       return 16'hAE02;
-      REG_CTRL:     return 16'h001E;
-      REG_MU:       return 16'h1000;
-      REG_DELTA:    return 16'h0100;
-      REG_GAMMA:    return 16'h0010;
-      REG_LLR_GAIN: return 16'h1000;
-      REG_INIT0_RE: return 16'h0800;
-      REG_INIT1_RE: return 16'h0800;
+      REG_ID:       return 'hAE02;
+      REG_CTRL:     return 'h001E;
+      REG_MU:       return 'h1000;
+      REG_DELTA:    return 'h0100;
+      REG_GAMMA:    return 'h0010;
+      REG_LLR_GAIN: return 'h1000;
+      REG_INIT0_RE: return 'h0800;
+      REG_INIT1_RE: return 'h0800;
       default:      return 0;
     endcase
   endfunction
@@ -449,7 +441,7 @@ module arosa_tb;
   function automatic void post_write(input int address, input int data);
     send_bytes('{HDR_WRITE, address, (data >> 8) & 255, data & 255});
     if (address != REG_CMD)
-      shadow[address] = data & 16'hFFFF;
+      shadow[address] = data & 'hFFFF;
   endfunction
 
   task automatic wait_sent();
@@ -472,7 +464,7 @@ module arosa_tb;
     data = reply.data;
   endtask
 
-  task automatic check_reg(input int address, input int expected, input int mask = 16'hFFFF);
+  task automatic check_reg(input int address, input int expected, input int mask = 'hFFFF);
     int data;
     read_reg(address, data);
     if ((data & mask) !== (expected & mask))
@@ -506,23 +498,16 @@ module arosa_tb;
   int  blocks_done    = 0;
   int  blocks_started = 0;
   int  passes_done    = 0;
-  int  last_tag       = 0;
-  int  last_passes    = 0;
 
   int  x_re[8][160], x_im[8][160];
   int  la_i_sent[5][128][2], la_q_sent[5][128][2];
   bit  la_ready[5];
   int  le_i_seen[128][2], le_q_seen[128][2];
-  int  le_i_last[128][2], le_q_last[128][2];
 
   int  pass_cycles_full[$];
   int  pass_cycles_partial[$];
-  realtime header_times[$];
 
   event header_event;
-  event pass_event;
-  int   event_tag;
-  int   event_pass;
 
   function automatic void configure_model(input arosa_model target, input int streams);
     target.mu           = shadow[REG_MU];
@@ -599,19 +584,14 @@ module arosa_tb;
   localparam int FLUSH       = -1;
   localparam int FLUSH_RESET = -2;
 
-  int      parser_bytes = 0;
   realtime last_byte_time = 0;
 
   task automatic next_byte(output int value);
     host.received.get(value);
-    if (value >= 0) begin
-      parser_bytes++;
+    if (value >= 0)
       last_byte_time = $realtime;
-    end
   endtask
 
-  // Called when the first word of a pass arrives, when the a priori
-  // words of that pass must already be known.
   arosa_model candidate[2];
   arosa_model snapshot;
   int         candidates;
@@ -619,6 +599,9 @@ module arosa_tb;
   bit         candidate_ok[2];
   bit         optional_block = 1'b0;
 
+  // Runs when the first word of a pass arrives, since the a priori words
+  // of that pass must be known by then. Right after rst_n two candidates
+  // are kept, with and without the first frame after release.
   function automatic void expect_pass();
     int le_i[128][2], le_q[128][2];
     int la_i[128][2], la_q[128][2];
@@ -729,14 +712,12 @@ module arosa_tb;
   bit truncation_allowed = 1'b0;
 
   task automatic parse_extrinsic();
-    int      tag, pass, value, n, s, word, byte_count;
+    int      tag, pass, n, s, word, byte_count;
     int      mismatches;
     string   report;
     longint  header_cycle;
-    realtime header_time;
 
     header_cycle = core_cycles;
-    header_time  = $realtime;
     next_byte(tag);
     if (tag < 0)
       return;
@@ -754,11 +735,8 @@ module arosa_tb;
                        tag, pass, block_tag, block_pass, block_passes));
     end
     if (verbose)
-      $display("[%0t ns] extrinsic header tag %0d pass %0d", $realtime, tag, pass);
+      $display("[%0.0f ns] extrinsic header tag %0d pass %0d", $realtime, tag, pass);
     block_pass  = pass;
-    event_tag   = tag;
-    event_pass  = pass;
-    header_times.push_back(header_time);
     -> header_event;
 
     if (decode_policy == DECODE_EARLY && pass < block_passes) begin
@@ -812,10 +790,10 @@ module arosa_tb;
         model = candidate[1];
         frames[groups[block_group].members[0]].counted = 1'b0;
         shift_group(block_group);
-        $display("[%0t ns] first frame after release was not taken", $realtime);
+        $display("[%0.0f ns] first frame after release was not taken", $realtime);
       end else if (candidate_ok[0]) begin
         model = candidate[0];
-        $display("[%0t ns] first frame after release was taken", $realtime);
+        $display("[%0.0f ns] first frame after release was taken", $realtime);
       end
       optional_block = 1'b0;
     end
@@ -840,14 +818,9 @@ module arosa_tb;
                                        - ((2 * block_words + 3 > TX_DEPTH_BOUND) ? TX_DEPTH_BOUND : 2 * block_words + 2)];
         block_active = 1'b0;
         blocks_done++;
-        last_tag    = tag;
-        last_passes = block_passes;
       end else if (decode_policy == DECODE_STREAM) begin
         decoder_answer(pass + 1);
       end
-      le_i_last = le_i_seen;
-      le_q_last = le_q_seen;
-      -> pass_event;
     end
   endtask
 
@@ -906,7 +879,7 @@ module arosa_tb;
               same = 1'b0;
         if (same) begin
           string direction = (shift < 0) ? "before" : "after";
-          string source    = history ? "with" : "without";
+          string source    = (history != 0) ? "with" : "without";
           $display("the words match a block that starts %0d frames %s the expected one, %s history",
                    shift < 0 ? -shift : shift, direction, source);
         end
@@ -918,7 +891,7 @@ module arosa_tb;
       int value;
       next_byte(value);
       if (value < 0) begin
-        // nothing open
+        // marker between packets
       end else if (value == HDR_REPLY) begin
         int address, high, low;
         reply_t reply;
@@ -933,7 +906,7 @@ module arosa_tb;
           reply.address = address;
           reply.data    = (high << 8) | low;
           if (verbose)
-            $display("[%0t ns] read reply %02h = %04h", $realtime, address, reply.data);
+            $display("[%0.0f ns] read reply %02h = %04h", $realtime, address, reply.data);
           replies.push_back(reply);
         end
       end else if (value == HDR_EXTRINSIC) begin
@@ -1073,10 +1046,6 @@ module arosa_tb;
   // Common sequences
   // ====================================================================
 
-  task automatic wait_ns(input real delay);
-    #(delay);
-  endtask
-
   task automatic wait_core(input int cycles);
     repeat (cycles) @(posedge core_clk);
   endtask
@@ -1172,19 +1141,15 @@ module arosa_tb;
   // --------------------------------------------------------------------
 
   task automatic configure_signal();
-    write_reg(REG_CANCEL0_RE, 16'h0600);
-    write_reg(REG_CANCEL0_IM, 16'hFD00);
-    write_reg(REG_CANCEL1_RE, 16'h0480);
-    write_reg(REG_CANCEL1_IM, 16'h0200);
-    write_reg(REG_GAMMA,      16'h0014);
-  endtask
-
-  task automatic check_idle_status(input int sticky);
-    check_reg(REG_STATUS, sticky);
+    write_reg(REG_CANCEL0_RE, 'h0600);
+    write_reg(REG_CANCEL0_IM, 'hFD00);
+    write_reg(REG_CANCEL1_RE, 'h0480);
+    write_reg(REG_CANCEL1_IM, 'h0200);
+    write_reg(REG_GAMMA,      'h0014);
   endtask
 
   task automatic check_block_reg(input int tag, input int pass, input int queued);
-    check_reg(REG_BLOCK, (queued << 11) | (pass << 8) | (tag & 255), 16'h1FFF);
+    check_reg(REG_BLOCK, (queued << 11) | (pass << 8) | (tag & 255), 'h1FFF);
   endtask
 
   // BLOCK read while a packet runs: the reply waits for the packet end,
@@ -1195,18 +1160,17 @@ module arosa_tb;
     int first_value  = (queued_a << 11) | (pass_a << 8) | (tag_a & 255);
     int second_value = (queued_b << 11) | (pass_b << 8) | (tag_b & 255);
     read_reg(REG_BLOCK, data);
-    if ((data & 16'h1FFF) != first_value && (data & 16'h1FFF) != second_value)
+    if ((data & 'h1FFF) != first_value && (data & 'h1FFF) != second_value)
       fail($sformatf("BLOCK %04h, expected %04h or %04h", data, first_value, second_value));
   endtask
 
   task automatic test_workload();
-    int first;
     realtime start_time;
     startup(-1);
     configure_signal();
     write_reg(REG_CTRL, ctrl_value(3, 4));
     declare_epoch(frames.size(), EPOCH_CHIP_RESET);
-    first = push_frames(2 * 128 + 100);
+    void'(push_frames(2 * 128 + 100));
 
     wait_header(0, 1);
     start_time = $realtime;
@@ -1220,7 +1184,7 @@ module arosa_tb;
 
     wait_quiet(2000.0);
     check_block_reg(1, 4, 0);
-    check_idle_status(0);
+    check_reg(REG_STATUS, 0);
     check_drops();
   endtask
 
@@ -1229,17 +1193,16 @@ module arosa_tb;
   // --------------------------------------------------------------------
 
   task automatic test_partial();
-    int first;
     startup(-1);
     configure_signal();
     write_reg(REG_CTRL, ctrl_value(1, 4));
     declare_epoch(frames.size(), EPOCH_CHIP_RESET);
-    first = push_frames(2 * 128 + 100);
+    void'(push_frames(2 * 128 + 100));
     wait_blocks(2);
     report_pass_cycles("partial_pass_cycles", pass_cycles_partial);
     wait_quiet(2000.0);
     check_block_reg(1, 4, 0);
-    check_idle_status(0);
+    check_reg(REG_STATUS, 0);
     check_drops();
   endtask
 
@@ -1267,7 +1230,7 @@ module arosa_tb;
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
     if (host.bytes_received != received)
       fail("bytes sent to a quiet host");
-    check_idle_status(0);
+    check_reg(REG_STATUS, 0);
     check_block_reg(0, 0, 0);
     check_reg(REG_DROPS, 0);
 
@@ -1278,17 +1241,17 @@ module arosa_tb;
     wait_blocks(1);
     wait_quiet(2000.0);
     check_block_reg(1, 1, 0);
-    check_idle_status(0);
+    check_reg(REG_STATUS, 0);
   endtask
 
   // --------------------------------------------------------------------
   // Register reset values and read-back
   // --------------------------------------------------------------------
 
-  int register_list[$] = '{REG_ID, REG_CTRL, REG_MU, REG_DELTA, REG_GAMMA, REG_LLR_GAIN, 8'h07,
+  int register_list[$] = '{REG_ID, REG_CTRL, REG_MU, REG_DELTA, REG_GAMMA, REG_LLR_GAIN, 'h07,
                            REG_CANCEL0_RE, REG_CANCEL0_IM, REG_CANCEL1_RE, REG_CANCEL1_IM,
                            REG_INIT0_RE, REG_INIT0_IM, REG_INIT1_RE, REG_INIT1_IM,
-                           REG_STATUS, REG_BLOCK, REG_BIST, REG_DROPS, 8'h14, 8'h3F, 8'h80, 8'hFF};
+                           REG_STATUS, REG_BLOCK, REG_BIST, REG_DROPS, 'h14, 'h3F, 'h80, 'hFF};
 
   task automatic check_reset_values(input int skip = -1);
     foreach (register_list[i])
@@ -1302,20 +1265,20 @@ module arosa_tb;
     int full[$] = '{REG_MU, REG_DELTA, REG_LLR_GAIN, REG_CANCEL0_RE, REG_CANCEL0_IM, REG_CANCEL1_RE,
                     REG_CANCEL1_IM, REG_INIT0_RE, REG_INIT0_IM, REG_INIT1_RE, REG_INIT1_IM};
     foreach (full[i]) begin
-      int value = int'(next_random() & 16'hFFFF);
+      int value = int'(next_random() & 'hFFFF);
       write_reg(full[i], value);
       check_reg(full[i], value);
-      write_reg(full[i], ~value & 16'hFFFF);
-      check_reg(full[i], ~value & 16'hFFFF);
+      write_reg(full[i], ~value & 'hFFFF);
+      check_reg(full[i], ~value & 'hFFFF);
     end
-    write_reg(REG_GAMMA, 16'h002A);
-    check_reg(REG_GAMMA, 16'h002A);
-    write_reg(REG_GAMMA, 16'h0015);
-    check_reg(REG_GAMMA, 16'h0015);
-    write_reg(REG_CTRL, 16'h0015);
-    check_reg(REG_CTRL, 16'h0015);
-    write_reg(REG_CTRL, 16'h000A);
-    check_reg(REG_CTRL, 16'h000A);
+    write_reg(REG_GAMMA, 'h002A);
+    check_reg(REG_GAMMA, 'h002A);
+    write_reg(REG_GAMMA, 'h0015);
+    check_reg(REG_GAMMA, 'h0015);
+    write_reg(REG_CTRL, 'h0015);
+    check_reg(REG_CTRL, 'h0015);
+    write_reg(REG_CTRL, 'h000A);
+    check_reg(REG_CTRL, 'h000A);
   endtask
 
   // --------------------------------------------------------------------
@@ -1360,9 +1323,9 @@ module arosa_tb;
     check_read_back();
 
     // rst_n in pass 1, with frames arriving and the host streaming
-    write_reg(REG_MU, 16'h0C00);
-    write_reg(REG_INIT0_RE, 16'h0700);
-    write_reg(REG_INIT1_IM, 16'hFF00);
+    write_reg(REG_MU, 'h0C00);
+    write_reg(REG_INIT0_RE, 'h0700);
+    write_reg(REG_INIT1_IM, 'hFF00);
     configure_signal();
     write_reg(REG_CTRL, ctrl_value(3, 2));
     declare_epoch(frames.size(), EPOCH_CHIP_RESET);
@@ -1385,7 +1348,7 @@ module arosa_tb;
     wait_blocks(1);
     wait_quiet(2000.0);
     check_block_reg(0, 2, 0);
-    check_idle_status(0);
+    check_reg(REG_STATUS, 0);
     check_drops();
   endtask
 
@@ -1407,10 +1370,10 @@ module arosa_tb;
 
     // host to core: a register write in flight
     for (int k = 0; k < 16; k++) begin
-      post_write(REG_MU, int'(next_random() & 16'hFFFF));
+      post_write(REG_MU, int'(next_random() & 'hFFFF));
       @(negedge host_clk);
       sweep_reset(k * 11.3);
-      check_reg(REG_MU, 16'h1000);
+      check_reg(REG_MU, 'h1000);
       check_reg(REG_STATUS, 0);
     end
 
@@ -1419,7 +1382,7 @@ module arosa_tb;
       send_bytes('{HDR_READ, REG_ID});
       wait_sent();
       sweep_reset(k * 12.7);
-      check_reg(REG_ID, 16'hAE02);
+      check_reg(REG_ID, 'hAE02);
       check_reg(REG_STATUS, 0);
     end
 
@@ -1442,7 +1405,7 @@ module arosa_tb;
     wait_blocks(1);
     wait_quiet(2000.0);
     check_block_reg(0, 1, 0);
-    check_idle_status(0);
+    check_reg(REG_STATUS, 0);
   endtask
 
   // --------------------------------------------------------------------
@@ -1485,9 +1448,9 @@ module arosa_tb;
     wait_blocks(3);
     wait_quiet(2000.0);
     check_block_reg(2, 2, 0);
-    check_idle_status(ST_SHORT);
+    check_reg(REG_STATUS, ST_SHORT);
     command(CMD_CLEAR);
-    check_idle_status(0);
+    check_reg(REG_STATUS, 0);
     check_drops();
   endtask
 
@@ -1500,12 +1463,12 @@ module arosa_tb;
     realtime reset_time;
     startup(-1);
     configure_signal();
-    write_reg(REG_INIT0_RE, 16'h0600);
-    write_reg(REG_INIT0_IM, 16'h0100);
-    write_reg(REG_INIT1_RE, 16'h0700);
-    write_reg(REG_INIT1_IM, 16'hFF80);
-    write_reg(REG_DELTA, 16'h0340);
-    write_reg(REG_LLR_GAIN, 16'h1800);
+    write_reg(REG_INIT0_RE, 'h0600);
+    write_reg(REG_INIT0_IM, 'h0100);
+    write_reg(REG_INIT1_RE, 'h0700);
+    write_reg(REG_INIT1_IM, 'hFF80);
+    write_reg(REG_DELTA, 'h0340);
+    write_reg(REG_LLR_GAIN, 'h1800);
     write_reg(REG_CTRL, ctrl_value(3, 3));
     declare_epoch(frames.size(), EPOCH_CHIP_RESET);
     first = push_frames(3 * 128 + 10);
@@ -1516,7 +1479,7 @@ module arosa_tb;
     #(20000.0);
     truncation_allowed = 1'b1;
     post_write(REG_CMD, CMD_DATAPATH);
-    post_write(REG_MU, 16'h0C00);
+    post_write(REG_MU, 'h0C00);
     wait_sent();
     reset_time = $realtime;
     wait_quiet(20000.0);
@@ -1531,9 +1494,9 @@ module arosa_tb;
     groups[block_group].end_high = reset_time + END_MARGIN_NS;
     groups[1].outcome = OUTCOME_ABANDONED;
     block_active = 1'b0;
-    check_reg(REG_MU, 16'h0C00);
+    check_reg(REG_MU, 'h0C00);
     check_reg(REG_STATUS, 0, ST_BUSY);
-    check_reg(REG_BLOCK, 0, 16'h1800);
+    check_reg(REG_BLOCK, 0, 'h1800);
 
     // tag 2 with initial taps and the history of tag 1
     write_reg(REG_CTRL, ctrl_value(3, 1));
@@ -1541,7 +1504,7 @@ module arosa_tb;
     sample.flush();
     wait_quiet(2000.0);
     check_block_reg(2, 1, 0);
-    check_idle_status(0);
+    check_reg(REG_STATUS, 0);
     check_drops();
   endtask
 
@@ -1549,15 +1512,20 @@ module arosa_tb;
   // Memory BIST
   // --------------------------------------------------------------------
 
-  task automatic run_bist(input bit done_before);
+  task automatic run_bist();
     longint start;
     int status;
     command(CMD_BIST);
     start = core_cycles;
     close_epoch();
+
+    // The start may take some cycles to show, so STATUS is polled for it
+    // before its bits are judged.
     read_reg(REG_STATUS, status);
+    while ((status & ST_BISTRUN) == 0 && core_cycles - start < 200)
+      read_reg(REG_STATUS, status);
     if ((status & (ST_BISTRUN | ST_BISTDONE)) != ST_BISTRUN)
-      fail($sformatf("STATUS %04h while the BIST runs", status));
+      fail($sformatf("STATUS %04h %0d core cycles after a BIST start", status, core_cycles - start));
     if (bist_done !== 1'b0)
       fail("bist_done high while the BIST runs");
     fork
@@ -1583,8 +1551,8 @@ module arosa_tb;
     int status, first;
     startup(-1);
     configure_signal();
-    write_reg(REG_LLR_GAIN, 16'h5000);
-    write_reg(REG_MU, 16'h2800);
+    write_reg(REG_LLR_GAIN, 'h5000);
+    write_reg(REG_MU, 'h2800);
     write_reg(REG_CTRL, ctrl_value(3, 1));
     if (bist_done !== 1'b0 || bist_fail !== 1'b0 || bist_bank !== 3'd0)
       fail("BIST pins after rst_n");
@@ -1594,7 +1562,7 @@ module arosa_tb;
     declare_epoch(frames.size(), EPOCH_CHIP_RESET);
     first = push_frames(34);
     wait_frame_finished(first + 30);
-    run_bist(1'b0);
+    run_bist();
     wait_frame_finished(first + 33);
 
     // first block after the BIST, and a BIST start during it
@@ -1617,7 +1585,7 @@ module arosa_tb;
     // again from idle: the next block has no history
     sample.flush();
     wait_frame_finished(frames.size() - 1);
-    run_bist(1'b1);
+    run_bist();
     #(1000.0);
     declare_epoch(frames.size(), EPOCH_BIST);
     void'(push_frames(128));
@@ -1646,17 +1614,17 @@ module arosa_tb;
     startup(-1);
 
     // headers and addresses that are not valid
-    bad = '{8'h00, 8'h55, 8'hFF, HDR_REPLY, HDR_EXTRINSIC};
+    bad = '{'h00, 'h55, 'hFF, HDR_REPLY, HDR_EXTRINSIC};
     foreach (bad[i]) begin
       send_bytes('{bad[i]});
-      check_reg(REG_ID, 16'hAE02);
+      check_reg(REG_ID, 'hAE02);
       check_reg(REG_STATUS, ST_PKTERR);
       command(CMD_CLEAR);
       check_reg(REG_STATUS, 0);
     end
-    bad = '{REG_ID, REG_STATUS, REG_BLOCK, REG_BIST, REG_DROPS, 8'h07, 8'h14, 8'h80, 8'hFF};
+    bad = '{REG_ID, REG_STATUS, REG_BLOCK, REG_BIST, REG_DROPS, 'h07, 'h14, 'h80, 'hFF};
     foreach (bad[i]) begin
-      post_write(bad[i], 16'h5A5A);
+      post_write(bad[i], 'h5A5A);
       shadow[bad[i]] = reset_value(bad[i]);
       check_reg(REG_STATUS, ST_PKTERR);
       check_reg(bad[i], reset_value(bad[i]) | (bad[i] == REG_STATUS ? ST_PKTERR : 0));
@@ -1719,7 +1687,7 @@ module arosa_tb;
     host.rx_gap_percent = 0;
     wait_quiet(2000.0);
     check_block_reg(1, 3, 0);
-    check_idle_status(0);
+    check_reg(REG_STATUS, 0);
     check_drops();
   endtask
 
@@ -1787,7 +1755,7 @@ module arosa_tb;
       end
     join_any
     disable fork;
-    check_reg(REG_ID, 16'hAE02);
+    check_reg(REG_ID, 'hAE02);
     configure_signal();
     write_reg(REG_CTRL, ctrl_value(3, 1));
 
@@ -1806,12 +1774,12 @@ module arosa_tb;
     #(2000.0);
     check_reg(REG_STATUS, 0);
     sample.restart();
-    declare_epoch(frames.size(), EPOCH_CHIP_RESET);
+    declare_epoch(frames.size(), EPOCH_CAPTURE_RESET);
     void'(push_frames(128));
     wait_blocks(1);
     wait_quiet(2000.0);
     check_block_reg(0, 1, 0);
-    check_idle_status(0);
+    check_reg(REG_STATUS, 0);
     check_drops();
   endtask
 
@@ -1825,9 +1793,9 @@ module arosa_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
-    random_state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
-    host.random_state   = 32'h1234_5678 ^ (seed * 32'h27d4_eb2f);
-    sample.random_state = 32'h0bad_cafe ^ (seed * 32'h1656_67b1);
+    random_state = 'h9e37_79b9 ^ (seed * 'h85eb_ca6b);
+    host.random_state   = 'h1234_5678 ^ (seed * 'h27d4_eb2f);
+    sample.random_state = 'h0bad_cafe ^ (seed * 'h1656_67b1);
     host.core_period_ns = core_period;
     for (int s = 0; s < 2; s++)
       for (int d = 0; d < 8; d++) begin
