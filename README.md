@@ -15,24 +15,23 @@ supply pair on each edge.
 
 ## Status
 
-The chip is **not signed off**. The last whole sign-off (run R04, commit
-23b38c6) ended SIGNOFF OPEN: 27 checks pass, and two stay open in
+The chip is **not signed off**. The last whole sign-off (run R05, a clean
+clone of commit 59c0f45, the frozen RTL) ended SIGNOFF OPEN: 27 checks
+pass, and two stay open in
 `signoff/pending` (mutant score and metal coverage), with the two power
 ratios of the project's own check. The RTL is frozen
-(see below); the only RTL change after run R04 makes STATUS show a BIST
-as running from its accepted start. Figures come from run R04 unless a
-row names another run.
+(see below). Figures come from run R05 unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Standard cells | planned 32,000, ceiling 64,000 | 40,853 at LANES = 2 (53,030 at 3), 42,537 with buffers | R01, R04 |
+| Standard cells | planned 32,000, ceiling 64,000 | 40,853 at LANES = 2 (53,030 at 3), 42,609 with buffers | R01, R05 |
 | Pass over a 128-symbol block | < 40,000 cycles | 33,972 cycles (full load), 25,780 at LANES = 3 | bench workload |
-| Setup, every mode and corner | >= 0 | +1.045 ns | R04 |
-| Hold, every mode and corner | >= 0 | +0.065 ns | R04 |
-| core_clk insertion delay from the pad | <= 3.5 ns | 2.28 ns | R04, `make clock-check` |
-| core_clk skew, SRAM clock pins included | <= 0.6 ns | 0.39 ns | R04, `make clock-check` |
-| Static IR drop at full load | <= 1.6% | 0.32% VDD, 0.31% VSS | R04 |
-| Full-load power, slow corner | -- | 52.6 mW | R04 |
+| Setup, every mode and corner | >= 0 | +1.106 ns | R05 |
+| Hold, every mode and corner | >= 0 | +0.035 ns | R05 |
+| core_clk insertion delay from the pad | <= 3.5 ns | 2.40 ns | R05, `make clock-check` |
+| core_clk skew, SRAM clock pins included | <= 0.6 ns | 0.35 ns | R05, `make clock-check` |
+| Static IR drop at full load | <= 1.6% | 0.32% VDD, 0.31% VSS (passes in R05) | R04 |
+| Full-load power, slow corner | -- | 52.7 mW | R05 |
 | Idle standard-cell power | <= 15% of full load | 28.0% (10.9 of 38.9 mW), open | `make power`, R04 layout |
 | Partial-load core power | <= 60% of full load | 61.3% at the same block rate, open | `make power`, R04 layout |
 | Die | about 2,700 um | 2,700 x 2,700 um | R02 |
@@ -40,9 +39,9 @@ row names another run.
 | Scan chains | 8 of equal length | 718 or 719 flip-flops, all shifted in simulation | `make scan-sim` |
 | Memory BIST | all 7 macros | passes on the final netlist in 5,141 cycles | `make bist-sim` |
 | Control outputs after reset | never unknown | none unknown | `make xcheck` |
-| Coverage | 90% lines and branches | passes | R04 |
-| Mutants caught | 85% (all), 70% (control) | 73% (open), control passes | R04 |
-| DRC, LVS | clean | LVS clean; DRC open on Metal2 to Metal5 coverage in 800 um windows | R04 |
+| Coverage | 90% lines and branches | passes | R05 |
+| Mutants caught | 85% (all), 70% (control) | 23 of 30, 77% (open); control passes | R05 |
+| DRC, LVS | clean | LVS clean; DRC open on Metal2 to Metal5 coverage in 800 um windows (the reworked fill passes the kit's density deck alone) | R05 |
 
 ## RTL freeze
 
@@ -96,10 +95,15 @@ variant in a folder of its own.
   clock pins and tree branches of the host link, sequencer and capture,
   which synthesis does not yet gate at the leaves; the lane gates stay
   open for a whole block at partial load.
-- Mutants: 22 of 30 caught against 85%; the survivors need runs that
+- Mutants: 23 of 30 caught against 85%; the survivors need runs that
   reset pipeline registers while they hold other values.
-- DRC: Metal2 to Metal5 coverage under 25% in some 800 um windows; the
-  metal fill step is being reworked.
+- The testbench polls STATUS for up to 200 cycles after a BIST start
+  before it expects BISTRUN, since the specification gives no latency
+  for it; the RTL now shows BISTRUN three cycles after the command.
+- DRC: Metal2 to Metal5 coverage under 25% in some 800 um windows in
+  run R05. The fill step was reworked after it (commit 4ebe894) and
+  passes the kit's density deck on its own build; it has not been
+  through a whole sign-off yet.
 - Global route overflow of 18 edges by one track near the east ends of
   the sample strips; the detailed route is clean.
 - Hand-off views: the GDS, DEF and netlist are built by `make gds`; the
