@@ -80,3 +80,9 @@ load_ff   = 10000.0
 [[goal]]
 figure = "bench_pass_cycles"
 max    = 40000
+
+# Outline fixed at RTL freeze: a square die of 2,700 um, set by the
+# 60-pad ring around a core sized from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 7290000
