@@ -395,7 +395,10 @@ With ``test_mode`` = 1 every domain takes its reset straight from
 CMD bit 2 starts a March C- test of all seven macros, each through its
 BIST port. It is refused (STATUS.BISTREF) while a block is in process or
 queued. While it runs, every root clock gate is open, the capture unit is
-held in reset and STATUS.BISTRUN is 1. It takes about 5,200 core cycles. At
+held in reset and STATUS.BISTRUN is 1. The start is decided before the
+link takes the next packet, so a STATUS read in any later packet shows
+either BISTRUN (or BISTDONE, once the test has ended) or the sticky
+BISTREF of a refused start, never neither. It takes about 5,200 core cycles. At
 the end ``bist_done`` and STATUS.BISTDONE rise, ``bist_fail`` shows
 whether any macro failed and ``bist_bank`` gives the lowest failing index
 (0 to 3 sample banks, 4 and 5 the tap banks of lanes 0 and 1, 6 the LLR
