@@ -29,7 +29,17 @@ adder tree, the canceller subtracts the other stream's newest soft
 symbol times a coefficient, and the soft mapper forms the extrinsic LLR,
 the soft symbol, the error and the scaled error for the next sweep.
 
-The units are listed below with the cell counts planned for them.
+The units are listed below with their planned cell counts. The first
+estimate was 32,000 cells, 18,000 of them in the lanes. The first synthesis
+(run R01) came to 40,853 cells at two lanes without buffers, so the
+planned size is now about 41,000 cells at ``LANES`` = 2, split by unit as
+that run counted it. The excess of about 8,900 cells has three causes.
+Each lane holds nine multipliers at the full widths of the arithmetic (a
+16 x 12 multiplier alone is about 710 cells), the capture unit keeps its
+four-frame FIFO and frame register in flip-flops, and the adder tree and
+canceller sum and scale 38-bit values exactly. The BIST controller is
+smaller than first estimated, because its collars are counted in the
+memory wrappers.
 
 .. list-table::
    :header-rows: 1
@@ -39,21 +49,21 @@ The units are listed below with the cell counts planned for them.
      - Cells
      - Function
    * - ``arosa_capture``
-     - 1,500
+     - 3,700
      - Frame deserializer in ``smp_clk``, four-frame asynchronous FIFO
        to ``core_clk``, capture reset handshake
    * - ``arosa_lane`` (x2)
-     - 9,000 each
+     - 10,800 each
      - Tap read, proportionate NLMS update, tap write, complex MAC,
        regressor energy
    * - ``arosa_adder_tree``
-     - 500
+     - 1,900
      - Exact sum of the lane partial sums
    * - ``arosa_canceller``
-     - 1,000
+     - 2,800
      - Scaling of the filter output and cross-stream cancellation
    * - ``arosa_soft_mapper``
-     - 3,500
+     - 3,600
      - Extrinsic LLR, soft symbol, error, reciprocal of the energy,
        scaled error
    * - ``arosa_host_link``
@@ -61,16 +71,19 @@ The units are listed below with the cell counts planned for them.
      - Byte link each way with asynchronous FIFOs, packet parser and
        builder, registers
    * - ``arosa_sequencer``
-     - 1,500
+     - 2,700
      - Blocks, passes and symbols, sweep schedule, ring and queue, bank
        access, clock gate enables
    * - ``arosa_mbist``
-     - 2,000
+     - 250
      - March C- controller and a collar at each macro
    * - ``arosa_clocking``
-     - 500
+     - 50
      - Root clock gates, test clock muxes, reset synchronizers, scan
        output mux
+   * - SRAM wrappers and glue
+     - 600
+     - BIST collars, read registers at the macro pins, top-level wiring
 
 SRAMs, clock gates, clock muxes and synchronizers are used only through
 the wrappers ``arosa_sram_sample``, ``arosa_sram_tap``,
