@@ -30,7 +30,7 @@ proc finish {report {table {}} {details {}}} {
     foreach line [concat $table $::results [list $verdict] $details] { puts $out $line }
     close $out
     foreach line [concat $table $::results [list $verdict]] { puts $line }
-    if {$::failed} { exit 1 }
+    exit [expr {$::failed ? 1 : 0}]
 }
 
 proc mw {watts} { format %.3f [expr {$watts * 1e3}] }
