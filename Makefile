@@ -395,3 +395,8 @@ power: $(if $(POWER_MISSING),power-missing,$(foreach run,$(POWER_RUNS),$(POWER)/
 power-missing:
 	@printf 'missing input: %s\n' $(POWER_MISSING)
 	@exit 1
+
+# The ratios and report alone, from the figures already in POWER
+.PHONY: power-summary
+power-summary:
+	$(POWER_ENV) POWER_RUN= sta -no_init -no_splash -exit scripts/power.tcl
