@@ -400,3 +400,6 @@ power-missing:
 .PHONY: power-summary
 power-summary:
 	$(POWER_ENV) POWER_RUN= sta -no_init -no_splash -exit scripts/power.tcl
+
+# ================================================================ hand-off views
+include flow/handoff.mk

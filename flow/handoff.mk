@@ -1,0 +1,108 @@
+# ----------------------------------------------------------------------
+# handoff.mk
+# Hand-off views of the routed chip
+# ----------------------------------------------------------------------
+
+# ================================================================ views
+# Every view is built from the final database into $(HANDOFF).
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_WORK    := $(BUILD)/reports/handoff
+HANDOFF_DB      := $(BUILD)/final/final.odb
+HANDOFF_MODES   := func shift bist
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds \
+                 $(HANDOFF)/$(TOP).v \
+                 $(HANDOFF)/$(TOP).lef \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib) \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef) \
+                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
+
+# Kit views of each corner, the typical one as the slow and fast ones are
+# taken: cells from the platform, pads and SRAMs from the kit
+KIT_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                $(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                $(foreach macro,$(MACROS),$(call macro_view,$(macro),lib,_typ_1p20V_25C.lib))
+
+HANDOFF_LIBS_slow_1p08V_125C := $(KIT_SLOW_LIBS)
+HANDOFF_LIBS_typ_1p20V_25C   := $(KIT_TYP_LIBS)
+HANDOFF_LIBS_fast_1p32V_m40C := $(KIT_FAST_LIBS)
+
+# Wire capacitance of each corner against the flow's nominal extraction
+# rules. Sign-off times the slow corner with 12% more and the fast corner
+# with 12% less, and the views follow it.
+HANDOFF_CAP_slow_1p08V_125C := 1.12
+HANDOFF_CAP_typ_1p20V_25C   := 1
+HANDOFF_CAP_fast_1p32V_m40C := 0.88
+
+.SECONDARY: $(HANDOFF_VIEWS) \
+            $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc-$(mode).inputs) \
+            $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/spef-$(corner).inputs $(HANDOFF_WORK)/lib-$(corner).inputs)
+
+# ================================================================ layout and netlist
+$(HANDOFF)/$(TOP).gds: $(BUILD)/final/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).v: $(HANDOFF_DB)
+	mkdir -p $(@D)
+	cp $(BUILD)/final/final.v $@
+
+$(HANDOFF_WORK)/lef.inputs: $(HANDOFF_DB) flow/handoff_lef.tcl flow/stamp.tcl $(FLOW_COMMON) FORCE
+	$(call inputs,$(KIT_LEFS))
+$(HANDOFF)/$(TOP).lef: $(HANDOFF_WORK)/lef.inputs
+	mkdir -p $(@D)
+	$(call layout,flow/handoff_lef.tcl,$(HANDOFF_DB),$@,$(HANDOFF_WORK)/lef)
+
+# ================================================================ constraints
+# Each mode's SDC as the timer reads it, in one file with clocks
+# propagated
+$(HANDOFF_WORK)/sdc-%.inputs: $(HANDOFF_DB) $(SDC_FILES) flow/handoff_sdc.tcl flow/stamp.tcl $(FLOW_COMMON) FORCE
+	$(call inputs,$* $(KIT_SLOW_LIBS))
+$(HANDOFF)/$(TOP)_%.sdc: export HANDOFF_MODE = $*
+$(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF_WORK)/sdc-%.inputs
+	mkdir -p $(@D)
+	$(call layout,flow/handoff_sdc.tcl,$(HANDOFF_DB),$@,$(HANDOFF_WORK)/sdc-$*,constraints/$(DESIGN)_$*.sdc)
+
+# The timing models are written without the board's drivers, which would
+# count into every arc, and without the derates and clock uncertainty,
+# which the design that places the chip applies to them.
+HANDOFF_MODEL_SDC := $(HANDOFF_WORK)/model.sdc
+HANDOFF_DROPPED   := set_driving_cell|set_timing_derate|set_clock_uncertainty
+
+$(HANDOFF_MODEL_SDC): $(HANDOFF)/$(TOP)_func.sdc
+	mkdir -p $(@D)
+	! grep -E '^($(HANDOFF_DROPPED)) .*\\$$' $<
+	grep -v -E '^($(HANDOFF_DROPPED)) ' $< > $@
+
+# ================================================================ parasitics
+# One extraction at the nominal rules, scaled for each corner in the
+# capacitance unit of its SPEF header
+$(HANDOFF_WORK)/spef.inputs: $(HANDOFF_DB) flow/handoff_spef.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(FLOW_COMMON) FORCE
+	$(call inputs,$(KIT_LEFS))
+$(HANDOFF_WORK)/nominal.spef: $(HANDOFF_WORK)/spef.inputs
+	$(call layout,flow/handoff_spef.tcl,$(HANDOFF_DB),$@,$(HANDOFF_WORK)/spef)
+
+$(HANDOFF_WORK)/spef-%.inputs: $(HANDOFF_WORK)/nominal.spef FORCE
+	$(call inputs,$(HANDOFF_CAP_$*))
+$(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_WORK)/spef-%.inputs
+	$(if $(HANDOFF_CAP_$*),,$(error no wire capacitance is given for corner $*))
+	mkdir -p $(@D)
+	head -20 $(HANDOFF_WORK)/nominal.spef | grep -qx '\*C_UNIT 1 PF'
+	sed -e '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(HANDOFF_CAP_$*) PF/' $(HANDOFF_WORK)/nominal.spef > $@
+
+# ================================================================ timing models
+# Each corner in a session of its own
+$(HANDOFF_WORK)/lib-%.inputs: $(HANDOFF_DB) $(HANDOFF_MODEL_SDC) $(HANDOFF)/$(TOP)_%.spef \
+                              flow/handoff_lib.tcl flow/stamp.tcl $(FLOW_COMMON) FORCE
+	$(call inputs,$* $(HANDOFF_LIBS_$*))
+$(HANDOFF)/$(TOP)_%.lib: export HANDOFF_CORNER = $*
+$(HANDOFF)/$(TOP)_%.lib: export HANDOFF_LIBS = $(HANDOFF_LIBS_$*)
+$(HANDOFF)/$(TOP)_%.lib: export HANDOFF_SPEF = $(HANDOFF)/$(TOP)_$*.spef
+$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF_WORK)/lib-%.inputs
+	$(if $(HANDOFF_LIBS_$*),,$(error no libraries are given for corner $*))
+	$(call layout,flow/handoff_lib.tcl,$(HANDOFF_DB),$@,$(HANDOFF_WORK)/lib-$*,$(HANDOFF_MODEL_SDC))
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+	ls -l $(HANDOFF_VIEWS)
