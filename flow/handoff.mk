@@ -4,7 +4,9 @@
 # ----------------------------------------------------------------------
 
 # ================================================================ views
-# Every view is built from the final database into $(HANDOFF).
+# Every view is built from the final database into $(HANDOFF). The LEF,
+# the Liberty of each corner and the SDC of each mode are committed in
+# views/ as well, and sign-off compares the two.
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_WORK    := $(BUILD)/reports/handoff
 HANDOFF_DB      := $(BUILD)/final/final.odb
@@ -106,3 +108,13 @@ $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF_WORK)/lib-%.inputs
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
 	ls -l $(HANDOFF_VIEWS)
+
+# The text views that integration reads, copied into views/ for a commit
+COMMITTED_VIEWS := $(HANDOFF)/$(TOP).lef \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib) \
+                   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
+
+.PHONY: views
+views: $(COMMITTED_VIEWS)
+	mkdir -p views
+	cp $^ views/

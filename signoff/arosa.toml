@@ -157,6 +157,37 @@ workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 
+# ---------------------------------------------------------------- hand-off views
+# The text views that integration reads, committed in views/, against
+# those that make handoff builds from the final database
+[[rebuilt]]
+committed = "views/arosa_chip.lef"
+built     = "build/arosa/handoff/arosa_chip.lef"
+
+[[rebuilt]]
+committed = "views/arosa_chip_slow_1p08V_125C.lib"
+built     = "build/arosa/handoff/arosa_chip_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/arosa_chip_typ_1p20V_25C.lib"
+built     = "build/arosa/handoff/arosa_chip_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/arosa_chip_fast_1p32V_m40C.lib"
+built     = "build/arosa/handoff/arosa_chip_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/arosa_chip_func.sdc"
+built     = "build/arosa/handoff/arosa_chip_func.sdc"
+
+[[rebuilt]]
+committed = "views/arosa_chip_shift.sdc"
+built     = "build/arosa/handoff/arosa_chip_shift.sdc"
+
+[[rebuilt]]
+committed = "views/arosa_chip_bist.sdc"
+built     = "build/arosa/handoff/arosa_chip_bist.sdc"
+
 # ---------------------------------------------------------------- faults
 # One planted fault for each of the project's own checks. The builds in
 # tests/faults/faults.mk overwrite a built file of the copy in place. The
