@@ -118,3 +118,29 @@ COMMITTED_VIEWS := $(HANDOFF)/$(TOP).lef \
 views: $(COMMITTED_VIEWS)
 	mkdir -p views
 	cp $^ views/
+
+# ================================================================ model check
+# The port timing of each model against a timing run of the routed
+# database at that corner, with the same parasitics and constraints.
+# HANDOFF_CHECK_VIEWS points it at other models, such as those in views/.
+# Outputs are timed unloaded and at the board's 10 pF.
+HANDOFF_CHECK       := $(BUILD)/reports/handoff_check
+HANDOFF_CHECK_VIEWS ?= $(HANDOFF)
+HANDOFF_CHECK_LOADS := 0 10.0
+
+$(HANDOFF_CHECK)/budgets-%.inputs: $(HANDOFF_DB) $(HANDOFF_MODEL_SDC) $(HANDOFF)/$(TOP)_%.spef \
+                                   scripts/port_budgets.tcl FORCE
+	$(call inputs,$* $(HANDOFF_LIBS_$*) $(HANDOFF_CHECK_LOADS))
+$(HANDOFF_CHECK)/%.budgets: export HANDOFF_LIBS = $(HANDOFF_LIBS_$*)
+$(HANDOFF_CHECK)/%.budgets: export HANDOFF_SPEF = $(HANDOFF)/$(TOP)_$*.spef
+$(HANDOFF_CHECK)/%.budgets: export HANDOFF_CHECK_LOADS := $(HANDOFF_CHECK_LOADS)
+$(HANDOFF_CHECK)/%.budgets: $(HANDOFF_CHECK)/budgets-%.inputs
+	$(call layout,scripts/port_budgets.tcl,$(HANDOFF_DB),$@,$(HANDOFF_CHECK)/$*,$(HANDOFF_MODEL_SDC))
+
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/budgets-$(corner).inputs)
+
+.PHONY: handoff-check
+handoff-check: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/$(corner).budgets) \
+               $(if $(filter $(HANDOFF),$(HANDOFF_CHECK_VIEWS)),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib))
+	python3 scripts/handoff_check.py --sdc $(HANDOFF_MODEL_SDC) --report $(HANDOFF_CHECK)/handoff_check.txt \
+	    $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(HANDOFF_CHECK_VIEWS)/$(TOP)_$(corner).lib $(HANDOFF_CHECK)/$(corner).budgets)
