@@ -300,6 +300,25 @@ signoff-function:
 early: $(BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j $(THREADS) --out build/signoff-early
 
+# The whole sign-off: every stage from synthesis to GDS and the hand-off
+# views, then the sign-off command and the project's own checks. Every
+# check runs, whatever failed before it, and the target fails at the end
+# if any did. A SIGNOFF OPEN verdict exits 0, so its listed misses do not
+# fail the target. The configuration reads build/arosa, so BUILD must be
+# that folder.
+SIGNOFF_OUT    := build/signoff/$(DESIGN)
+SIGNOFF_FAILED := $(BUILD)/signoff.failed
+PROJECT_CHECKS := clock-check check-floorplan scan-sim xcheck bist-sim power handoff-check
+
+.PHONY: signoff
+signoff:
+	$(if $(filter build/$(DESIGN),$(BUILD)),,$(error the sign-off configuration reads build/$(DESIGN), not $(BUILD)))
+	$(MAKE) gds handoff
+	rm -f $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || echo "signoff run" >> $(SIGNOFF_FAILED)
+	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || echo $$check >> $(SIGNOFF_FAILED); done
+	if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
+
 # ================================================================ testbench at three lanes
 # The bench in Verilator on a copy of the package with LANES = 3; every
 # run must pass there too, since the results do not depend on the lanes.
