@@ -7,96 +7,363 @@
 Arosa-TEQ integration notes
 ==============================
 
-Arosa-TEQ is delivered as one padded die with a 60-pad ring. This
-document gives what the board and the host need beyond the interface
-specification: pin timing, supplies, clocks, reset and the delivered
-views.
+Arosa-TEQ is delivered as one padded die of 2,700 x 2,700 um in IHP
+SG13G2, with a ring of 60 pads: 44 signal pads and 16 supply pads. The
+core runs on three free-running clocks, one for each interface. These
+notes give what the board, the host and the tester need beyond the
+interface specification, and the views that are handed over with the
+die.
 
-1 Pin timing
-============
+1 Pads
+======
 
-Port timing is stated at the pads against the clock of each interface.
-The host link is system-synchronous: the host and the chip take the same
-50 MHz ``host_clk`` from the board.
+Every pad has a bond pad of 70 x 70 um, opened on TopMetal2, whose
+centre lies 105 um inside the die edge. Inputs use ``sg13g2_IOPadIn``
+and outputs ``sg13g2_IOPadOut16mA``. The tables of this section are
+written by ``make pads`` from the routed database.
+Positions are the bond pad centres, with the origin at the lower left
+corner of the die.
 
-=============================  =========  ==========  ==========  =========
-Pins                           Clock      Min (ns)    Max (ns)    Load
-=============================  =========  ==========  ==========  =========
-``host_rx_*`` inputs           host_clk   2.0 hold    9.0         --
-``host_tx_*``, ``host_rx_ready``  host_clk   0.0         12.0 clock  10 pF
-                                                      to out
-``smp_frame``, ``smp_data``    smp_clk    2.0 hold    35.0        --
-``bist_*`` outputs             core_clk   --          12.0 clock  10 pF
-                                                      to out
-=============================  =========  ==========  ==========  =========
+The west edge carries the sample port. Its pads are listed from the lower end.
 
-The output figure of 12 ns clock-to-out includes the output pad, which
-takes about 4.2 ns into 10 pF, so the core is constrained to 8 ns from
-``host_clk`` at the pad. ``smp_clk`` is forwarded by the ADC board with
-its data, so the input delay is counted from that clock at the pad. The
-BIST pins change once, at the end of a BIST, with ``bist_fail`` and
-``bist_bank`` set in the cycle in which ``bist_done`` rises. They are
-read by a tester after ``bist_done``, so they are bounded at 12 ns from
-the ``core_clk`` edge at its pad rather than timed against the next
-edge.
+===  ================  ======  =================  ======  ======
+No.  Pad               Kind    Cell               x (um)  y (um)
+===  ================  ======  =================  ======  ======
+1    ``IOVSS``         supply  sg13g2_IOPadIOVss  105.0   392.0
+2    ``smp_data[0]``   in      sg13g2_IOPadIn     105.0   504.0
+3    ``smp_data[1]``   in      sg13g2_IOPadIn     105.0   616.0
+4    ``smp_data[2]``   in      sg13g2_IOPadIn     105.0   728.0
+5    ``smp_data[3]``   in      sg13g2_IOPadIn     105.0   840.0
+6    ``smp_data[4]``   in      sg13g2_IOPadIn     105.0   952.0
+7    ``smp_data[5]``   in      sg13g2_IOPadIn     105.0   1064.0
+8    ``VSS``           supply  sg13g2_IOPadVss    105.0   1176.0
+9    ``smp_clk``       in      sg13g2_IOPadIn     105.0   1288.0
+10   ``smp_frame``     in      sg13g2_IOPadIn     105.0   1400.0
+11   ``VDD``           supply  sg13g2_IOPadVdd    105.0   1512.0
+12   ``smp_data[6]``   in      sg13g2_IOPadIn     105.0   1624.0
+13   ``smp_data[7]``   in      sg13g2_IOPadIn     105.0   1736.0
+14   ``smp_data[8]``   in      sg13g2_IOPadIn     105.0   1848.0
+15   ``smp_data[9]``   in      sg13g2_IOPadIn     105.0   1960.0
+16   ``smp_data[10]``  in      sg13g2_IOPadIn     105.0   2072.0
+17   ``smp_data[11]``  in      sg13g2_IOPadIn     105.0   2184.0
+18   ``IOVDD``         supply  sg13g2_IOPadIOVdd  105.0   2296.0
+===  ================  ======  =================  ======  ======
 
-2 Clocks
-========
+The east edge carries the host link. Its pads are listed from the lower end.
 
-The chip needs three free-running clocks. They need no phase relation.
+===  ===================  ======  ===================  ======  ======
+No.  Pad                  Kind    Cell                 x (um)  y (um)
+===  ===================  ======  ===================  ======  ======
+1    ``IOVSS``            supply  sg13g2_IOPadIOVss    2595.0  362.0
+2    ``host_tx_ready``    in      sg13g2_IOPadIn       2595.0  444.0
+3    ``host_tx_valid``    out     sg13g2_IOPadOut16mA  2595.0  526.0
+4    ``host_tx_data[0]``  out     sg13g2_IOPadOut16mA  2595.0  608.0
+5    ``host_tx_data[1]``  out     sg13g2_IOPadOut16mA  2595.0  690.0
+6    ``host_tx_data[2]``  out     sg13g2_IOPadOut16mA  2595.0  772.0
+7    ``host_tx_data[3]``  out     sg13g2_IOPadOut16mA  2595.0  854.0
+8    ``host_tx_data[4]``  out     sg13g2_IOPadOut16mA  2595.0  936.0
+9    ``host_tx_data[5]``  out     sg13g2_IOPadOut16mA  2595.0  1018.0
+10   ``host_tx_data[6]``  out     sg13g2_IOPadOut16mA  2595.0  1100.0
+11   ``host_tx_data[7]``  out     sg13g2_IOPadOut16mA  2595.0  1182.0
+12   ``VSS``              supply  sg13g2_IOPadVss      2595.0  1264.0
+13   ``host_clk``         in      sg13g2_IOPadIn       2595.0  1346.0
+14   ``VDD``              supply  sg13g2_IOPadVdd      2595.0  1428.0
+15   ``host_rx_data[0]``  in      sg13g2_IOPadIn       2595.0  1510.0
+16   ``host_rx_data[1]``  in      sg13g2_IOPadIn       2595.0  1592.0
+17   ``host_rx_data[2]``  in      sg13g2_IOPadIn       2595.0  1674.0
+18   ``host_rx_data[3]``  in      sg13g2_IOPadIn       2595.0  1756.0
+19   ``host_rx_data[4]``  in      sg13g2_IOPadIn       2595.0  1838.0
+20   ``host_rx_data[5]``  in      sg13g2_IOPadIn       2595.0  1920.0
+21   ``host_rx_data[6]``  in      sg13g2_IOPadIn       2595.0  2002.0
+22   ``host_rx_data[7]``  in      sg13g2_IOPadIn       2595.0  2084.0
+23   ``host_rx_valid``    in      sg13g2_IOPadIn       2595.0  2166.0
+24   ``host_rx_ready``    out     sg13g2_IOPadOut16mA  2595.0  2248.0
+25   ``IOVDD``            supply  sg13g2_IOPadIOVdd    2595.0  2330.0
+===  ===================  ======  ===================  ======  ======
 
-==========  ===========  ======================================
-Pin         Frequency    Note
-==========  ===========  ======================================
-core_clk    115 MHz      25 MHz scan clock in test mode
-smp_clk     12.288 MHz   from the ADC board
-host_clk    50 MHz       shared with the host
-==========  ===========  ======================================
+The south edge carries the core clock, the reset, the test pins and the BIST status pins. Its pads are listed from the left end.
 
-A stopped ``smp_clk`` holds the capture unit in reset and is reported in
-STATUS.SMPSTALL after a capture reset. A stopped ``host_clk`` holds the
-host side of the link in reset.
+===  ================  ======  ===================  ======  ======
+No.  Pad               Kind    Cell                 x (um)  y (um)
+===  ================  ======  ===================  ======  ======
+1    ``IOVSS``         supply  sg13g2_IOPadIOVss    432.0   105.0
+2    ``bist_done``     out     sg13g2_IOPadOut16mA  584.0   105.0
+3    ``bist_fail``     out     sg13g2_IOPadOut16mA  736.0   105.0
+4    ``bist_bank[0]``  out     sg13g2_IOPadOut16mA  888.0   105.0
+5    ``bist_bank[1]``  out     sg13g2_IOPadOut16mA  1040.0  105.0
+6    ``bist_bank[2]``  out     sg13g2_IOPadOut16mA  1192.0  105.0
+7    ``VSS``           supply  sg13g2_IOPadVss      1344.0  105.0
+8    ``core_clk``      in      sg13g2_IOPadIn       1496.0  105.0
+9    ``VDD``           supply  sg13g2_IOPadVdd      1648.0  105.0
+10   ``rst_n``         in      sg13g2_IOPadIn       1800.0  105.0
+11   ``test_mode``     in      sg13g2_IOPadIn       1952.0  105.0
+12   ``scan_en``       in      sg13g2_IOPadIn       2104.0  105.0
+13   ``IOVDD``         supply  sg13g2_IOPadIOVdd    2256.0  105.0
+===  ================  ======  ===================  ======  ======
+
+The north edge carries supply pads only. Its pads are listed from the left end.
+
+===  =========  ======  =================  ======  ======
+No.  Pad        Kind    Cell               x (um)  y (um)
+===  =========  ======  =================  ======  ======
+1    ``IOVSS``  supply  sg13g2_IOPadIOVss  708.0   2595.0
+2    ``VSS``    supply  sg13g2_IOPadVss    1136.0  2595.0
+3    ``VDD``    supply  sg13g2_IOPadVdd    1564.0  2595.0
+4    ``IOVDD``  supply  sg13g2_IOPadIOVdd  1992.0  2595.0
+===  =========  ======  =================  ======  ======
+
+2 Clocks and pin timing
+=======================
+
+2.1 Clocks
+----------
+
+The chip needs the three clocks below. They need no phase relation, and
+each crosses to the others only through synchronizers.
+
+==========  ===========  =======================================
+Pin         Frequency    Source
+==========  ===========  =======================================
+core_clk    115 MHz      board oscillator, 25 MHz scan clock in test mode
+smp_clk     12.288 MHz   forwarded by the ADC board with its data
+host_clk    50 MHz       board, shared with the host
+==========  ===========  =======================================
+
+The constraints time every clock with 0.26 ns of setup and 0.05 ns of
+hold uncertainty. A stopped ``smp_clk`` holds the capture unit in
+reset, and a stopped ``host_clk`` holds the host side of the link in
+reset.
+
+2.2 Pin timing
+--------------
+
+Port timing is stated at the pads against the clock of each interface,
+at the clock's own pad. The host link is system-synchronous, so the host
+and the chip take ``host_clk`` from one board net. ``smp_clk`` is
+forwarded with the sample data, so the input delay counts from that
+clock. The host inputs are ``host_rx_data``, ``host_rx_valid`` and
+``host_tx_ready``, the host outputs ``host_tx_data``, ``host_tx_valid``
+and ``host_rx_ready``, the sample inputs ``smp_frame`` and ``smp_data``,
+and the BIST outputs ``bist_done``, ``bist_fail`` and ``bist_bank``.
+
+The board budgets of the table below are those of the constraints. The
+chip's figures are the worst over the pins of a row, read from the
+Liberty views at the slow and the fast corner, with no on-chip variation
+and no clock uncertainty.
+
+=============  ========  ==========================  ======================
+Pins           Clock     Board budget                Chip, slow / fast
+=============  ========  ==========================  ======================
+Host inputs    host_clk  input delay 2.0 to 9.0      setup 1.63 / 0.60,
+                                                     hold 0.80 / 0.35
+Host outputs   host_clk  clock-to-out 0.0 to 12.0    late 7.01 / 2.88,
+                         into 10 pF                  early 6.07 / 2.30
+Sample inputs  smp_clk   input delay 2.0 to 35.0     setup 0.27 / 0.09,
+                                                     hold 0.85 / 0.34
+BIST outputs   core_clk  clock-to-out up to 12.0     late 8.27 / 3.32,
+                         into 10 pF                  early 6.98 / 2.65
+=============  ========  ==========================  ======================
+
+All figures are in ns. The output budget of 12 ns includes the output
+pad, which takes about 4.2 ns into 10 pF, so the core is held to 8 ns
+from ``host_clk`` at its pad. The BIST pins change once, at the end of a
+BIST, and are read after ``bist_done`` has risen. They are therefore
+bounded at 12 ns from the ``core_clk`` edge rather than timed against
+the next edge. ``rst_n`` is asynchronous and bounded at 8 ns from its
+pad.
 
 3 Reset
 =======
 
-``rst_n`` must be held low for at least 330 ns with all three clocks
-running. It is released through one synchronizer per clock domain, and
-the host link raises ``host_rx_ready`` once the host and core domains
-are both out of reset.
+The chip has one reset pin and two soft resets, which the host raises
+through the CMD register. The table below gives their minimum lengths.
+What each one clears, and how ports behave around it, is specified in
+section 6 of the interface specification.
+
+===============  ===========  ==============================  ==================================
+Reset            Asserted by  Minimum length                  Clears
+===============  ===========  ==============================  ==================================
+``rst_n``        pin, low     330 ns, with all three clocks   every flip-flop and register, the
+                              running                         three FIFOs and the block queue
+capture reset    CMD bit 0    ends within 8 ``smp_clk``       the capture unit
+                              periods and 8 core cycles
+datapath reset   CMD bit 1    4 core cycles                   the lanes, adder tree, canceller,
+                                                              soft mapper and block state
+===============  ===========  ==============================  ==================================
+
+No reset clears the memories. ``rst_n`` is asserted asynchronously and
+released through one synchronizer in each clock domain. The core is
+ready 4 core cycles after the release, and ``host_rx_ready`` rises once
+both the host and the core domains are out of reset. With ``test_mode``
+high, every domain takes its reset straight from ``rst_n`` and the soft
+resets are masked.
 
 4 Supplies
 ==========
 
-The core runs from 1.2 V (1.08 V at the slow corner) on four VDD and four
-VSS pads, one of each per edge. The I/O ring runs from its own IOVDD and
-IOVSS pads, one of each per edge. The core grid joins all four core pads
-of each rail through a ring in the gap between core and pads.
+The core and the I/O ring have supplies of their own, each on four pads,
+one of each kind on every edge.
 
-5 Test pins
-===========
+=========  =====  ==========  ====================
+Pad        Count  Nominal     Slow / fast corner
+=========  =====  ==========  ====================
+VDD        4      1.2 V       1.08 / 1.32 V
+VSS        4      0 V         --
+IOVDD      4      3.3 V       3.0 / 3.6 V
+IOVSS      4      0 V         --
+=========  =====  ==========  ====================
 
-``test_mode`` must be tied low in the application. With ``test_mode``
-high, ``host_rx_data[i]`` is the input of scan chain i and
-``host_tx_data[i]`` its output, shifted at 25 MHz on ``core_clk`` with
-``scan_en`` high. ``bist_done``, ``bist_fail`` and ``bist_bank[2:0]``
-show the result of the memory BIST, which the host starts by a
-configuration packet.
+Each core supply pad is tied to a ring of TopMetal1 and TopMetal2 in the
+gap between the core and the pads, by two 30 um straps on each top
+metal, and the ring feeds a mesh over the core. All four pads of a rail
+must be bonded, because the drop figures below assume current through
+each of them. At full load each core rail carries about 49 mA at 1.08 V,
+or 12 mA a pad (R05).
 
-6 Delivered views
-=================
+5 Power and IR drop
+===================
 
-The views below are handed over. The Makefile target ``handoff``
-builds them from a clean checkout once the layout reaches GDS; the
-README says which of them exist at present.
+The figures below stand at the slow corner, on the routed chip with its
+extracted parasitics and the activity of the testbench's workload runs.
+The drop limit of 1.6% at full load is the 2% of the plan at 1.25 times
+full-load power.
 
-=============================  =========================================
-View                           File
-=============================  =========================================
-Layout with seal ring and fill ``build/handoff/arosa_chip.gds``
-Abstract                       ``build/handoff/arosa_chip.lef``
-Timing views                   ``build/handoff/arosa_chip_<corner>.lib``
-Scan-inserted netlist          ``build/handoff/arosa_chip.v``
-Parasitics                     ``build/handoff/arosa_chip_<corner>.spef``
-Constraints by mode            ``constraints/arosa_<mode>.sdc``
-=============================  =========================================
+==================================  ====================  ===========  =====
+Figure                              Limit                 Measured     Run
+==================================  ====================  ===========  =====
+Full-load power                     --                    52.7 mW      R05
+Partial-load core power             60% of full load
+Idle standard-cell power            15% of full load
+Static IR drop on VDD, full load    1.6%
+Static IR drop on VSS, full load    1.6%
+==================================  ====================  ===========  =====
+
+6 Test modes
+============
+
+6.1 Scan shift
+--------------
+
+Eight scan chains of 718 or 719 flip-flops, 5,749 in all, run from
+``host_rx_data[i]`` to ``host_tx_data[i]``. A chain crosses from one
+clock tree to another through a lockup latch. A tester runs the chains
+in three steps.
+
+1. Hold ``rst_n`` high and set ``test_mode`` high, which takes
+   ``core_clk`` to every domain and the chains to the host data pads.
+2. Set ``scan_en`` high and clock ``core_clk`` at up to 25 MHz, 719
+   cycles for a full load or unload.
+3. Set ``scan_en`` low for capture cycles, at the same clock rate.
+
+Shift mode is timed with the tester budgets below, against ``core_clk``
+at its pad.
+
+=========================================  ==============  ============
+Pins                                       Input delay     Clock-to-out
+=========================================  ==============  ============
+``scan_en``, host inputs, sample inputs    2.0 to 10.0 ns  --
+every output                               --              0.0 to 30.0 ns
+=========================================  ==============  ============
+
+6.2 Memory BIST
+---------------
+
+The memory BIST runs in functional mode, with ``test_mode`` low, and is
+started by a register write of 0x0004 to CMD (packet 0x10, 0x02, 0x00,
+0x04). It is refused while a block is in process or queued. The BIST
+runs March C- on all seven macros, about 5,200 core cycles (5,141 in the
+netlist simulation), and destroys their contents. The host can follow it
+in STATUS (section 5 of the interface specification), and a tester can
+follow it on the status pins alone.
+
+6.3 Status pins
+---------------
+
+The BIST pins below are valid from the cycle in which ``bist_done``
+rises, and hold until the next BIST start or ``rst_n``.
+
+====================  ==========================================================
+Pin                   Meaning
+====================  ==========================================================
+``bist_done``         the BIST has ended
+``bist_fail``         a macro failed
+``bist_bank[2:0]``    the lowest failing macro: 0 to 3 the sample banks, 4 and
+                      5 the tap banks of lanes 0 and 1, 6 the LLR bank
+====================  ==========================================================
+
+7 Hand-off views
+================
+
+``make handoff`` builds every view from the routed database into
+``build/arosa/handoff/``, and runs the layout stages and ``make gds``
+first where they are out of date. The text views are also committed in
+``views/``. ``make views`` copies a new
+build there, and sign-off fails where the committed and the built views
+differ, Liberty figures by more than 1%.
+
+=======================================  ==============================  =========
+View                                     File                            Committed
+=======================================  ==============================  =========
+Layout with seal ring and fill           ``arosa_chip.gds``              no
+Abstract                                 ``arosa_chip.lef``              yes
+Timing model at each corner              ``arosa_chip_CORNER.lib``       yes
+Scan-inserted netlist                    ``arosa_chip.v``                no
+Parasitics at each corner                ``arosa_chip_CORNER.spef``      no
+Constraints of each mode                 ``arosa_chip_MODE.sdc``         yes
+=======================================  ==============================  =========
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``, and the modes ``func``, ``shift`` and ``bist``.
+
+The views hold the following.
+
+* The abstract gives the die outline, the 44 signal pins on Metal5
+  inside their bond pads, the supply pins VDD, VSS, IOVDD and IOVSS on
+  TopMetal2 with one port at each of their pads, and every layer in use
+  blocked over the die.
+* The netlist is the routed one without the cells that are layout alone
+  (bond pads, pad corners and fillers, fill cells).
+* The parasitics are extracted once with the flow's nominal rules. The
+  slow corner's SPEF gives every capacitance 12% more in its header unit,
+  and the fast corner's 12% less, as sign-off's corners do.
+* The constraints of each mode are written by the timer in one file,
+  with clocks propagated and library cells named without their library,
+  so that they read at every corner.
+* Each timing model is written in a session of its own, from the
+  functional constraints without the board's drivers, the derates and
+  the clock uncertainty. It holds setup and hold at the host and sample
+  inputs, the release of ``rst_n`` against each clock, early and late
+  clock-to-output at every output, and the insertion delay of each
+  clock. The early times stand in the timing groups that carry an
+  ``sdf_cond``.
+
+``make handoff-check`` compares the port timing of each corner's model
+with a timing run of the routed database at that corner, with the same
+parasitics and constraints: setup and hold at each input, and early and
+late clock-to-output at each output, unloaded and at 10 pF. It fails
+where one differs by more than 1% (or 0.5 ps), where an input or output
+with a clocked budget has no arc, or where a model or the timing run is
+missing or cannot be read. ``HANDOFF_CHECK_VIEWS=views`` checks the
+committed models.
+
+8 Known limits
+==============
+
+* The chip is not signed off. The open items are listed in the README.
+* The timing models describe functional mode alone. Shift and BIST
+  timing are given by their constraints.
+* The models hold no on-chip variation and no clock uncertainty. The
+  design that places the chip applies the 5% derates and the
+  uncertainties of section 2.1 itself.
+* The models' voltage map gives IOVDD the core voltage of the corner,
+  while the I/O ring runs from 3.3 V.
+* Output tables run over the total load of a pin, starting from the
+  pad's own 1.62 pF. The router's timer, which wrote the models, adds
+  that capacitance to the board's load. Sign-off's timer does not, and
+  reads a clock-to-output about 0.27 ns shorter at 10 pF.
+* Capture cycles in test mode are timed in shift mode, but no capture
+  pattern has been simulated.
+* The SPEF files hold the bond pad instances, which the netlist leaves
+  out, so a reader warns about their pins.
+* The fast corner's SRAM views are characterized at -55 C, against
+  -40 C for the cells and pads.

@@ -144,3 +144,11 @@ handoff-check: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/$(corner).bu
                $(if $(filter $(HANDOFF),$(HANDOFF_CHECK_VIEWS)),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib))
 	python3 scripts/handoff_check.py --sdc $(HANDOFF_MODEL_SDC) --report $(HANDOFF_CHECK)/handoff_check.txt \
 	    $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(HANDOFF_CHECK_VIEWS)/$(TOP)_$(corner).lib $(HANDOFF_CHECK)/$(corner).budgets)
+
+# ================================================================ pad ring
+# Pad order and bond pad positions of each edge, as tables for the
+# integration notes
+.PHONY: pads
+pads: $(HANDOFF_DB)
+	$(call layout,scripts/pad_ring.tcl,$(HANDOFF_DB),$(BUILD)/reports/pads/pads.rst,$(BUILD)/reports/pads)
+	cat $(BUILD)/reports/pads/pads.rst
