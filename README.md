@@ -60,9 +60,10 @@ commit and its run record.
 | `constraints/` | SDC for the modes func, shift and bist, arranged by clock and interface |
 | `flow/` | Layout stages in Tcl: floorplan, scan, power grid, placement, checks, picture |
 | `tools/` | Everything that names the synthesis, layout, equivalence and simulation tools; see `tools/README.rst` |
-| `scripts/` | The project's own checks: floorplan and scan targets, clock tree, scan chain trace, power ratios |
+| `scripts/` | The project's own checks: floorplan and scan targets, clock tree, scan chain trace, power ratios, timing models against the routed chip, pad table |
 | `tests/cases/` | Testbenches of the netlist simulations (scan shift, four-state reset, BIST, power activity) |
 | `signoff/` | Sign-off configuration, locked limits and pending items |
+| `views/` | Hand-off views that integration reads: LEF abstract, Liberty of each corner, SDC of each mode (see `doc/integration.rst`) |
 | `runs/` | Table of runs and a record of each run that decided something |
 
 ## Building and testing
@@ -83,10 +84,12 @@ Single stages are Makefile targets: `make synth`, `make synth-units`,
 `make cts`, `make route`, `make finish`, `make gds`, `make image`,
 `make equiv`, `make early`, `make check-floorplan`, `make clock-check`,
 `make scan-sim`, `make xcheck`, `make bist-sim`, `make power`,
-`make signoff-function` and `make bench-lanes3`. The whole sign-off is
-`signoff run signoff/arosa.toml` after `make gds`. A stage is redone when
-the content of its inputs changes. `LANES=3` builds the three-lane
-variant in a folder of its own.
+`make signoff-function`, `make bench-lanes3`, `make handoff`,
+`make views`, `make handoff-check` and `make pads`. `make signoff`
+builds everything from synthesis to the hand-off views, runs the whole
+sign-off and then the project's own checks, and fails if any of them
+fails. A stage is redone when the content of its inputs changes.
+`LANES=3` builds the three-lane variant in a folder of its own.
 
 ## Open items
 
@@ -106,6 +109,8 @@ variant in a folder of its own.
   through a whole sign-off yet.
 - Global route overflow of 18 edges by one track near the east ends of
   the sample strips; the detailed route is clean.
-- Hand-off views: the GDS, DEF and netlist are built by `make gds`; the
-  LEF, Liberty, SPEF and the `handoff` target are not built yet.
+- Hand-off views: `make handoff` builds them and the text views are
+  committed in `views/`. The Liberty views agree with the routed chip's
+  port timing within 0.2% (`make handoff-check`), but no whole
+  `make signoff` has run with them yet.
 - The three-lane floorplan variant has not been taken through layout.
