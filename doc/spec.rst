@@ -291,13 +291,19 @@ pair, which opens east into the lane. The strips of sample banks block
 Metal1 to Metal4 and Metal5 runs east and west only, so no signal
 crosses a strip north to south. The capture writes reach the channels
 around the east ends of the strips. Each macro keeps a halo, and the
-channel mouths get soft placement blockages. No macro is turned by 90
+channel mouths get soft placement blockages. The bank buses turn north
+or south around the east end of each inner strip, and the lane 0 buses
+pass the west side of the LLR bank beside its pin logic. Hard placement
+blockages, 50 um wide at the strip ends and 100 um wide beside the LLR
+bank, keep logic out of these turns. No macro is turned by 90
 degrees, because its supply pins are upright Metal4 stripes that only
 horizontal Metal5 straps can cross.
 
 The grid is a TopMetal1 (vertical) and TopMetal2 (horizontal) mesh over
 the core, joined to a core ring and to the four core VDD and VSS pads.
-Standard cells take their rails on Metal1. Over each macro, Metal5 straps
+Standard cells take their rails on Metal1, tied to TopMetal1 by via
+stacks of four cuts a layer, narrower than the strap, so that upright
+tracks on Metal2 and Metal4 stay free under it. Over each macro, Metal5 straps
 cross its supply pins and are tied to TopMetal1. Signals use Metal1 to
 Metal5.
 

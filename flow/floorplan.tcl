@@ -235,12 +235,11 @@ cut_rows -halo_width_x $floorplan(halo) -halo_width_y $floorplan(halo)
 
 # Soft blockages over the mouths of the two sample channels keep the
 # placer from filling them with logic that the lane buses must pass.
-proc soft_blockage {block x0 y0 x1 y1} {
+proc blockage {block x0 y0 x1 y1} {
     set dbu [$block getDbUnitsPerMicron]
-    set blockage [odb::dbBlockage_create $block \
+    odb::dbBlockage_create $block \
         [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-    $blockage setSoft
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
 }
 
 set mouth_left  [expr {$core_left + $sample_width}]
@@ -248,8 +247,29 @@ set mouth_right [expr {$mouth_left + $floorplan(mouth)}]
 foreach channel_bottom [list [expr {$core_height - $sample_height - $channel}] $sample_height] {
     set y0 [expr {$core_bottom + $channel_bottom - $floorplan(halo)}]
     set y1 [expr {$core_bottom + $channel_bottom + $channel + $floorplan(halo)}]
-    soft_blockage $block $mouth_left $y0 $mouth_right $y1
+    [blockage $block $mouth_left $y0 $mouth_right $y1] setSoft
 }
+
+# Hard blockages beside the macro ends that the buses turn around: the
+# east end of each inner sample strip, passed by the bank buses between
+# its channel and the middle band, and the west side of the LLR bank,
+# passed by the lane 0 buses and crowded by the bank's own pin logic.
+# Global routing filled these gcells while logic sat in them.
+set halo $floorplan(halo)
+foreach name $samples {
+    set box [[$block findInst $name] getBBox]
+    set bottom [expr {[$box yMin] / double($dbu)}]
+    set top    [expr {[$box yMax] / double($dbu)}]
+    if {$bottom - $core_bottom < $halo || $core_bottom + $core_height - $top < $halo} continue
+    set x0 [expr {[$box xMax] / double($dbu) + $halo}]
+    blockage $block $x0 [expr {$bottom - $halo}] [expr {$x0 + $floorplan(strip_keepout)}] [expr {$top + $halo}]
+}
+
+set box [[$block findInst [lindex $llrs 0]] getBBox]
+set x1 [expr {[$box xMin] / double($dbu) - $halo}]
+set y0 [expr {[$box yMin] / double($dbu) - $halo - $floorplan(llr_keepout_below)}]
+set y1 [expr {[$box yMax] / double($dbu) + $halo}]
+blockage $block [expr {$x1 - $floorplan(llr_keepout)}] $y0 $x1 $y1
 
 # ================================================================ supplies
 # Standard cells, SRAM macros (array and periphery on the one core supply)

@@ -30,7 +30,7 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 \
 add_pdn_stripe -grid core_grid -layer TopMetal2 \
     -width $pdn(mesh_width) -pitch $pdn(mesh_pitch) -offset $pdn(mesh_offset) -extend_to_core_ring
 
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns $pdn(stack_cuts)
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # ================================================================ macro grid

@@ -38,6 +38,12 @@ set floorplan(halo)          10.0
 set floorplan(channel)       70.0
 set floorplan(mouth)         60.0
 
+# Placement blockages where buses turn around macro ends, as wide as the
+# gcell columns that ran full beside them in global routing
+set floorplan(strip_keepout)      50.0
+set floorplan(llr_keepout)        100.0
+set floorplan(llr_keepout_below)  40.0
+
 # Tap banks start this far east of the sample strips (x 880 in a 1,640 um
 # core), and the LLR bank's top edge stands at this share of the core height
 set floorplan(tap_offset)    95.0
@@ -110,9 +116,11 @@ set routing(adjustment)    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # 0.22 on TopMetal2. Fed along its edge it drops 0.074 I Rs at the centre,
 # 1 mV at 47 mA.
 #
-# Each Metal1 to TopMetal1 stack has 12 cuts on Via1 to Via4 and 5 on
-# TopVia1, about 7.5 Ohm. Some 3,400 stacks a net carry 10 uA each, which
-# is 0.1 mV and far from the kit's limit of 0.4 mA a cut.
+# Each Metal1 to TopMetal1 stack has 4 cuts on each of Via1 to Via4 and
+# TopVia1, about 21 Ohm. Some 3,400 stacks a net carry 10 uA each, which is
+# 0.2 mV and far from the kit's limit of 0.4 mA a cut. A stack across the
+# whole 5 um strap closes 10 upright tracks on Metal2 and Metal4 at every
+# row, which leaves the gcells under each strap a quarter of their capacity.
 set pdn(ring_layers)     {TopMetal1 TopMetal2}
 set pdn(ring_width)      10.0
 set pdn(ring_spacing)    5.0
@@ -121,6 +129,7 @@ set pdn(rail_width)      0.44
 set pdn(mesh_width)      5.0
 set pdn(mesh_pitch)      75.6
 set pdn(mesh_offset)     13.6
+set pdn(stack_cuts)      4
 set pdn(macro_width)     2.8
 set pdn(macro_pitch)     20.0
 set pdn(macro_offset)    6.0
