@@ -164,8 +164,9 @@ set cts(root_gates)        sg13g2_slgcp_*
 # Hold margins of the repair behind the tree. The SRAM clock pins get a
 # wider hold uncertainty (the SDC's 0.05 ns plus 0.1 ns) while hold is
 # repaired, because the macros' input hold grows with input slew and
-# reads worse once the wires are extracted.
-set repair(hold_margin)           0.03
+# reads worse once the wires are extracted. A margin of 0.03 ns left
+# 0.035 ns at the fast corner of sign-off.
+set repair(hold_margin)           0.1
 set repair(sram_hold_uncertainty) 0.15
 
 # ================================================================ routing
