@@ -152,8 +152,8 @@ checks:    $(BUILD)/checks.txt
 image:     $(BUILD)/$(IMAGE).png
 
 # ================================================================ clock tree and routing
-# Clock trees and repair, routing, and the filled final database. The
-# options of the tree builder count among the inputs of the tree.
+# Clock trees and repair, routing, the ECO and the filled final database.
+# The options of the tree builder count among the inputs of the tree.
 $(BUILD)/cts.inputs: $(BUILD)/place.odb flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
 	$(call inputs,$(KIT_VIEWS) $(LAYOUT_TREE_OPTIONS))
 $(BUILD)/cts.odb: $(BUILD)/cts.inputs
@@ -164,10 +164,19 @@ $(BUILD)/route.inputs: $(BUILD)/cts.odb flow/route.tcl $(FLOW_COMMON) $(SDC_FILE
 $(BUILD)/route.odb: $(BUILD)/route.inputs
 	$(call layout,flow/route.tcl,$(BUILD)/cts.odb,$@,$(BUILD)/reports/route)
 
-$(BUILD)/finish.inputs: $(BUILD)/route.odb flow/finish.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+# The ECO repairs what misses in any mode on the extracted wires of the
+# routed chip. A chip that meets every target only gets its fill cells.
+$(BUILD)/eco.inputs: $(BUILD)/route.odb flow/eco.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+	$(call inputs,$(KIT_VIEWS) $(MODES))
+$(BUILD)/eco.odb: export FLOW_MODES = $(foreach mode,$(MODES),$(mode) constraints/$(DESIGN)_$(mode).sdc)
+$(BUILD)/eco.odb: export FLOW_SPEF = $(BUILD)/reports/route/route.spef
+$(BUILD)/eco.odb: $(BUILD)/eco.inputs
+	$(call layout,flow/eco.tcl,$(BUILD)/route.odb,$@,$(BUILD)/reports/eco)
+
+$(BUILD)/finish.inputs: $(BUILD)/eco.odb flow/finish.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
 	$(call inputs,$(KIT_VIEWS))
 $(BUILD)/final/final.odb: $(BUILD)/finish.inputs
-	$(call layout,flow/finish.tcl,$(BUILD)/route.odb,$@,$(BUILD)/reports/finish)
+	$(call layout,flow/finish.tcl,$(BUILD)/eco.odb,$@,$(BUILD)/reports/finish)
 
 # Sign-off reads the final DEF through a database of the open tools, which
 # holds the pad and bond pad views that it leaves out of a DEF.
@@ -176,9 +185,10 @@ $(BUILD)/export.inputs: $(BUILD)/final/final.odb flow/export.tcl FORCE
 $(BUILD)/final/signoff.odb: $(BUILD)/export.inputs
 	$(call open_db,flow/export.tcl,$(BUILD)/final/final.def,$@)
 
-.PHONY: cts route finish final
+.PHONY: cts route eco finish final
 cts:    $(BUILD)/cts.odb
 route:  $(BUILD)/route.odb
+eco:    $(BUILD)/eco.odb
 finish: $(BUILD)/final/final.odb $(BUILD)/final/signoff.odb
 final:  finish
 

@@ -61,6 +61,46 @@ proc repair_hold {} {
     unset_clock_uncertainty -hold $pins
 }
 
+# Global route overflow, from the gcell grid that the router fills. Each
+# gcell of the signal layers must stay within its capacity, and a route
+# that left no grid fails as well. Overflowing gcells go to a report.
+proc check_overflow {name} {
+    set grid [[ord::get_db_block] getGCellGrid]
+    if {$grid eq "NULL"} { error "$name: global route left no gcell grid" }
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set tech [ord::get_db_tech]
+    set bottom [[$tech findLayer $::routing(signal_bottom)] getRoutingLevel]
+    set top    [[$tech findLayer $::routing(signal_top)] getRoutingLevel]
+    set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+
+    set report [open [file join $::stage(reports) overflow_$name.txt] w]
+    puts $report [format "%-8s %10s %10s %10s %10s" layer x y capacity usage]
+    set capacity 0
+    set overflow 0
+    set gcells 0
+    foreach layer [$tech getLayers] {
+        set level [$layer getRoutingLevel]
+        if {$level < $bottom || $level > $top} continue
+        for {set i 0} {$i < [llength $xs]} {incr i} {
+            for {set j 0} {$j < [llength $ys]} {incr j} {
+                set free [$grid getCapacity $layer $i $j]
+                set used [$grid getUsage $layer $i $j]
+                set capacity [expr {$capacity + $free}]
+                if {$used <= $free} continue
+                set overflow [expr {$overflow + $used - $free}]
+                incr gcells
+                puts $report [format "%-8s %10.1f %10.1f %10.0f %10.0f" [$layer getName] \
+                    [expr {[lindex $xs $i] / double($dbu)}] [expr {[lindex $ys $j] / double($dbu)}] $free $used]
+            }
+        }
+    }
+    puts $report "overflow: [format %.0f $overflow] tracks on $gcells gcells"
+    close $report
+    if {$capacity <= 0} { error "$name: the gcell grid holds no routing capacity" }
+    if {$overflow > 0} { error "$name: global route overflow of [format %.0f $overflow] tracks on $gcells gcells" }
+}
+
 # Report into the stage's folder
 proc report_to {name command} {
     set path [file join $::stage(reports) $name]

@@ -174,6 +174,13 @@ set route(diode)           sg13g2_antennanp
 set route(antenna_margin)  10
 set route(end_iteration)   64
 
+# ================================================================ ECO
+# Hold ends that repair leaves get delay cells of their own, one a round,
+# where setup has room for the slow-corner delay of one (about 0.75 ns).
+set eco(delay_cell)        sg13g2_dlygate4sd3_1
+set eco(delay_room)        1.5
+set eco(delay_rounds)      3
+
 # ================================================================ finish
 # Plain fill cells only: the decap cells break rule M1.b beside some
 # neighbours.

@@ -58,7 +58,7 @@ commit and its run record.
 | `rtl/` | SystemVerilog RTL, one module per file; `arosa_chip` holds the pads and `arosa_core` |
 | `tb/` | Reference model (`arosa_model_pkg.sv`) and the self-checking testbench |
 | `constraints/` | SDC for the modes func, shift and bist, arranged by clock and interface |
-| `flow/` | Layout stages in Tcl: floorplan, scan, power grid, placement, checks, picture |
+| `flow/` | Layout stages in Tcl: floorplan, scan, power grid, placement, checks, clock tree, routing, ECO, finish, picture |
 | `tools/` | Everything that names the synthesis, layout, equivalence and simulation tools; see `tools/README.rst` |
 | `scripts/` | The project's own checks: floorplan and scan targets, clock tree, scan chain trace, power ratios, timing models against the routed chip, pad table |
 | `tests/cases/` | Testbenches of the netlist simulations (scan shift, four-state reset, BIST, power activity) |
@@ -81,7 +81,7 @@ layout, and the floorplan and scan check. It prints `N passed, N failed`.
 
 Single stages are Makefile targets: `make synth`, `make synth-units`,
 `make floorplan`, `make scan`, `make pdn`, `make place`, `make checks`,
-`make cts`, `make route`, `make finish`, `make gds`, `make image`,
+`make cts`, `make route`, `make eco`, `make finish`, `make gds`, `make image`,
 `make equiv`, `make early`, `make check-floorplan`, `make clock-check`,
 `make scan-sim`, `make xcheck`, `make bist-sim`, `make power`,
 `make signoff-function`, `make bench-lanes3`, `make handoff`,
