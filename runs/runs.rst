@@ -20,4 +20,5 @@ R02  70196c5  global place     +0.466    0         +0.100    --        --     1.
 R03  40216a6  sign-off         +0.871    0         +0.085    3 edges   0      1.629
 R04  23b38c6  sign-off         +1.045    0         +0.065    18 edges  0      1.629
 R05  59c0f45  sign-off         +1.106    0         +0.035    17 edges  0      1.629
+R06  a331bf7  DRC of the fill  --        --        --        --        0      1.629
 ===  =======  ===============  ========  ========  ========  ========  =====  ===========
