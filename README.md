@@ -107,8 +107,6 @@ fails. A stage is redone when the content of its inputs changes.
   run R05. The fill step was reworked after it (commit 4ebe894) and
   passes the kit's density deck on its own build; it has not been
   through a whole sign-off yet.
-- Global route overflow of 18 edges by one track near the east ends of
-  the sample strips; the detailed route is clean.
 - Hand-off views: `make handoff` builds them and the text views are
   committed in `views/`. The Liberty views agree with the routed chip's
   port timing within 0.2% (`make handoff-check`), but no whole
