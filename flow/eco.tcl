@@ -27,7 +27,7 @@ dict for {mode sdc} $modes {
 }
 source $kit(rc)
 
-# Wires of the route stage, as it extracted them
+# Extracted wires of the route stage
 read_spef $::env(FLOW_SPEF)
 
 set block [ord::get_db_block]
@@ -40,7 +40,7 @@ foreach {layer adjustment} $routing(adjustment) {
 }
 
 # ================================================================ misses
-# Slack of each scene, and the worst hold ends of each
+# Slacks and worst hold ends by scene
 proc report_scenes {name} {
     set report [open [file join $::stage(reports) scenes_$name.txt] w]
     puts $report [format "%-12s %10s %10s %10s" scene setup tns hold]
@@ -78,7 +78,7 @@ proc limit_misses {} {
     lsort -unique $misses
 }
 
-# Ends that miss hold in some scene
+# Ends that miss hold
 proc hold_misses {} {
     set path [file join $::stage(reports) hold_check.txt]
     report_checks -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -format end > $path
@@ -105,8 +105,7 @@ puts [format "ECO: setup %.3f ns, hold %.3f ns, %d limit misses" [worst_slack -m
 if {$setup_miss || $hold_miss || [llength $limits]} {
     remove_fillers
 
-    # Master and place of every cell and the pins of every net, to find
-    # what the repair changed
+    # Cells and nets before repair
     set cells [dict create]
     foreach inst [$block getInsts] {
         dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -154,7 +153,7 @@ if {$setup_miss || $hold_miss || [llength $limits]} {
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement
 
-    # Nets whose pins changed or moved lose their wires and are routed again
+    # Nets to route again
     set touched {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -213,7 +212,7 @@ report_scenes after
 report_to limits.txt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 report_to cells.txt  {report_cell_usage -verbose}
 
-# Every scene must meet setup and hold on the new wires
+# Timing on the new wires
 foreach scene $scenes {
     if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} {
         error "ECO: $scene misses timing after repair, see scenes_after.txt"
