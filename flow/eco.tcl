@@ -31,12 +31,16 @@ source $kit(rc)
 read_spef $::env(FLOW_SPEF)
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
 set_routing_layers -signal $routing(signal_bottom)-$routing(signal_top) \
                    -clock  $routing(clock_bottom)-$routing(clock_top)
 foreach {layer adjustment} $routing(adjustment) {
     set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Reports of a repair before, which a run without one would leave
+foreach name {congestion.rpt overflow_eco.txt drc.rpt antenna.txt} {
+    file delete [file join $stage(reports) $name]
 }
 
 # ================================================================ misses
@@ -177,7 +181,6 @@ if {$setup_miss || $hold_miss || [llength $limits]} {
     puts "ECO: [llength $touched] nets routed again"
 
     # ============================================================ routing
-    file delete [file join $stage(reports) congestion.rpt]
     global_route -end_incremental -congestion_report_file [file join $stage(reports) congestion.rpt]
     check_overflow eco
 
