@@ -369,7 +369,7 @@ bench-lanes3:
 POWER           := $(BUILD)/power
 POWER_RUNS      := workload partial idle
 POWER_NETLIST   ?= $(BUILD)/final/final.v
-POWER_SPEF      ?= $(BUILD)/reports/route/route.spef
+POWER_SPEF      ?= $(BUILD)/reports/eco/eco.spef
 POWER_WINDOW_NS ?=
 POWER_CELL_LIBS := $(filter-out $(foreach macro,$(MACROS),%/$(macro)_slow_1p08V_125C.lib),$(KIT_SLOW_LIBS))
 POWER_BENCH     := $(TB_FILES) tests/cases/arosa_power_tb.sv

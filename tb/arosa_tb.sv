@@ -454,14 +454,18 @@ module arosa_tb;
     wait_sent();
   endtask
 
-  task automatic read_reg(input int address, output int data);
+  task automatic read_reply(input int address, output int data);
     reply_t reply;
-    send_bytes('{HDR_READ, address});
     wait (replies.size() > 0);
     reply = replies.pop_front();
     if (reply.address != address)
       fail($sformatf("read reply for address %02h, expected %02h", reply.address, address));
     data = reply.data;
+  endtask
+
+  task automatic read_reg(input int address, output int data);
+    send_bytes('{HDR_READ, address});
+    read_reply(address, data);
   endtask
 
   task automatic check_reg(input int address, input int expected, input int mask = 'hFFFF);
@@ -1512,20 +1516,24 @@ module arosa_tb;
   // Memory BIST
   // --------------------------------------------------------------------
 
+  // BIST start with a STATUS read packet right behind it, bytes back to
+  // back: the start is decided before the read is taken
+  task automatic bist_start_status(output int status);
+    post_write(REG_CMD, CMD_BIST);
+    read_reg(REG_STATUS, status);
+    if ((status & (ST_BISTRUN | ST_BISTDONE | ST_BISTREF)) == 0)
+      fail($sformatf("STATUS %04h in the packet after a BIST start shows neither BISTRUN, BISTDONE nor BISTREF",
+                     status));
+  endtask
+
   task automatic run_bist();
     longint start;
     int status;
-    command(CMD_BIST);
-    start = core_cycles;
     close_epoch();
-
-    // The start may take some cycles to show, so STATUS is polled for it
-    // before its bits are judged.
-    read_reg(REG_STATUS, status);
-    while ((status & ST_BISTRUN) == 0 && core_cycles - start < 200)
-      read_reg(REG_STATUS, status);
+    start = core_cycles;
+    bist_start_status(status);
     if ((status & (ST_BISTRUN | ST_BISTDONE)) != ST_BISTRUN)
-      fail($sformatf("STATUS %04h %0d core cycles after a BIST start", status, core_cycles - start));
+      fail($sformatf("STATUS %04h in the packet after a BIST start from idle", status));
     if (bist_done !== 1'b0)
       fail("bist_done high while the BIST runs");
     fork
@@ -1571,11 +1579,9 @@ module arosa_tb;
     first = push_frames(128 + 20);
     wait_header(0, 1);
     wait_core(8000);
-    command(CMD_BIST);
-    wait_core(200);
-    read_reg(REG_STATUS, status);
+    bist_start_status(status);
     if ((status & (ST_BISTREF | ST_BISTRUN | ST_BISTDONE)) != (ST_BISTREF | ST_BISTDONE))
-      fail($sformatf("STATUS %04h after a BIST start in mid-block", status));
+      fail($sformatf("STATUS %04h in the packet after a BIST start in mid-block", status));
     if (bist_done !== 1'b1)
       fail("bist_done fell on a refused BIST start");
     wait_blocks(1);
@@ -1655,6 +1661,11 @@ module arosa_tb;
     stalls = host.rx_stall_cycles;
     random_apriori(la_i, la_q);
     send_apriori(0, 3, la_i, la_q, 1'b1, 3);
+
+    // A BIST start and a STATUS read wait behind the held packet, so the
+    // link takes them back to back once pass 2 has read its last symbol.
+    post_write(REG_CMD, CMD_BIST);
+    send_bytes('{HDR_READ, REG_STATUS});
     send_apriori(0, 4, la_i, la_q, 1'b0, 3);
     host.tx_hold = 1'b1;
     #(30000.0);
@@ -1667,10 +1678,14 @@ module arosa_tb;
     wait_header(0, 3);
     if (host.rx_stall_cycles - stalls < 100)
       fail("an a priori packet sent at the start of the previous pass was not held back");
+    read_reply(REG_STATUS, status);
+    if ((status & (ST_BISTREF | ST_BISTRUN | ST_BISTDONE)) != ST_BISTREF)
+      fail($sformatf("STATUS %04h in the packet after a BIST start in mid-block, taken behind a held a priori packet",
+                     status));
     check_block_either(0, 3, 0, 0, 3, 0);
     wait_blocks(1);
     host.tx_stall_percent = 0;
-    check_reg(REG_STATUS, ST_LLRREJ);
+    check_reg(REG_STATUS, ST_LLRREJ | ST_BISTREF);
     command(CMD_CLEAR);
 
     // tag 1: stream 1 alone, every a priori packet at the earliest moment
