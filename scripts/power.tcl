@@ -101,7 +101,7 @@ if {$power(run) eq ""} {
     # Units that dominate each run
     set details {}
     foreach run $power(runs) {
-        lappend details "" "Units of the $run run in mW"
+        lappend details "" "Units and clock branches of the $run run in mW"
         set in [open [file join $power(dir) $run.units]]
         lappend details {*}[split [string trimright [read $in]] "\n"]
         close $in
@@ -250,7 +250,8 @@ set figure($run,coverage) $coverage
 # Every cell is given to the unit of its own name, or else to the unit of
 # the cells that it drives. A cell whose loads lie in several units
 # counts as shared. The clock tree is the clock gates and the cells that
-# drive only clock pins and other cells of the tree.
+# drive only clock pins and other cells of the tree, which leaves out
+# the test enable of the gates.
 proc unit_of_name {name} {
     if {[string match u_pad* $name]} { return pads }
     if {![string match u_core.* $name]} { return "" }
@@ -300,54 +301,169 @@ proc in_clock_tree {inst} {
     foreach load $loads {
         if {$load eq "port"} { return 0 }
         if {[get_property $load is_register_clock] || [get_property $load is_clock]} continue
-        if {![in_clock_tree [get_cells -of_objects $load]]} { return 0 }
+        set cell [get_cells -of_objects $load]
+        if {[get_property $cell is_clock_gate] || ![in_clock_tree $cell]} { return 0 }
     }
     return [set ::tree($name) 1]
 }
 
-proc is_register {inst} {
+proc clock_pin {inst} {
     foreach pin [get_pins -quiet -of_objects $inst -filter "direction == input"] {
-        if {[get_property $pin is_register_clock]} { return 1 }
+        if {[get_property $pin is_register_clock]} { return $pin }
     }
-    return 0
+    return ""
 }
 
-set kinds {registers clock logic macro}
+# ================================================================ clock branches
+# A branch starts at a clock pad or at the output of a clock gate. Tree
+# buffers and inverters pass it on, and a test clock mux passes on the
+# clock of its functional input A0.
+proc source_name {inst} {
+    set name [get_full_name $inst]
+    if {[regexp {^u_pad_(.+)$} $name -> port]} { return $port }
+    regsub {^u_core\.u_clocking\.} $name {} name
+    regsub {\.u_cell$} $name {} name
+    return $name
+}
+
+proc branch_of_net {net} {
+    set key [get_full_name $net]
+    if {[info exists ::branch_net($key)]} { return $::branch_net($key) }
+    set ::branch_net($key) unknown
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} { return unknown }
+    set inst [get_cells -of_objects $driver]
+    if {[get_property $inst is_clock_gate] || [string match u_pad* [get_full_name $inst]]} {
+        return [set ::branch_net($key) [source_name $inst]]
+    }
+    if {![in_clock_tree $inst]} { return unknown }
+    set input [get_pins -quiet -of_objects $inst -filter "direction == input && name == A0"]
+    if {$input eq ""} { set input [get_pins -quiet -of_objects $inst -filter "direction == input"] }
+    if {[llength $input] != 1} { return unknown }
+    return [set ::branch_net($key) [branch_of_net [get_nets -of_objects $input]]]
+}
+
+proc branch_of {inst kind} {
+    if {$kind eq "clock" && [get_property $inst is_clock_gate]} { return [source_name $inst] }
+    set pin [expr {$kind in {registers macro} ? [clock_pin $inst] : ""}]
+    if {$kind eq "clock"} {
+        set pin [get_pins -quiet -of_objects $inst -filter "direction == input && name == A0"]
+        if {$pin eq ""} { set pin [get_pins -quiet -of_objects $inst -filter "direction == input"] }
+        if {[llength $pin] != 1} { set pin "" }
+    }
+    if {$pin eq ""} { return unknown }
+    return [branch_of_net [get_nets -of_objects $pin]]
+}
+
+# ================================================================ power by cell
+# Each cell's internal, switching and leakage power, by unit and by branch
 set scene [sta::cmd_scene]
+set components {internal switching leakage}
+set registers {}
 foreach inst [get_cells *] {
-    set name [unit_of $inst]
+    set name [get_full_name $inst]
+    set owner [unit_of $inst]
     if {[get_property $inst is_memory]} {
         set kind macro
+    } elseif {[string match u_pad* $name]} {
+        set kind pad
     } elseif {[in_clock_tree $inst]} {
         set kind clock
-    } elseif {[is_register $inst]} {
+    } elseif {[clock_pin $inst] ne ""} {
         set kind registers
+        lappend registers $inst
     } else {
         set kind logic
     }
-    set total [lindex [sta::instance_power $inst $scene] 3]
-    lappend instance_power [list [get_full_name $inst] $total]
-    if {![info exists unit_power($name,total)]} {
-        foreach column [concat $kinds total] { set unit_power($name,$column) 0.0 }
+    set values [sta::instance_power $inst $scene]
+    set total [lindex $values 3]
+    set cell_unit($name) $owner
+    lappend instance_power [list $name $total]
+
+    switch $kind {
+        clock - registers - macro { set branch [branch_of $inst $kind] }
+        pad     { set branch pads }
+        default { set branch logic }
     }
-    set unit_power($name,$kind)  [expr {$unit_power($name,$kind) + $total}]
-    set unit_power($name,total)  [expr {$unit_power($name,total) + $total}]
+    set cell_branch($name) $branch
+    foreach key [list "unit,$owner" "branch,$branch"] {
+        if {![info exists sum($key,total)]} {
+            foreach column {clock_pins registers clock logic macro pad internal switching leakage cells total count} {
+                set sum($key,$column) 0.0
+            }
+        }
+        set sum($key,$kind)  [expr {$sum($key,$kind) + $total}]
+        set sum($key,total)  [expr {$sum($key,total) + $total}]
+        if {$kind ni {macro pad}} {
+            foreach component $components value [lrange $values 0 2] {
+                set sum($key,$component) [expr {$sum($key,$component) + $value}]
+            }
+            set sum($key,cells) [expr {$sum($key,cells) + $total}]
+        }
+        if {$kind eq "registers"} { set sum($key,count) [expr {$sum($key,count) + 1}] }
+    }
 }
 
-set rows {}
-foreach key [array names unit_power *,total] {
-    set name [lindex [split $key ,] 0]
-    set row [list $name]
-    foreach column [concat $kinds total] { lappend row $unit_power($name,$column) }
-    lappend rows $row
+# The cells of the tables must add up to the timer's own total, and every
+# register and tree cell must be traced to its clock source
+set cells_sum 0.0
+foreach key [array names sum unit,*,cells] { set cells_sum [expr {$cells_sum + $sum($key)}] }
+result [expr {abs($cells_sum - $figure($run,cells)) <= 0.005 * $figure($run,cells)}] cells \
+    "standard cells by unit add up to [mw $cells_sum] mW, the timer gives [mw $figure($run,cells)] mW"
+set untraced [info exists sum(branch,unknown,total)]
+result [expr {!$untraced}] branches [expr {$untraced ? "[mw $sum(branch,unknown,total)] mW in cells of no traced clock branch" \
+    : "every register and tree cell traced to its clock source"}]
+
+# ================================================================ register clock pins
+# With every other pin of the registers held still at its own duty, the
+# internal power left in a register is that of its clock pin.
+# The duties are all read before the first change, because each change
+# makes the timer propagate every activity again at the next reading.
+set still {}
+foreach inst $registers {
+    foreach pin [get_pins -of_objects $inst] {
+        if {[get_property $pin direction] ni {input output}} continue
+        if {[get_property $pin is_register_clock]} continue
+        lappend still $pin [lindex [get_property $pin activity] 1]
+    }
 }
+foreach {pin duty} $still {
+    set_power_activity -pins $pin -density 0 -duty $duty
+}
+foreach inst $registers {
+    set name [get_full_name $inst]
+    set clock_pins [lindex [sta::instance_power $inst $scene] 0]
+    foreach key [list "unit,$cell_unit($name)" "branch,$cell_branch($name)"] {
+        set sum($key,clock_pins) [expr {$sum($key,clock_pins) + $clock_pins}]
+        set sum($key,registers)  [expr {$sum($key,registers) - $clock_pins}]
+    }
+}
+
+# ================================================================ tables
+proc table {prefix title} {
+    set rows {}
+    foreach key [array names ::sum "$prefix,*,total"] {
+        lappend rows [list [lindex [split $key ,] 1] $::sum($key)]
+    }
+    set lines [list [format "%-36s %5s %8s %8s %8s %8s %8s %8s %8s %8s %8s" $title \
+        Flops "Clk pins" Regs Tree Logic Internal Switch Leakage Cells SRAM]]
+    foreach row [lsort -real -decreasing -index 1 $rows] {
+        set name [lindex $row 0]
+        set key "$prefix,$name"
+        if {$::sum($key,cells) < 1e-9 && $::sum($key,macro) < 1e-9} continue
+        set line [format "%-36s %5d" $name [expr {int($::sum($key,count))}]]
+        foreach column {clock_pins registers clock logic internal switching leakage cells macro} {
+            append line [format " %8s" [mw $::sum($key,$column)]]
+        }
+        lappend lines $line
+    }
+    return $lines
+}
+
 set out [open [file join $power(dir) $run.units] w]
-puts $out [format "%-20s %9s %10s %8s %8s %8s" Unit Registers "Clock tree" Logic SRAM Total]
-foreach row [lsort -real -decreasing -index end $rows] {
-    lassign $row name registers clock logic macro total
-    puts $out [format "%-20s %9s %10s %8s %8s %8s" $name \
-        [mw $registers] [mw $clock] [mw $logic] [mw $macro] [mw $total]]
-}
+puts $out [join [table unit Unit] "\n"]
+puts $out ""
+puts $out [join [table branch "Clock branch"] "\n"]
 close $out
 
 set out [open [file join $power(dir) $run.power.rpt] a]
