@@ -54,6 +54,7 @@ module arosa_core
   logic             dp_rst_req;
   logic             cap_rst_req;
   logic             bist_busy;
+  logic             bist_decided;
 
   logic [7:0]       tx_data;
   logic [7:0]       scan_out;
@@ -208,6 +209,7 @@ module arosa_core
     .cmd_cap_rst     (cmd_cap_rst),
     .cmd_dp_rst      (cmd_dp_rst),
     .cmd_bist_start  (cmd_bist_start),
+    .bist_decided    (bist_decided),
     .frame_valid     (frame_valid),
     .frame_data      (frame_data),
     .frame_pop       (frame_pop),
@@ -583,6 +585,7 @@ module arosa_core
     .cmd_cap_rst     (cmd_cap_rst),
     .cmd_dp_rst      (cmd_dp_rst),
     .cmd_bist_start  (cmd_bist_start),
+    .bist_decided    (bist_decided),
     .busy            (busy),
     .bist_running    (bist_running),
     .bist_done       (bist_done),

@@ -39,6 +39,7 @@ module arosa_host_link (
   output logic        cmd_cap_rst,
   output logic        cmd_dp_rst,
   output logic        cmd_bist_start,
+  input  logic        bist_decided,
 
   // status
   input  logic        busy,
@@ -199,6 +200,7 @@ module arosa_host_link (
     .reply_busy      (reply_busy),
     .header_error    (header_error),
     .llr_reject      (llr_reject),
+    .bist_decided    (bist_decided),
     .stream_en       (stream_en),
     .cur_tag         (cur_tag),
     .cur_pass        (cur_pass),

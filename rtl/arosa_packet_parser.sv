@@ -23,6 +23,9 @@ module arosa_packet_parser (
   output logic        header_error,
   output logic        llr_reject,
 
+  // BIST start
+  input  logic        bist_decided,
+
   // block state
   input  logic [1:0]  stream_en,
   input  logic [7:0]  cur_tag,
@@ -41,6 +44,8 @@ module arosa_packet_parser (
   localparam logic [7:0] HEADER_WRITE = 8'h10;
   localparam logic [7:0] HEADER_READ  = 8'h20;
   localparam logic [7:0] HEADER_LLR   = 8'h30;
+  localparam logic [7:0] ADDR_CMD     = 8'h02;
+  localparam int         CMD_BIST     = 2;
 
   // ====================================================================
   // State
@@ -51,6 +56,7 @@ module arosa_packet_parser (
     WRITE_ADDRESS,
     WRITE_HIGH,
     WRITE_LOW,
+    BIST_WAIT,
     READ_ADDRESS,
     READ_REPLY,
     LLR_TAG,
@@ -200,12 +206,22 @@ module arosa_packet_parser (
           end
         end
 
+        // A BIST start is decided before the next packet is taken, so that
+        // a STATUS read behind it sees the outcome.
         WRITE_LOW: begin
           if (rx_valid) begin
             reg_write      <= 1'b1;
             reg_write_data <= {write_high, rx_byte};
-            state          <= HEADER;
+            if (reg_address == ADDR_CMD && rx_byte[CMD_BIST])
+              state <= BIST_WAIT;
+            else
+              state <= HEADER;
           end
+        end
+
+        BIST_WAIT: begin
+          if (bist_decided)
+            state <= HEADER;
         end
 
         // register read

@@ -15,6 +15,7 @@ module arosa_sequencer
   input  logic                  cmd_cap_rst,
   input  logic                  cmd_dp_rst,
   input  logic                  cmd_bist_start,
+  output logic                  bist_decided,
   // capture
   input  logic                  frame_valid,
   input  logic [191:0]          frame_data,
@@ -484,13 +485,15 @@ module arosa_sequencer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_state <= BIST_IDLE;
-      open_count <= '0;
-      bist_start <= 1'b0;
-      ev_bistref <= 1'b0;
+      bist_state   <= BIST_IDLE;
+      open_count   <= '0;
+      bist_start   <= 1'b0;
+      ev_bistref   <= 1'b0;
+      bist_decided <= 1'b0;
     end else begin
-      bist_start <= 1'b0;
-      ev_bistref <= bist_cmd_q && !bist_accept;
+      bist_start   <= 1'b0;
+      ev_bistref   <= bist_cmd_q && !bist_accept;
+      bist_decided <= bist_cmd_q;
       case (bist_state)
         BIST_IDLE: begin
           if (bist_accept) begin
