@@ -30,7 +30,7 @@ proc finish {report {table {}} {details {}}} {
     foreach line [concat $table $::results [list $verdict] $details] { puts $out $line }
     close $out
     foreach line [concat $table $::results [list $verdict]] { puts $line }
-    if {$::failed} { exit 1 }
+    exit [expr {$::failed ? 1 : 0}]
 }
 
 proc mw {watts} { format %.3f [expr {$watts * 1e3}] }
@@ -321,7 +321,7 @@ proc clock_pin {inst} {
 proc source_name {inst} {
     set name [get_full_name $inst]
     if {[regexp {^u_pad_(.+)$} $name -> port]} { return $port }
-    regsub {^u_core\.u_clocking\.} $name {} name
+    regsub {^u_core\.(u_clocking\.)?} $name {} name
     regsub {\.u_cell$} $name {} name
     return $name
 }
@@ -442,16 +442,19 @@ foreach inst $registers {
 # ================================================================ tables
 proc table {prefix title} {
     set rows {}
+    set width [string length $title]
     foreach key [array names ::sum "$prefix,*,total"] {
-        lappend rows [list [lindex [split $key ,] 1] $::sum($key)]
+        set name [lindex [split $key ,] 1]
+        lappend rows [list $name $::sum($key)]
+        set width [expr {max($width, [string length $name])}]
     }
-    set lines [list [format "%-36s %5s %8s %8s %8s %8s %8s %8s %8s %8s %8s" $title \
+    set lines [list [format "%-*s %5s %8s %8s %8s %8s %8s %8s %8s %8s %8s" $width $title \
         Flops "Clk pins" Regs Tree Logic Internal Switch Leakage Cells SRAM]]
     foreach row [lsort -real -decreasing -index 1 $rows] {
         set name [lindex $row 0]
         set key "$prefix,$name"
         if {$::sum($key,cells) < 1e-9 && $::sum($key,macro) < 1e-9} continue
-        set line [format "%-36s %5d" $name [expr {int($::sum($key,count))}]]
+        set line [format "%-*s %5d" $width $name [expr {int($::sum($key,count))}]]
         foreach column {clock_pins registers clock logic internal switching leakage cells macro} {
             append line [format " %8s" [mw $::sum($key,$column)]]
         }
