@@ -23,6 +23,14 @@ module arosa_packet_parser (
   output logic        header_error,
   output logic        llr_reject,
 
+  // BIST start
+  input  logic        bist_decided,
+
+  // clock wake-up
+  output logic        active,
+  output logic        write_coming,
+  output logic        llr_busy,
+
   // block state
   input  logic [1:0]  stream_en,
   input  logic [7:0]  cur_tag,
@@ -41,6 +49,8 @@ module arosa_packet_parser (
   localparam logic [7:0] HEADER_WRITE = 8'h10;
   localparam logic [7:0] HEADER_READ  = 8'h20;
   localparam logic [7:0] HEADER_LLR   = 8'h30;
+  localparam logic [7:0] ADDR_CMD     = 8'h02;
+  localparam int         CMD_BIST     = 2;
 
   // ====================================================================
   // State
@@ -51,6 +61,7 @@ module arosa_packet_parser (
     WRITE_ADDRESS,
     WRITE_HIGH,
     WRITE_LOW,
+    BIST_WAIT,
     READ_ADDRESS,
     READ_REPLY,
     LLR_TAG,
@@ -200,12 +211,22 @@ module arosa_packet_parser (
           end
         end
 
+        // A BIST start is decided before the next packet is taken, so that
+        // a STATUS read behind it sees the outcome.
         WRITE_LOW: begin
           if (rx_valid) begin
             reg_write      <= 1'b1;
             reg_write_data <= {write_high, rx_byte};
-            state          <= HEADER;
+            if (reg_address == ADDR_CMD && rx_byte[CMD_BIST])
+              state <= BIST_WAIT;
+            else
+              state <= HEADER;
           end
+        end
+
+        BIST_WAIT: begin
+          if (bist_decided)
+            state <= HEADER;
         end
 
         // register read
@@ -288,6 +309,24 @@ module arosa_packet_parser (
   end
 
   // ====================================================================
+  // Clock wake-up
+  // ====================================================================
+
+  logic [2:0] apri_pass_next;
+  logic [7:0] apri_symbols_next;
+
+  assign apri_pass_next    = apri_current ? apri_pass_q : 3'd0;
+  assign apri_symbols_next = apri_current ? apri_count : 8'd0;
+
+  // Every pulse of the parser is set from a state other than HEADER, or
+  // from HEADER with a byte waiting, so it is always cleared in time.
+  assign active       = (state != HEADER)
+                     || (apri_pass != apri_pass_next)
+                     || (apri_symbols != apri_symbols_next);
+  assign write_coming = (state == WRITE_LOW);
+  assign llr_busy     = (state == LLR_I) || (state == LLR_Q);
+
+  // ====================================================================
   // A priori progress
   // ====================================================================
 
@@ -312,8 +351,8 @@ module arosa_packet_parser (
         apri_count <= apri_count + 8'd1;
       end
 
-      apri_pass    <= apri_current ? apri_pass_q : 3'd0;
-      apri_symbols <= apri_current ? apri_count : 8'd0;
+      apri_pass    <= apri_pass_next;
+      apri_symbols <= apri_symbols_next;
     end
   end
 
