@@ -196,15 +196,106 @@ through the capture FIFO, the two host FIFOs, and two-flop synchronizers
 of resets and single-bit events. FIFO pointers cross in Gray code, and a
 FIFO word is read only behind a synchronized pointer.
 
-``core_clk`` has three kinds of root clock gate: one for each lane with
-its tap bank, one for the adder tree, canceller and mapper, and one for
-the BIST controller. The LLR bank stays on the ungated clock, because the
-host link writes it whenever an a priori packet arrives. Each is an ``sg13g2_slgcp_1`` with its test
-enable on ``test_mode``. The root gate sees the clock about 2 ns before
-the leaves, so its enable comes from one flip-flop placed beside it. The
-sequencer opens the lane and mapper gates 4 cycles before the first tap
-of a block and closes them 64 cycles after the block's last LLR, and the
-BIST opens every gate. Register banks get leaf gates from synthesis.
+``core_clk`` reaches every unit through a root clock gate near the
+clock pad, an ``sg13g2_slgcp_1`` behind ``arosa_clock_gate`` with its
+test enable on ``test_mode``. A root gate sees the clock about 2 ns
+before the leaves, so its enable comes from one flip-flop placed beside
+it, with no logic after it. That flip-flop takes the wake-up condition
+of the branch, so the branch gets its first edge two cycles after the
+condition rises, and each condition is raised early enough for that.
+The enable flip-flops are also set while the core is in reset and while
+a BIST runs, so every branch is clocked then. Only the enable
+flip-flops, the reset synchronizers, the pointer and event synchronizers
+of the capture and receive FIFOs, the sticky STATUS flags and the
+capture's pop-age count stay on the free-running clock. The sticky flags
+stay there because their events are single-cycle pulses from every
+unit.
+
+The root gates are listed below. The latency is counted in core cycles
+from the event to the first edge of the branch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 24 14 26
+
+   * - Gate
+     - Branch
+     - Open while
+     - Latency
+     - Why no transfer is lost
+   * - ``u_lane_clock_gate``, one per lane
+     - Lane and its tap bank
+     - A sweep starts or runs, for 14 cycles after it, and in BIST
+     - 2 from the sweep start
+     - The first sample reaches the lane 6 cycles after the sweep
+       start, and the last partial sum leaves it 12 cycles after the
+       sweep
+   * - ``u_map_clock_gate``
+     - Adder tree, canceller, soft mapper
+     - A block starts or is in process, for 64 cycles after it, and in
+       BIST
+     - 2 from the block start
+     - The first sweep follows 5 cycles of warm-up and header
+   * - ``u_bist_clock_gate``
+     - BIST controller
+     - A BIST is accepted or runs
+     - 2 from the acceptance
+     - The start pulse follows the acceptance by 4 cycles
+   * - ``u_link_clock_gate``
+     - Packet parser and builder, receive FIFO read side, transmit FIFO
+       write side
+     - A received byte waits, a packet is parsed or built, or the mapper
+       group is open
+     - 2 from the synchronized write pointer
+     - Bytes wait in the receive FIFO. Extrinsic words come only while
+       the mapper group is open. A transmit FIFO level that goes stale
+       while the gate is closed errs only on the full side.
+   * - ``u_register_clock_gate``
+     - Configuration and command registers
+     - The last byte of a register write is awaited, and until the
+       write's command pulses have ended
+     - 0 for the write
+     - The parser waits for the last byte in a state of its own, one
+       cycle ahead of the write pulse
+   * - ``u_sequencer_clock_gate``
+     - Sequencer with ring, sweeps and bank ports
+     - A block, BIST, reset or queued block is in hand, the capture is
+       awake, a register write or command arrives, or a registered input
+       or gate enable has yet to settle
+     - 2 from a frame, 0 for a command
+     - The register write precedes its command pulse by one cycle. A
+       frame is popped only in a cycle in which both the sequencer and
+       the capture are clocked, because both wake on the frame's
+       synchronized pointer.
+   * - ``u_capture_clock_gate``
+     - Capture read side, reset handshake, stall timer
+     - A frame waits, an event toggle has crossed, a capture reset is
+       requested or in progress, or a flag or timer has yet to return to
+       rest
+     - 2 from the synchronized pointer or toggle
+     - Frames wait in the FIFO, and the event toggles stay until they
+       are seen
+   * - ``u_llr_clock_gate``
+     - LLR bank with its read register and collar
+     - The parser writes a priori words, the mapper group is open, or a
+       BIST runs
+     - 0 for a write
+     - The parser's word states precede each write by a cycle, and the
+       mapper reads only while its own gate, opened at the same time, is
+       open
+   * - ``u_read_clock_gate``, one per sample bank
+     - Read register and collar of the bank
+     - The bank was read in the cycle before, or a BIST runs
+     - 0
+     - The read data reaches the register one cycle after the request
+       that opens the gate
+
+Register banks that hold their value between writes have leaf gates of
+the same cell, with the write enable as gate enable: the words of the
+three asynchronous FIFOs, the capture's frame assembly register, the
+token queue of the packet builder and the frame word at the sample bank
+ports. A leaf gate sees its clock late, so
+its enable may come from logic.
 
 ``rst_n`` is asserted asynchronously and released through one
 synchronizer per domain. The capture reset and the datapath reset are
@@ -318,11 +409,14 @@ streaming. Partial load runs one stream and four passes at the same
 block rate. Idle keeps capture running with CTRL.RUN at 0 and the host
 quiet. At the slow corner, idle standard-cell power must be at most 15%
 of full-load standard-cell power, and partial-load core power with the
-SRAMs at most 60% of full load. The root gates stop the lanes, tap banks
-and mapper group at idle, where most clock power would otherwise go. At
-partial load the lanes sweep only one stream and every macro is disabled
-when it is not accessed. Static IR drop at 1.25 times full-load power
-must be at most 2% per core rail, so at most 1.6% at full-load power.
+SRAMs at most 60% of full load. At idle the capture writes a frame into
+the ring every symbol, and the root gates of section 5 keep every branch
+of ``core_clk`` stopped between frames but for the few cycles that a
+frame takes in the capture and the sequencer. At partial load the lanes
+sweep only one stream, their gates close while the stream waits for its
+error, and every macro is disabled when it is not accessed. Static IR
+drop at 1.25 times full-load power must be at most 2% per core rail, so
+at most 1.6% at full-load power.
 
 11 Test
 =======

@@ -7,6 +7,8 @@ module arosa_async_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 8
 ) (
+  input  logic             test_mode,
+
   // write side
   input  logic             wr_clk,
   input  logic             wr_rst_n,
@@ -17,11 +19,13 @@ module arosa_async_fifo #(
 
   // read side, first word falls through
   input  logic             rd_clk,
+  input  logic             rd_sync_clk,
   input  logic             rd_rst_n,
   input  logic             rd_clear,
   input  logic             rd_en,
   output logic             rd_valid,
-  output logic [WIDTH-1:0] rd_data
+  output logic [WIDTH-1:0] rd_data,
+  output logic             rd_pending
 );
 
   localparam int            ADDR      = $clog2(DEPTH);
@@ -68,7 +72,17 @@ module arosa_async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
+  // The words hold still between pushes, so they take a clock of their own.
+  logic memory_clk;
+
+  arosa_clock_gate u_memory_clock_gate (
+    .clk         (wr_clk),
+    .enable      (push),
+    .test_enable (test_mode),
+    .gclk        (memory_clk)
+  );
+
+  always_ff @(posedge memory_clk) begin
     if (push)
       memory[wr_bin[ADDR-1:0]] <= wr_data;
   end
@@ -104,11 +118,16 @@ module arosa_async_fifo #(
   // been stable for at least one read clock when it is selected here.
   assign rd_data = memory[rd_bin[ADDR-1:0]];
 
+  // The pointer crosses on rd_sync_clk, which keeps running where rd_clk
+  // is gated, so a word that arrives while the reader sleeps shows at
+  // rd_pending and wakes it.
   arosa_sync #(.WIDTH(ADDR + 1)) u_wr_gray_sync (
-    .clk   (rd_clk),
+    .clk   (rd_sync_clk),
     .rst_n (rd_rst_n),
     .d     (wr_gray),
     .q     (wr_gray_synced)
   );
+
+  assign rd_pending = (wr_gray_synced != rd_gray);
 
 endmodule

@@ -6,15 +6,20 @@
 module arosa_capture
   import arosa_pkg::*;
 (
+  input  logic                            test_mode,
+
   // sample port
   input  logic                            clk_smp,
   input  logic                            rst_smp_n,
   input  logic                            smp_frame,
   input  logic [SAMPLE_W-1:0]             smp_data,
 
-  // core side
+  // core side, with the free-running clock for the synchronizers and the
+  // gated clock for the rest
   input  logic                            clk_core,
+  input  logic                            clk_capture,
   input  logic                            rst_core_n,
+  output logic                            wake,
   input  logic                            cap_rst_req,
   output logic                            cap_rst_done,
   output logic                            smp_stall,
@@ -88,9 +93,22 @@ module arosa_capture
   end
 
   // Word w of the frame lands at [12w +: 12], which is exactly the bank
-  // word order, so a plain shift register assembles the frame.
-  always_ff @(posedge clk_smp) begin
-    if (start_in || collecting)
+  // word order, so a plain shift register assembles the frame. It shifts
+  // only while a frame comes in, so it takes a clock of its own.
+  logic shift;
+  logic assembly_clk;
+
+  assign shift = start_in || collecting;
+
+  arosa_clock_gate u_assembly_clock_gate (
+    .clk         (clk_smp),
+    .enable      (shift),
+    .test_enable (test_mode),
+    .gclk        (assembly_clk)
+  );
+
+  always_ff @(posedge assembly_clk) begin
+    if (shift)
       assembly <= {sample_in, assembly[FRAME_W-1:SAMPLE_W]};
   end
 
@@ -100,23 +118,27 @@ module arosa_capture
 
   logic fifo_valid;
   logic fifo_clear;
+  logic fifo_pending;
 
   arosa_async_fifo #(
     .WIDTH (FRAME_W),
     .DEPTH (FIFO_FRAMES)
   ) u_frame_fifo (
-    .wr_clk   (clk_smp),
-    .wr_rst_n (rst_smp_n),
-    .wr_allow (1'b1),
-    .wr_en    (complete),
-    .wr_data  (assembly),
-    .wr_ready (fifo_space),
-    .rd_clk   (clk_core),
-    .rd_rst_n (rst_core_n),
-    .rd_clear (fifo_clear),
-    .rd_en    (frame_pop),
-    .rd_valid (fifo_valid),
-    .rd_data  (frame_data)
+    .test_mode   (test_mode),
+    .wr_clk      (clk_smp),
+    .wr_rst_n    (rst_smp_n),
+    .wr_allow    (1'b1),
+    .wr_en       (complete),
+    .wr_data     (assembly),
+    .wr_ready    (fifo_space),
+    .rd_clk      (clk_capture),
+    .rd_sync_clk (clk_core),
+    .rd_rst_n    (rst_core_n),
+    .rd_clear    (fifo_clear),
+    .rd_en       (frame_pop),
+    .rd_valid    (fifo_valid),
+    .rd_data     (frame_data),
+    .rd_pending  (fifo_pending)
   );
 
   // ====================================================================
@@ -148,6 +170,21 @@ module arosa_capture
     .q     ({live_synced, lost_synced, short_synced})
   );
 
+  // Clock wake-up. The gated clock runs while a frame waits, an event
+  // toggle has crossed, a reset is requested or handled, or a flag or
+  // timer still has to return to rest.
+  assign wake = fifo_pending
+             || cap_rst_req
+             || (state != RUN)
+             || (settle != 2'd0)
+             || (timer != '0)
+             || (short_synced != short_seen)
+             || (lost_synced != lost_seen)
+             || cap_rst_done
+             || smp_stall
+             || frame_short
+             || frame_lost;
+
   assign fifo_clear  = (state == ENTER) || (state == HELD);
   assign events_open = (state == RUN) || (state == EXIT);
   assign waiting     = (state == ENTER) || (state == EXIT);
@@ -157,7 +194,7 @@ module arosa_capture
   // live flag reads low for SETTLE_CYCLES more cycles, by which time its
   // pointer and toggles have crossed too. The read side is cleared from
   // the request until then and stays cleared while the request is held.
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge clk_capture or negedge rst_core_n) begin
     if (!rst_core_n) begin
       state        <= RUN;
       settle       <= '0;
@@ -204,7 +241,7 @@ module arosa_capture
   // Stall timer. It runs while the sample side is awaited, going into
   // reset or coming out of it. The reset synchronizer asserts without a
   // clock, so a stopped smp_clk shows only on the way out.
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge clk_capture or negedge rst_core_n) begin
     if (!rst_core_n) begin
       timer     <= '0;
       smp_stall <= 1'b0;
@@ -220,7 +257,7 @@ module arosa_capture
 
   // Event pulses. Toggles that flip as the sample side enters reset are
   // absorbed while the handshake holds the read side.
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge clk_capture or negedge rst_core_n) begin
     if (!rst_core_n) begin
       short_seen  <= 1'b0;
       lost_seen   <= 1'b0;

@@ -43,6 +43,12 @@ module arosa_core
   logic [LANES-1:0] clk_lane;
   logic             clk_map;
   logic             clk_bist;
+  logic             clk_link;
+  logic             clk_register;
+  logic             clk_sequencer;
+  logic             clk_capture;
+  logic             clk_llr;
+  logic [3:0]       clk_read;
   logic             rst_core_n;
   logic             rst_dp_n;
   logic             rst_smp_n;
@@ -54,7 +60,14 @@ module arosa_core
   logic             dp_rst_req;
   logic             cap_rst_req;
   logic             bist_busy;
+  logic             link_wake;
+  logic             register_wake;
+  logic             sequencer_wake;
+  logic             capture_wake;
+  logic             llr_wake;
+  logic             config_write;
   logic             bist_decided;
+  logic [3:0]       bank_ren;
 
   logic [7:0]       tx_data;
   logic [7:0]       scan_out;
@@ -77,6 +90,12 @@ module arosa_core
     .clk_lane          (clk_lane),
     .clk_map           (clk_map),
     .clk_bist          (clk_bist),
+    .clk_link          (clk_link),
+    .clk_register      (clk_register),
+    .clk_sequencer     (clk_sequencer),
+    .clk_capture       (clk_capture),
+    .clk_llr           (clk_llr),
+    .clk_read          (clk_read),
     .rst_core_n        (rst_core_n),
     .rst_dp_n          (rst_dp_n),
     .rst_smp_n         (rst_smp_n),
@@ -85,6 +104,12 @@ module arosa_core
     .map_clk_en        (map_clk_en),
     .bist_clk_en       (bist_clk_en),
     .bist_active       (bist_busy),
+    .link_wake         (link_wake),
+    .register_wake     (register_wake),
+    .sequencer_wake    (sequencer_wake),
+    .capture_wake      (capture_wake),
+    .llr_wake          (llr_wake),
+    .read_wake         (bank_ren),
     .dp_rst_req        (dp_rst_req),
     .cap_rst_req       (cap_rst_req),
     .tx_data           (tx_data),
@@ -136,12 +161,15 @@ module arosa_core
   logic         cap_rst_done;
 
   arosa_capture u_capture (
+    .test_mode    (test_mode),
     .clk_smp      (clk_smp),
     .rst_smp_n    (rst_smp_n),
     .smp_frame    (smp_frame),
     .smp_data     (smp_data),
     .clk_core     (clk_core),
+    .clk_capture  (clk_capture),
     .rst_core_n   (rst_core_n),
+    .wake         (capture_wake),
     .cap_rst_req  (cap_rst_req),
     .cap_rst_done (cap_rst_done),
     .smp_stall    (smp_stall),
@@ -156,7 +184,6 @@ module arosa_core
   // Sequencer
   // ====================================================================
 
-  logic [3:0]            bank_ren;
   logic [3:0]            bank_wen;
   logic [35:0]           bank_addr;
   logic [191:0]          bank_din;
@@ -201,14 +228,17 @@ module arosa_core
   logic                  bist_done_pulse;
 
   arosa_sequencer u_sequencer (
-    .clk             (clk_core),
+    .clk             (clk_sequencer),
+    .clk_free        (clk_core),
     .rst_n           (rst_core_n),
+    .test_mode       (test_mode),
     .ctrl_run        (ctrl_run),
     .stream_en       (stream_en),
     .passes          (passes),
     .cmd_cap_rst     (cmd_cap_rst),
     .cmd_dp_rst      (cmd_dp_rst),
     .cmd_bist_start  (cmd_bist_start),
+    .config_write    (config_write),
     .bist_decided    (bist_decided),
     .frame_valid     (frame_valid),
     .frame_data      (frame_data),
@@ -216,6 +246,7 @@ module arosa_core
     .frame_lost      (frame_lost),
     .cap_rst_req     (cap_rst_req),
     .cap_rst_done    (cap_rst_done),
+    .capture_wake    (capture_wake),
     .bank_ren        (bank_ren),
     .bank_wen        (bank_wen),
     .bank_addr       (bank_addr),
@@ -252,6 +283,7 @@ module arosa_core
     .tx_words        (tx_words),
     .tx_abort        (tx_abort),
     .le_ready        (le_ready),
+    .wake            (sequencer_wake),
     .lane_clk_en     (lane_clk_en),
     .map_clk_en      (map_clk_en),
     .bist_clk_en     (bist_clk_en),
@@ -291,6 +323,7 @@ module arosa_core
 
   arosa_sram_sample u_sample_bank_0 (
     .clk         (clk_core),
+    .clk_read    (clk_read[0]),
     .rst_n       (rst_core_n),
     .ren         (bank_ren[0]),
     .wen         (bank_wen[0]),
@@ -310,6 +343,7 @@ module arosa_core
 
   arosa_sram_sample u_sample_bank_1 (
     .clk         (clk_core),
+    .clk_read    (clk_read[1]),
     .rst_n       (rst_core_n),
     .ren         (bank_ren[1]),
     .wen         (bank_wen[1]),
@@ -329,6 +363,7 @@ module arosa_core
 
   arosa_sram_sample u_sample_bank_2 (
     .clk         (clk_core),
+    .clk_read    (clk_read[2]),
     .rst_n       (rst_core_n),
     .ren         (bank_ren[2]),
     .wen         (bank_wen[2]),
@@ -348,6 +383,7 @@ module arosa_core
 
   arosa_sram_sample u_sample_bank_3 (
     .clk         (clk_core),
+    .clk_read    (clk_read[3]),
     .rst_n       (rst_core_n),
     .ren         (bank_ren[3]),
     .wen         (bank_wen[3]),
@@ -533,7 +569,7 @@ module arosa_core
   // ====================================================================
 
   arosa_sram_llr u_llr_bank (
-    .clk         (clk_core),
+    .clk         (clk_llr),
     .rst_n       (rst_core_n),
     .a_wen       (llr_wen),
     .a_addr      (llr_waddr),
@@ -557,6 +593,7 @@ module arosa_core
   // ====================================================================
 
   arosa_host_link u_host_link (
+    .test_mode       (test_mode),
     .clk_host        (clk_host),
     .rst_host_n      (rst_host_n),
     .rx_data         (host_rx_data),
@@ -566,7 +603,13 @@ module arosa_core
     .tx_valid        (host_tx_valid),
     .tx_ready        (host_tx_ready),
     .clk_core        (clk_core),
+    .clk_link        (clk_link),
+    .clk_register    (clk_register),
     .rst_core_n      (rst_core_n),
+    .link_wake       (link_wake),
+    .register_wake   (register_wake),
+    .llr_wake        (llr_wake),
+    .config_write    (config_write),
     .ctrl_run        (ctrl_run),
     .stream_en       (stream_en),
     .passes          (passes),

@@ -4,6 +4,8 @@
 // ----------------------------------------------------------------------
 
 module arosa_host_link (
+  input  logic        test_mode,
+
   // host side
   input  logic        clk_host,
   input  logic        rst_host_n,
@@ -14,9 +16,18 @@ module arosa_host_link (
   output logic        tx_valid,
   input  logic        tx_ready,
 
-  // core side
+  // core side: the free-running clock for the crossings, the sticky
+  // flags and the wake-up, and gated clocks for the rest
   input  logic        clk_core,
+  input  logic        clk_link,
+  input  logic        clk_register,
   input  logic        rst_core_n,
+
+  // clock wake-up
+  output logic        link_wake,
+  output logic        register_wake,
+  output logic        llr_wake,
+  output logic        config_write,
 
   // configuration
   output logic        ctrl_run,
@@ -95,6 +106,7 @@ module arosa_host_link (
   logic       rx_fifo_valid;
   logic [7:0] rx_fifo_byte;
   logic       rx_pop;
+  logic       rx_pending;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n)
@@ -116,18 +128,21 @@ module arosa_host_link (
     .WIDTH (8),
     .DEPTH (RX_DEPTH)
   ) u_rx_fifo (
-    .wr_clk   (clk_host),
-    .wr_rst_n (rst_host_n),
-    .wr_allow (core_up),
-    .wr_en    (rx_valid),
-    .wr_data  (rx_data),
-    .wr_ready (rx_ready),
-    .rd_clk   (clk_core),
-    .rd_rst_n (rst_core_n),
-    .rd_clear (1'b0),
-    .rd_en    (rx_pop),
-    .rd_valid (rx_fifo_valid),
-    .rd_data  (rx_fifo_byte)
+    .test_mode   (test_mode),
+    .wr_clk      (clk_host),
+    .wr_rst_n    (rst_host_n),
+    .wr_allow    (core_up),
+    .wr_en       (rx_valid),
+    .wr_data     (rx_data),
+    .wr_ready    (rx_ready),
+    .rd_clk      (clk_link),
+    .rd_sync_clk (clk_core),
+    .rd_rst_n    (rst_core_n),
+    .rd_clear    (1'b0),
+    .rd_en       (rx_pop),
+    .rd_valid    (rx_fifo_valid),
+    .rd_data     (rx_fifo_byte),
+    .rd_pending  (rx_pending)
   );
 
   // ====================================================================
@@ -140,23 +155,27 @@ module arosa_host_link (
   logic       tx_fifo_valid;
   logic [7:0] tx_fifo_byte;
   logic       tx_load;
+  logic       tx_pending;
 
   arosa_async_fifo #(
     .WIDTH (8),
     .DEPTH (TX_DEPTH)
   ) u_tx_fifo (
-    .wr_clk   (clk_core),
-    .wr_rst_n (rst_core_n),
-    .wr_allow (1'b1),
-    .wr_en    (tx_push),
-    .wr_data  (tx_byte),
-    .wr_ready (tx_space),
-    .rd_clk   (clk_host),
-    .rd_rst_n (rst_host_n),
-    .rd_clear (1'b0),
-    .rd_en    (tx_load),
-    .rd_valid (tx_fifo_valid),
-    .rd_data  (tx_fifo_byte)
+    .test_mode   (test_mode),
+    .wr_clk      (clk_link),
+    .wr_rst_n    (rst_core_n),
+    .wr_allow    (1'b1),
+    .wr_en       (tx_push),
+    .wr_data     (tx_byte),
+    .wr_ready    (tx_space),
+    .rd_clk      (clk_host),
+    .rd_sync_clk (clk_host),
+    .rd_rst_n    (rst_host_n),
+    .rd_clear    (1'b0),
+    .rd_en       (tx_load),
+    .rd_valid    (tx_fifo_valid),
+    .rd_data     (tx_fifo_byte),
+    .rd_pending  (tx_pending)
   );
 
   // output register
@@ -186,9 +205,12 @@ module arosa_host_link (
   logic        reply_busy;
   logic        header_error;
   logic        llr_reject;
+  logic        parser_active;
+  logic        write_coming;
+  logic        builder_active;
 
   arosa_packet_parser u_parser (
-    .clk             (clk_core),
+    .clk             (clk_link),
     .rst_n           (rst_core_n),
     .rx_valid        (rx_fifo_valid),
     .rx_byte         (rx_fifo_byte),
@@ -201,6 +223,9 @@ module arosa_host_link (
     .header_error    (header_error),
     .llr_reject      (llr_reject),
     .bist_decided    (bist_decided),
+    .active          (parser_active),
+    .write_coming    (write_coming),
+    .llr_busy        (llr_wake),
     .stream_en       (stream_en),
     .cur_tag         (cur_tag),
     .cur_pass        (cur_pass),
@@ -214,8 +239,9 @@ module arosa_host_link (
   );
 
   arosa_packet_builder u_builder (
-    .clk           (clk_core),
+    .clk           (clk_link),
     .rst_n         (rst_core_n),
+    .test_mode     (test_mode),
     .tx_hdr_valid  (tx_hdr_valid),
     .tx_hdr_tag    (tx_hdr_tag),
     .tx_hdr_pass   (tx_hdr_pass),
@@ -231,7 +257,8 @@ module arosa_host_link (
     .reply_busy    (reply_busy),
     .tx_push       (tx_push),
     .tx_byte       (tx_byte),
-    .tx_space      (tx_space)
+    .tx_space      (tx_space),
+    .active        (builder_active)
   );
 
   // ====================================================================
@@ -265,7 +292,7 @@ module arosa_host_link (
   logic [5:0] sticky_set;
 
   // writes
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge clk_register or negedge rst_core_n) begin
     if (!rst_core_n) begin
       ctrl_run       <= 1'b0;
       stream_en      <= 2'b11;
@@ -322,7 +349,9 @@ module arosa_host_link (
     end
   end
 
-  // sticky flags, an event in the clearing cycle is kept
+  // Sticky flags, an event in the clearing cycle is kept. They stay on the
+  // free-running clock, because their events are single-cycle pulses
+  // from every unit.
   assign sticky_set = {ev_bistref, llr_reject, header_error || address_error, ev_overrun, ev_short, ev_drop};
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -358,5 +387,21 @@ module arosa_host_link (
       default:         reg_read_data = '0;
     endcase
   end
+
+  // ====================================================================
+  // Clock wake-up
+  // ====================================================================
+
+  // The link runs while a byte waits or a packet is parsed or built. The
+  // registers run from the last byte of a write until its command pulses
+  // have ended, and the sequencer wakes on the write. A tx FIFO space
+  // that goes stale while the link sleeps only errs on the full side.
+  logic unused_tx_pending;
+
+  assign link_wake         = rx_pending || parser_active || builder_active;
+  assign register_wake     = write_coming || reg_write || address_error
+                          || cmd_cap_rst || cmd_dp_rst || cmd_bist_start;
+  assign config_write      = reg_write;
+  assign unused_tx_pending = tx_pending;
 
 endmodule

@@ -6,6 +6,7 @@
 module arosa_packet_builder (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // extrinsic packet
   input  logic        tx_hdr_valid,
@@ -27,7 +28,10 @@ module arosa_packet_builder (
   // transmit FIFO
   output logic        tx_push,
   output logic [7:0]  tx_byte,
-  input  logic        tx_space
+  input  logic        tx_space,
+
+  // clock wake-up
+  output logic        active
 );
 
   localparam int         QUEUE_DEPTH      = 8;
@@ -81,7 +85,18 @@ module arosa_packet_builder (
 
   assign head = queue[queue_read];
 
-  always_ff @(posedge clk) begin
+  // The queue words hold still between tokens, so they take a clock of
+  // their own.
+  logic queue_clk;
+
+  arosa_clock_gate u_queue_clock_gate (
+    .clk         (clk),
+    .enable      (enqueue),
+    .test_enable (test_mode),
+    .gclk        (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (enqueue)
       queue[queue_write] <= token_in;
   end
@@ -209,5 +224,18 @@ module arosa_packet_builder (
         in_packet <= 1'b0;
     end
   end
+
+  // ====================================================================
+  // Clock wake-up
+  // ====================================================================
+
+  // at rest with an empty queue, no reply and le_ready high
+  assign active = (queue_count != 4'd0)
+               || (open_words != 9'd0)
+               || !le_ready
+               || reply_pending
+               || (reply_step != 2'd0)
+               || (token_step != 2'd0)
+               || in_packet;
 
 endmodule

@@ -26,6 +26,11 @@ module arosa_packet_parser (
   // BIST start
   input  logic        bist_decided,
 
+  // clock wake-up
+  output logic        active,
+  output logic        write_coming,
+  output logic        llr_busy,
+
   // block state
   input  logic [1:0]  stream_en,
   input  logic [7:0]  cur_tag,
@@ -304,6 +309,24 @@ module arosa_packet_parser (
   end
 
   // ====================================================================
+  // Clock wake-up
+  // ====================================================================
+
+  logic [2:0] apri_pass_next;
+  logic [7:0] apri_symbols_next;
+
+  assign apri_pass_next    = apri_current ? apri_pass_q : 3'd0;
+  assign apri_symbols_next = apri_current ? apri_count : 8'd0;
+
+  // Every pulse of the parser is set from a state other than HEADER, or
+  // from HEADER with a byte waiting, so it is always cleared in time.
+  assign active       = (state != HEADER)
+                     || (apri_pass != apri_pass_next)
+                     || (apri_symbols != apri_symbols_next);
+  assign write_coming = (state == WRITE_LOW);
+  assign llr_busy     = (state == LLR_I) || (state == LLR_Q);
+
+  // ====================================================================
   // A priori progress
   // ====================================================================
 
@@ -328,8 +351,8 @@ module arosa_packet_parser (
         apri_count <= apri_count + 8'd1;
       end
 
-      apri_pass    <= apri_current ? apri_pass_q : 3'd0;
-      apri_symbols <= apri_current ? apri_count : 8'd0;
+      apri_pass    <= apri_pass_next;
+      apri_symbols <= apri_symbols_next;
     end
   end
 

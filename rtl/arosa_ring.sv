@@ -5,6 +5,7 @@
 
 module arosa_ring (
   input  logic        clk,
+  input  logic        clk_free,
   input  logic        rst_n,
   // control
   input  logic        run,
@@ -30,7 +31,9 @@ module arosa_ring (
   output logic        head_history,
   // drops
   output logic [15:0] drops,
-  output logic        drop_event
+  output logic        drop_event,
+  // clock wake-up
+  output logic        wake
 );
 
   // A lost frame sits behind the frames that were in the FIFO when it was
@@ -168,18 +171,26 @@ module arosa_ring (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The age counts cycles of the free-running clock, so that it stays
+  // true while clk is gated. A pop happens only in a cycle in which clk
+  // runs.
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
-      lost_count <= '0;
-      pop_age    <= 7'(RECENT_CYCLES);
-      for (int j = 0; j < LOSSES; j++)
-        lost_lead[j] <= '0;
+      pop_age <= 7'(RECENT_CYCLES);
     end else begin
       if (frame_pop)
         pop_age <= '0;
       else if (pop_age < 7'(RECENT_CYCLES))
         pop_age <= pop_age + 7'd1;
+    end
+  end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_count <= '0;
+      for (int j = 0; j < LOSSES; j++)
+        lost_lead[j] <= '0;
+    end else begin
       if (restart || empty || hold) begin
         lost_count <= '0;
       end else begin
@@ -237,6 +248,9 @@ module arosa_ring (
         count <= count - 2'd1;
     end
   end
+
+  // a lost frame still waits to be counted
+  assign wake         = (lost_count != 3'd0);
 
   assign queued       = count;
   assign head_slot    = entry_slot[0];

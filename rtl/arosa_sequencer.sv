@@ -7,7 +7,9 @@ module arosa_sequencer
   import arosa_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  clk_free,
   input  logic                  rst_n,
+  input  logic                  test_mode,
   // configuration
   input  logic                  ctrl_run,
   input  logic [1:0]            stream_en,
@@ -15,6 +17,7 @@ module arosa_sequencer
   input  logic                  cmd_cap_rst,
   input  logic                  cmd_dp_rst,
   input  logic                  cmd_bist_start,
+  input  logic                  config_write,
   output logic                  bist_decided,
   // capture
   input  logic                  frame_valid,
@@ -23,6 +26,7 @@ module arosa_sequencer
   input  logic                  frame_lost,
   output logic                  cap_rst_req,
   input  logic                  cap_rst_done,
+  input  logic                  capture_wake,
   // sample banks
   output logic [3:0]            bank_ren,
   output logic [3:0]            bank_wen,
@@ -64,6 +68,7 @@ module arosa_sequencer
   output logic                  tx_abort,
   input  logic                  le_ready,
   // clocks and resets
+  output logic                  wake,
   output logic [LANES-1:0]      lane_clk_en,
   output logic                  map_clk_en,
   output logic                  bist_clk_en,
@@ -90,6 +95,7 @@ module arosa_sequencer
   localparam int SWEEP_CYCLES = (LANES == 2) ? 132 : 100;
   localparam int WARM_CYCLES  = 4;
   localparam int GATE_HOLD    = 64;
+  localparam int LANE_HOLD    = 14;
   localparam int RESET_CYCLES = 4;
   localparam int OPEN_CYCLES  = 4;
   localparam int TOKEN_STAGES = 4;
@@ -555,14 +561,23 @@ module arosa_sequencer
   // Clock gate enables
   // ----------------------------------------------------------------------
 
+  // The lanes run from a sweep start until their pipelines have drained
+  // after the sweep, so they stop while a single stream waits for its
+  // error. The last tap leaves the lane 12 cycles after the sweep, and
+  // LANE_HOLD keeps its clock for 4 cycles more. The mapper group runs
+  // for the whole block.
   logic [6:0] gate_hold;
+  logic [4:0] lane_hold;
   logic       gate_on;
+  logic       lane_on;
 
   assign gate_on = busy || block_start || bist_active || bist_accept || (gate_hold != 7'd0);
+  assign lane_on = sweep_start || (state == SWEEP) || (lane_hold != 5'd0) || bist_active || bist_accept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gate_hold   <= '0;
+      lane_hold   <= '0;
       lane_clk_en <= '0;
       map_clk_en  <= 1'b0;
       bist_clk_en <= 1'b0;
@@ -571,7 +586,11 @@ module arosa_sequencer
         gate_hold <= 7'(GATE_HOLD);
       else if (gate_hold != 7'd0)
         gate_hold <= gate_hold - 7'd1;
-      lane_clk_en <= {LANES{gate_on}};
+      if (state == SWEEP)
+        lane_hold <= 5'(LANE_HOLD);
+      else if (lane_hold != 5'd0)
+        lane_hold <= lane_hold - 5'd1;
+      lane_clk_en <= {LANES{lane_on}};
       map_clk_en  <= gate_on;
       bist_clk_en <= bist_active || bist_accept;
     end
@@ -588,8 +607,11 @@ module arosa_sequencer
   // back the capture FIFO.
   assign write_open = (state != SWEEP) && (read_d == '0) && !bist_active;
 
+  logic ring_wake;
+
   arosa_ring u_ring (
     .clk           (clk),
+    .clk_free      (clk_free),
     .rst_n         (rst_n),
     .run           (run_q),
     .write_open    (write_open),
@@ -610,7 +632,8 @@ module arosa_sequencer
     .head_tag      (head_tag),
     .head_history  (head_history),
     .drops         (drops),
-    .drop_event    (ev_drop)
+    .drop_event    (ev_drop),
+    .wake          (ring_wake)
   );
 
   // ----------------------------------------------------------------------
@@ -694,7 +717,6 @@ module arosa_sequencer
       bank_ren  <= '0;
       bank_wen  <= '0;
       bank_addr <= '0;
-      bank_din  <= '0;
     end else begin
       bank_ren <= bank_read;
       bank_wen <= {4{write_enable}};
@@ -704,9 +726,24 @@ module arosa_sequencer
         else if (bank_read[b])
           bank_addr[9*b +: 9] <= bank_read_address[b];
       end
-      if (write_enable)
-        bank_din <= frame_data;
     end
+  end
+
+  // The frame word is loaded once a symbol, so it takes a clock of its own.
+  logic din_clk;
+
+  arosa_clock_gate u_din_clock_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (test_mode),
+    .gclk        (din_clk)
+  );
+
+  always_ff @(posedge din_clk or negedge rst_n) begin
+    if (!rst_n)
+      bank_din <= '0;
+    else if (write_enable)
+      bank_din <= frame_data;
   end
 
   // ----------------------------------------------------------------------
@@ -802,6 +839,43 @@ module arosa_sequencer
                               token_pipe[TOKEN_STAGES-1][i].tap};
     end
   end
+
+  // ----------------------------------------------------------------------
+  // Clock wake-up
+  // ----------------------------------------------------------------------
+
+  // The sequencer's clock runs while a block, a BIST, a reset or a queued
+  // block is in hand, while the capture has a frame or an event for it,
+  // and while a registered input or a gate enable has yet to settle. A
+  // register write wakes it one cycle ahead of the command pulses.
+  logic inputs_moved;
+
+  assign inputs_moved = (run_q != ctrl_run)
+                     || (le_ready_q != le_ready)
+                     || (apri_pass_q != apri_pass)
+                     || (apri_symbols_q != apri_symbols)
+                     || (u_done_q != 2'b00)
+                     || le_valid_q
+                     || cap_cmd_q
+                     || dp_cmd_q
+                     || bist_cmd_q;
+
+  assign wake = busy
+             || bist_active
+             || dp_rst_req
+             || cap_rst_req
+             || (gate_hold != 7'd0)
+             || (lane_clk_en != '0)
+             || map_clk_en
+             || bist_clk_en
+             || (queued != 2'd0)
+             || ring_wake
+             || capture_wake
+             || config_write
+             || cmd_cap_rst
+             || cmd_dp_rst
+             || cmd_bist_start
+             || inputs_moved;
 
   // the run ends on the done pulse
   logic unused_bist_busy;

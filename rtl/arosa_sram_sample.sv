@@ -5,6 +5,7 @@
 
 module arosa_sram_sample (
   input  logic        clk,
+  input  logic        clk_read,
   input  logic        rst_n,
 
   // functional port
@@ -60,8 +61,9 @@ module arosa_sram_sample (
   // ====================================================================
 
   // Kept free of enable and reset so that nothing sits between the macro
-  // output and the flop.
-  always_ff @(posedge clk) begin
+  // output and the flop. Its clock runs only in the cycle after a read
+  // and through a BIST.
+  always_ff @(posedge clk_read) begin
     read_q <= macro_dout;
   end
 
@@ -71,7 +73,7 @@ module arosa_sram_sample (
   // BIST compare
   // ====================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_read or negedge rst_n) begin
     if (!rst_n) begin
       bist_fail <= 1'b0;
     end else if (bist_clear) begin
