@@ -206,10 +206,12 @@ condition rises, and each condition is raised early enough for that.
 The enable flip-flops are also set while the core is in reset and while
 a BIST runs, so every branch is clocked then. Only the enable
 flip-flops, the reset synchronizers, the pointer and event synchronizers
-of the capture and receive FIFOs, the sticky STATUS flags and the
-capture's pop-age count stay on the free-running clock. The sticky flags
-stay there because their events are single-cycle pulses from every
-unit.
+of the capture and receive FIFOs, the host link's flag that the core is
+out of reset, the sticky STATUS flags and the ring's count of cycles
+since the last frame stay on the free-running clock, with the four
+sample bank macros, whose clock pin draws no power while the macro is
+deselected. The sticky flags stay there because their events are
+single-cycle pulses from every unit.
 
 The root gates are listed below. The latency is counted in core cycles
 from the event to the first edge of the branch.
