@@ -316,16 +316,23 @@ early: $(BUILD)/place.odb
 # if any did. A SIGNOFF OPEN verdict exits 0, so its listed misses do not
 # fail the target. The configuration reads build/arosa, so BUILD must be
 # that folder.
+# The power runs take about 25 minutes and read only the routed netlist
+# and its extraction, so they run beside the sign-off command.
+# SIGNOFF_FLAGS passes --record or --release to the command.
 SIGNOFF_OUT    := build/signoff/$(DESIGN)
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
-PROJECT_CHECKS := clock-check check-floorplan scan-sim xcheck bist-sim power handoff-check
+SIGNOFF_FLAGS  ?=
+PROJECT_CHECKS := clock-check check-floorplan scan-sim xcheck bist-sim handoff-check
 
 .PHONY: signoff
 signoff:
 	$(if $(filter build/$(DESIGN),$(BUILD)),,$(error the sign-off configuration reads build/$(DESIGN), not $(BUILD)))
 	$(MAKE) gds handoff
 	rm -f $(SIGNOFF_FAILED)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || echo "signoff run" >> $(SIGNOFF_FAILED)
+	{ $(MAKE) power > $(BUILD)/power.log 2>&1 || echo power >> $(SIGNOFF_FAILED); } & \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || echo "signoff run" >> $(SIGNOFF_FAILED); \
+	wait
+	tail -n 20 $(BUILD)/power.log
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || echo $$check >> $(SIGNOFF_FAILED); done
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
