@@ -318,7 +318,9 @@ early: $(BUILD)/place.odb
 # that folder.
 # The power runs take about 25 minutes and read only the routed netlist
 # and its extraction, so they run beside the sign-off command.
-# SIGNOFF_FLAGS passes --record or --release to the command.
+# SIGNOFF_FLAGS passes --record or --release to the command. The
+# command's fault checks call make themselves, so they must not inherit
+# this make's flags.
 SIGNOFF_OUT    := build/signoff/$(DESIGN)
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 SIGNOFF_FLAGS  ?=
@@ -330,7 +332,8 @@ signoff:
 	$(MAKE) gds handoff
 	rm -f $(SIGNOFF_FAILED)
 	{ $(MAKE) power > $(BUILD)/power.log 2>&1 || echo power >> $(SIGNOFF_FAILED); } & \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || echo "signoff run" >> $(SIGNOFF_FAILED); \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+	    signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || echo "signoff run" >> $(SIGNOFF_FAILED); \
 	wait
 	tail -n 20 $(BUILD)/power.log
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || echo $$check >> $(SIGNOFF_FAILED); done

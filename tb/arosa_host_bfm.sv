@@ -42,6 +42,9 @@ module arosa_host_bfm (
 
   real          core_period_ns     = 8.695;
 
+  // host_tx_data carries scan outputs in test mode: bytes are counted only
+  bit           scan_outputs       = 1'b0;
+
   function automatic int unsigned next_random();
     random_state ^= random_state << 13;
     random_state ^= random_state >> 17;
@@ -135,10 +138,12 @@ module arosa_host_bfm (
   always @(negedge host_clk) begin
     if (valid_seen && ready_driven && rst_n && rst_seen) begin
       bytes_received++;
-      received_time.push_back($realtime);
-      void'(received.try_put(int'(data_seen)));
+      if (!scan_outputs) begin
+        received_time.push_back($realtime);
+        void'(received.try_put(int'(data_seen)));
+      end
     end else if (valid_seen && rst_n && rst_seen) begin
-      if (!tx_valid || tx_data !== data_seen)
+      if (!tx_valid || (!scan_outputs && tx_data !== data_seen))
         protocol_error($sformatf("host_tx byte %02h withdrawn before it moved at %0.0f ns", data_seen, $realtime));
     end
 

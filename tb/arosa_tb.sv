@@ -77,8 +77,10 @@ module arosa_tb;
   real host_period = 20.0;
 
   logic        core_clk    = 1'b0;
-  logic        smp_clk     = 1'b0;
-  logic        host_clk    = 1'b0;
+  logic        smp_free    = 1'b0;
+  logic        host_free   = 1'b0;
+  wire         smp_clk;
+  wire         host_clk;
   logic        rst_n       = 1'b0;
   logic        test_mode   = 1'b0;
   logic        scan_en     = 1'b0;
@@ -97,6 +99,12 @@ module arosa_tb;
   bit          smp_running = 1'b1;
   longint      core_cycles = 0;
 
+  // In test mode the tester drives every clock pin from the core clock
+  bit          test_clocking = 1'b0;
+
+  assign smp_clk  = test_clocking ? core_clk : smp_free;
+  assign host_clk = test_clocking ? core_clk : host_free;
+
   initial begin
     if ($value$plusargs("period_ns=%f", core_period))
       $display("core_clk period %0.3f ns", core_period);
@@ -111,8 +119,8 @@ module arosa_tb;
     #13.3;
     forever begin
       #(smp_period / 2.0);
-      if (smp_running || smp_clk)
-        smp_clk = ~smp_clk;
+      if (smp_running || smp_free)
+        smp_free = ~smp_free;
     end
   end
 
@@ -120,7 +128,7 @@ module arosa_tb;
     #3.7;
     forever begin
       #(host_period / 2.0);
-      host_clk = ~host_clk;
+      host_free = ~host_free;
     end
   end
 
@@ -604,8 +612,8 @@ module arosa_tb;
   bit         optional_block = 1'b0;
 
   // Runs when the first word of a pass arrives, since the a priori words
-  // of that pass must be known by then. Right after rst_n two candidates
-  // are kept, with and without the first frame after release.
+  // of that pass must be known by then. Right after a reset two
+  // candidates are kept, with and without the first frame after release.
   function automatic void expect_pass();
     int le_i[128][2], le_q[128][2];
     int la_i[128][2], la_q[128][2];
@@ -622,8 +630,8 @@ module arosa_tb;
     candidates = 1;
     if (block_pass == 1 && optional_block) begin
       candidates   = 2;
-      candidate[0] = new();
-      candidate[1] = new();
+      candidate[0] = new model;
+      candidate[1] = new model;
     end else begin
       candidate[0] = model;
     end
@@ -714,6 +722,7 @@ module arosa_tb;
   endfunction
 
   bit truncation_allowed = 1'b0;
+  bit bist_behind_apriori = 1'b0;
 
   task automatic parse_extrinsic();
     int      tag, pass, n, s, word, byte_count;
@@ -747,6 +756,11 @@ module arosa_tb;
       int la_i[128][2], la_q[128][2];
       random_apriori(la_i, la_q);
       send_apriori(block_tag, pass + 1, la_i, la_q, 1'b1, block_streams);
+      if (bist_behind_apriori && pass + 1 == 3) begin
+        post_write(REG_CMD, CMD_BIST);
+        send_bytes('{HDR_READ, REG_STATUS});
+        bist_behind_apriori = 1'b0;
+      end
     end
 
     mismatches = 0;
@@ -1615,7 +1629,7 @@ module arosa_tb;
 
   task automatic test_packets();
     int la_i[128][2], la_q[128][2];
-    int status, first, bad[$];
+    int status, bist_status, first, bad[$];
     longint stalls;
     startup(-1);
 
@@ -1661,11 +1675,6 @@ module arosa_tb;
     stalls = host.rx_stall_cycles;
     random_apriori(la_i, la_q);
     send_apriori(0, 3, la_i, la_q, 1'b1, 3);
-
-    // A BIST start and a STATUS read wait behind the held packet, so the
-    // link takes them back to back once pass 2 has read its last symbol.
-    post_write(REG_CMD, CMD_BIST);
-    send_bytes('{HDR_READ, REG_STATUS});
     send_apriori(0, 4, la_i, la_q, 1'b0, 3);
     host.tx_hold = 1'b1;
     #(30000.0);
@@ -1678,14 +1687,10 @@ module arosa_tb;
     wait_header(0, 3);
     if (host.rx_stall_cycles - stalls < 100)
       fail("an a priori packet sent at the start of the previous pass was not held back");
-    read_reply(REG_STATUS, status);
-    if ((status & (ST_BISTREF | ST_BISTRUN | ST_BISTDONE)) != ST_BISTREF)
-      fail($sformatf("STATUS %04h in the packet after a BIST start in mid-block, taken behind a held a priori packet",
-                     status));
     check_block_either(0, 3, 0, 0, 3, 0);
     wait_blocks(1);
     host.tx_stall_percent = 0;
-    check_reg(REG_STATUS, ST_LLRREJ | ST_BISTREF);
+    check_reg(REG_STATUS, ST_LLRREJ);
     command(CMD_CLEAR);
 
     // tag 1: stream 1 alone, every a priori packet at the earliest moment
@@ -1694,16 +1699,28 @@ module arosa_tb;
     void'(push_frames(40));
     decode_policy = DECODE_EARLY;
     host.rx_gap_percent = 30;
+
+    // A BIST start and a STATUS read wait behind the held packet of
+    // pass 3. With one stream the link holds both in its FIFO with the
+    // last word, and takes them back to back once pass 2 has read it.
+    bist_behind_apriori = 1'b1;
     wait_header(1, 2);
     stalls = host.rx_stall_cycles;
     wait_blocks(2);
     if (host.rx_stall_cycles - stalls < 100)
       fail("an a priori packet sent at the start of the previous pass was not held back");
     host.rx_gap_percent = 0;
+    read_reply(REG_STATUS, bist_status);
     wait_quiet(2000.0);
     check_block_reg(1, 3, 0);
-    check_reg(REG_STATUS, 0);
+    check_reg(REG_STATUS, ST_BISTREF);
     check_drops();
+
+    // judged last, so that the checks above still run on a chip that
+    // shows the refusal late
+    if ((bist_status & (ST_BISTREF | ST_BISTRUN | ST_BISTDONE)) != ST_BISTREF)
+      fail($sformatf("STATUS %04h in the packet after a BIST start in mid-block, taken behind a held a priori packet",
+                     bist_status));
   endtask
 
   // --------------------------------------------------------------------
@@ -1740,6 +1757,32 @@ module arosa_tb;
     wait_quiet(2000.0);
     check_reg(REG_STATUS, ST_DROP | ST_OVERRUN);
     check_block_reg(4, 1, 0);
+    check_drops();
+
+    // Tags 6 to 253 are captured with RUN = 0, at the full frame rate,
+    // which the capture takes while no block is in process. RUN is set
+    // during tag 254.
+    write_reg(REG_CTRL, ctrl_value(1, 2, 1'b0));
+    void'(push_frames(254 * 128 - frames.size(), 16));
+    first = push_frames(60, 16);
+    wait_frame_finished(first + 30);
+    write_reg(REG_CTRL, ctrl_value(1, 2));
+
+    // tags 255 and 0 wait while the host stalls tag 254, so tag 1 is
+    // dropped and the host sees tag 2 after tag 0
+    first = push_frames(4 * 128 + 68 + 20) - 60;
+    wait_header(254, 1);
+    host.tx_hold = 1'b1;
+    wait_frame_finished(first + 3 * 128 + 8);
+    host.tx_hold = 1'b0;
+    check_block_either(254, 1, 2, 255, 1, 1);
+    wait_header(0, 2);
+    wait_header(2, 2);
+    wait_blocks(blocks_done + 1);
+    wait_frame_finished(frames.size() - 1);
+    wait_quiet(2000.0);
+    check_block_reg(2, 2, 0);
+    check_reg(REG_STATUS, ST_DROP | ST_OVERRUN);
     check_drops();
   endtask
 
@@ -1798,6 +1841,254 @@ module arosa_tb;
     check_drops();
   endtask
 
+  // --------------------------------------------------------------------
+  // Resets of one domain and of several, in mid-traffic
+  // --------------------------------------------------------------------
+
+  // Ends the packet that a datapath reset cut, once the link is quiet,
+  // and abandons the block in process and the queue.
+  task automatic settle_datapath_reset(input realtime reset_time);
+    wait_quiet(3000.0);
+    void'(host.received.try_put(FLUSH));
+    while (host.received.num() != 0)
+      #(10.0);
+    #(100.0);
+    truncation_allowed = 1'b0;
+    model.datapath_reset();
+    if (block_active) begin
+      groups[block_group].ended    = 1'b1;
+      groups[block_group].end_low  = reset_time - 200.0;
+      groups[block_group].end_high = reset_time + END_MARGIN_NS;
+    end
+    foreach (groups[g])
+      if (groups[g].era == era && !groups[g].started && groups[g].outcome == OUTCOME_UNKNOWN
+          && groups[g].complete_time < reset_time)
+        groups[g].outcome = OUTCOME_ABANDONED;
+    block_active = 1'b0;
+  endtask
+
+  // Datapath reset, alone or with the capture reset, with a register
+  // write right behind it
+  task automatic datapath_reset_in_block(input int bits);
+    realtime reset_time;
+    int      cut, mu;
+    truncation_allowed = 1'b1;
+    cut = sample.last_started;
+    mu  = random_range('h0800, 'h2000);
+    post_write(REG_CMD, bits);
+    send_bytes('{HDR_WRITE, REG_MU, mu >> 8, mu & 255});
+    if ((bits & CMD_CAPTURE) != 0) begin
+      close_epoch();
+      declare_epoch(cut + 1, EPOCH_CAPTURE_RESET);
+    end
+    wait_sent();
+    reset_time = $realtime;
+    settle_datapath_reset(reset_time);
+    shadow[REG_MU] = mu;
+    check_reg(REG_MU, mu);
+    check_reg(REG_STATUS, 0, 'h00FF);
+    check_reg(REG_BLOCK, 0, 'h1800);
+  endtask
+
+  // Capture reset whose command word lands offset ns after the start of
+  // frame cut. The next frame starts 48 smp_clk cycles after cut, and is
+  // taken or lost when the reset may still be running then.
+  task automatic capture_reset_at(input int cut, input real offset, input bit late);
+    wait_frame_started(cut);
+    #(offset);
+    post_write(REG_CMD, CMD_CAPTURE);
+    close_epoch();
+    declare_epoch(cut + 1, EPOCH_CAPTURE_RESET, late);
+    wait_sent();
+  endtask
+
+  // rst_n a few core cycles after a datapath reset was written
+  task automatic chip_reset_behind_datapath_reset(input real delay);
+    post_write(REG_CMD, CMD_DATAPATH);
+    wait_sent();
+    #(delay);
+    chip_reset(330.0);
+    wait_ready();
+    check_reg(REG_STATUS, 0);
+    check_reg(REG_BLOCK, 0);
+    check_reg(REG_CTRL, reset_value(REG_CTRL));
+  endtask
+
+  // Test mode: every domain takes rst_n straight and the soft resets are
+  // masked. host_tx_data carries scan outputs, so only the bytes of the
+  // link are counted.
+  // swaps the clock sources while every clock is low, so that no pin
+  // sees an edge from the swap itself
+  task automatic swap_clocks(input bit test);
+    while (core_clk || smp_free || host_free)
+      #(0.1);
+    test_clocking = test;
+  endtask
+
+  task automatic enter_test_mode();
+    rst_n = 1'b0;
+    bench_reset_state();
+    #(20.0);
+    test_mode = 1'b1;
+    #(20.0);
+    swap_clocks(1'b1);
+    host.scan_outputs = 1'b1;
+    #(330.0);
+    rst_n = 1'b1;
+    wait_ready();
+  endtask
+
+  task automatic leave_test_mode();
+    rst_n = 1'b0;
+    bench_reset_state();
+    #(20.0);
+    swap_clocks(1'b0);
+    host.scan_outputs = 1'b0;
+    #(20.0);
+    test_mode = 1'b0;
+    sample.restart();
+    #(330.0);
+    rst_n = 1'b1;
+    wait_ready();
+  endtask
+
+  // waits until count bytes have come since base, and for a quiet link
+  task automatic count_bytes(input longint base, input int count, input real limit_ns, output longint seen);
+    realtime deadline = $realtime + limit_ns;
+    while (host.bytes_received - base < count && $realtime < deadline)
+      #(1000.0);
+    #(20000.0);
+    seen = host.bytes_received - base;
+  endtask
+
+  task automatic test_resets();
+    int     first, cut, tag, passes;
+    longint base, seen;
+    string  misses;
+    startup(-1);
+    configure_signal();
+    write_reg(REG_INIT0_RE, 'h0680);
+    write_reg(REG_INIT0_IM, 'hFF40);
+    write_reg(REG_LLR_GAIN, 'h1400);
+    write_reg(REG_CTRL, ctrl_value(1, 2));
+    declare_epoch(frames.size(), EPOCH_CHIP_RESET);
+    first = push_frames(13 * 128 + 80);
+
+    // Datapath reset at a random symbol of pass 1, at a random symbol of
+    // pass 2, at the end of pass 1, and together with a capture reset.
+    // The next block uses the initial taps.
+    wait_header(0, 1);
+    #(1000.0 * random_range(5, 150));
+    datapath_reset_in_block(CMD_DATAPATH);
+
+    wait_header(1, 2);
+    #(1000.0 * random_range(5, 150));
+    datapath_reset_in_block(CMD_DATAPATH);
+
+    wait_header(2, 1);
+    passes = passes_done;
+    wait (passes_done > passes);
+    datapath_reset_in_block(CMD_DATAPATH);
+
+    wait_header(3, 1);
+    #(1000.0 * random_range(5, 150));
+    datapath_reset_in_block(CMD_DATAPATH | CMD_CAPTURE);
+
+    // Capture reset swept over the crossing of a frame, from its last
+    // words to its pop, then late enough to meet the next frame. Each
+    // block after it starts afresh, with invalid history, against the
+    // model.
+    tag = 4;
+    for (int trial = 0; trial < 8; trial++) begin
+      wait_header(tag, 1);
+      cut = groups[groups.size() - 1].members[127] + 2;
+      if (trial < 5)
+        capture_reset_at(cut, 1000.0 + 61.7 * trial, 1'b0);
+      else
+        capture_reset_at(cut, 3150.0 + 231.3 * (trial - 5), 1'b1);
+      tag++;
+    end
+    wait_header(tag, 1);
+    sample.flush();
+    wait_blocks(blocks_done + 1);
+    wait_frame_finished(sample.last_started);
+    wait_quiet(2000.0);
+    check_block_reg(tag, 2, 0);
+    check_reg(REG_STATUS, 0, 'hEFFF);
+    check_drops();
+
+    // rst_n while a datapath reset is in flight, over its cycles
+    for (int trial = 0; trial < 8; trial++)
+      chip_reset_behind_datapath_reset(4.1 * trial);
+
+    // rst_n in mid-BIST, then a whole BIST
+    command(CMD_BIST);
+    wait_core(random_range(500, 4500));
+    chip_reset(330.0);
+    wait_ready();
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0 || bist_bank !== 3'd0)
+      fail($sformatf("BIST pins %b %b %0d after rst_n in mid-BIST", bist_done, bist_fail, bist_bank));
+    check_reg(REG_STATUS, 0);
+    check_reg(REG_BIST, 0);
+    run_bist();
+
+    // rst_n of exactly the minimum length in pass 1, the first block
+    // after it against the model
+    configure_signal();
+    write_reg(REG_CTRL, ctrl_value(3, 1));
+    declare_epoch(frames.size(), EPOCH_BIST);
+    void'(push_frames(128 + 60));
+    wait_header(0, 1);
+    #(1000.0 * random_range(20, 200));
+    sample.flush();
+    aligned_reset(ctrl_value(3, 1), 128 + 8);
+    configure_signal();
+    wait_blocks(blocks_done + 1);
+    wait_quiet(2000.0);
+    check_block_reg(0, 1, 0);
+    check_reg(REG_STATUS, 0);
+
+    // Test mode. The BIST still reports on its pins, and neither soft
+    // reset may cut a block: its packet keeps all 3 + 2W bytes.
+    misses = "";
+    enter_test_mode();
+    write_reg(REG_CTRL, ctrl_value(1, 1));
+    base = host.bytes_received;
+    first = push_frames(128);
+    wait_frame_finished(first + 127);
+    #(50000.0);
+    command(CMD_DATAPATH);
+    count_bytes(base, 3 + 256, 300000.0, seen);
+    if (seen != 3 + 256)
+      misses = {misses, $sformatf("\n  %0d bytes of an extrinsic packet after a datapath reset in test mode, expected %0d",
+                                  seen, 3 + 256)};
+
+    base  = host.bytes_received;
+    first = push_frames(128);
+    wait_frame_finished(first + 60);
+    command(CMD_CAPTURE);
+    count_bytes(base, 3 + 256, 300000.0, seen);
+    if (seen != 3 + 256)
+      misses = {misses, $sformatf("\n  %0d bytes of an extrinsic packet after a capture reset in test mode, expected %0d",
+                                  seen, 3 + 256)};
+
+    // the BIST pins report in test mode
+    command(CMD_BIST);
+    fork
+      wait (bist_done === 1'b1);
+      wait_core(20000);
+    join_any
+    disable fork;
+    @(negedge core_clk);
+    if (bist_done !== 1'b1 || bist_fail !== 1'b0 || bist_bank !== 3'd0)
+      misses = {misses, $sformatf("\n  BIST pins %b %b %0d after a BIST in test mode", bist_done, bist_fail, bist_bank)};
+
+    leave_test_mode();
+    check_reset_values();
+    if (misses != "")
+      fail({"soft resets in test mode:", misses});
+  endtask
+
   // ====================================================================
   // Run selection
   // ====================================================================
@@ -1821,6 +2112,13 @@ module arosa_tb;
     shadow_reset();
     model = new();
     $display("test %s seed %0d", test_name, seed);
+
+    // the tag wrap captures 256 blocks
+    if (test_name == "drops")
+      watchdog_us = 60000.0;
+    if (test_name == "resets")
+      watchdog_us = 15000.0;
+
     case (test_name)
       "workload":        test_workload();
       "partial":         test_partial();
@@ -1833,6 +2131,7 @@ module arosa_tb;
       "packets":         test_packets();
       "drops":           test_drops();
       "smp_stall":       test_smp_stall();
+      "resets":          test_resets();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
