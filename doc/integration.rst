@@ -217,8 +217,8 @@ Each core supply pad is tied to a ring of TopMetal1 and TopMetal2 in the
 gap between the core and the pads, by two 30 um straps on each top
 metal, and the ring feeds a mesh over the core. All four pads of a rail
 must be bonded, because the drop figures below assume current through
-each of them. At full load each core rail carries about 49 mA at 1.08 V,
-or 12 mA a pad (R05).
+each of them. At full load each core rail carries about 43 mA at 1.08 V,
+or 11 mA a pad (R09).
 
 5 Power and IR drop
 ===================
@@ -231,12 +231,25 @@ full-load power.
 ==================================  ====================  ===========  =====
 Figure                              Limit                 Measured     Run
 ==================================  ====================  ===========  =====
-Full-load power                     --                    52.7 mW      R05
-Partial-load core power             60% of full load
-Idle standard-cell power            15% of full load
-Static IR drop on VDD, full load    1.6%
-Static IR drop on VSS, full load    1.6%
+Full-load power                     --                    46.9 mW      R09
+Partial-load core power             60% of full load      51.8%        R09
+Idle standard-cell power            15% of full load      3.4%         R09
+Static IR drop on VDD, full load    1.6%                  0.36%        R09
+Static IR drop on VSS, full load    1.6%                  0.33%        R09
 ==================================  ====================  ===========  =====
+
+The power of each workload is given below by part, in mW, from
+``make power`` on the routed database of run R09. Partial load is taken
+at the full-load block rate, so its pass is followed by idle time until
+the next block.
+
+=============  ========  ========  ========  ========
+Workload       Cells     SRAMs     Pads      Total
+=============  ========  ========  ========  ========
+Full load      33.78     12.58     0.51      46.87
+Partial load   18.84     5.19      0.27      24.30
+Idle           1.14      0.02      0.03      1.18
+=============  ========  ========  ========  ========
 
 6 Test modes
 ============
@@ -244,7 +257,7 @@ Static IR drop on VSS, full load    1.6%
 6.1 Scan shift
 --------------
 
-Eight scan chains of 718 or 719 flip-flops, 5,749 in all, run from
+Eight scan chains of 720 or 721 flip-flops, 5,764 in all, run from
 ``host_rx_data[i]`` to ``host_tx_data[i]``. A chain crosses from one
 clock tree to another through a lockup latch. A tester runs the chains
 in three steps.
