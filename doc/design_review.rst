@@ -106,21 +106,25 @@ The findings and their cover are listed below.
      - medium
      - The die is about 2,700 um square with a filler beside each
        supply pad.
-     - DRC of the pad ring at the first full pass. Not run yet.
+     - DRC of the pad ring in every whole sign-off since run R03, and
+       the metal coverage around it in runs R06 and R09.
    * - R10
      - Clocking macros early for SRAM input hold costs more than the
        skew budget.
      - medium
      - SRAM input hold is met by delay cells only, with their area
        reserved in the channels.
-     - Hold slack into every SRAM pin at both corners in sign-off, and
-       the project's clock script. Not run yet.
+     - Hold slack into every SRAM pin at both corners in the sign-off
+       timing (run R09: the worst hold end of the chip is a BIST address
+       pin of a tap bank, met by delay cells) and the project's clock
+       script over all ``core_clk`` sinks, SRAM clock pins included.
    * - R11
      - Insertion delay and skew are not in the locked limits.
      - medium
      - Kept out of the lock. The project's clock script measures them
        from the pad over all ``core_clk`` sinks.
-     - Clock script on every routed database. Not built yet.
+     - ``make clock-check`` on every routed database (run R09:
+       insertion 2.03 ns, skew 0.29 ns), also run by ``make signoff``.
    * - S1
      - Capture cannot stall. With a slow host or slow passes it
        overwrites the history and then the block in process, and the
