@@ -116,7 +116,7 @@ The findings and their cover are listed below.
        reserved in the channels.
      - Hold slack into every SRAM pin at both corners in the sign-off
        timing (run R09: the worst hold end of the chip is a BIST address
-       pin of a tap bank, met by delay cells) and the project's clock
+       pin of a tap bank at +0.065 ns, behind three hold buffers) and the project's clock
        script over all ``core_clk`` sinks, SRAM clock pins included.
    * - R11
      - Insertion delay and skew are not in the locked limits.
