@@ -12,8 +12,10 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
 
-# Whole die, cells and macros over a faint grid
-save_image -width 1100 \
+# Whole die, cells and macros over a faint grid. IMAGE_WIDTH gives the
+# small picture of the README.
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1100}]
+save_image -width $width \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option [list Nets/Signal $routed] \
