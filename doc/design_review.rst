@@ -10,7 +10,10 @@ Plan review findings
 The plan was reviewed before design work by readers who had only the
 requirements, the plan and the locked limits. Each finding below is a
 failing case that was worked through the plan. A second reading of the
-plan, also before any run, added the cases S1 to S4. The table gives the
+plan, also before any run, added the cases S1 to S4. The root clock
+gates added for the power ratios (commit ef9182d) changed the clock
+architecture and were reviewed the same way from the documents, which
+gave G1 to G4. The table gives the
 severity, the fix made (or the reason for none) and the test or run that
 covers it. Test runs are named by file and plusarg, for example
 ``tb/arosa_tb.sv +test=workload``.
@@ -160,3 +163,37 @@ The findings and their cover are listed below.
        block, written from the first word of the same slot, with
        invalid history.
      - ``tb/arosa_tb.sv +test=capture_reset``.
+   * - G1
+     - Each root gate's enable flip-flop stands beside the gate, where
+       the clock is about 2 ns early, yet it counts in the 0.6 ns skew
+       over every ``core_clk`` sink, and the path from the wake logic
+       into it had no budget.
+     - medium
+     - The enable flip-flops hang on leaves of the ungated tree,
+       balanced with every other sink, and the path from them to the
+       gate's early clock is budgeted in the plan (sections 5 and 9).
+     - ``make clock-check`` (run R09: skew 0.29 ns over all sinks, the
+       enable flip-flops included) and the sign-off timing of run R09.
+   * - G2
+     - The enable flip-flops take the asynchronous core reset on their
+       data input, so a reset just before an edge can leave one
+       undecided for a cycle.
+     - low
+     - Kept and written down in the plan (section 5): every macro enable
+       and every register of the branch is held by the same reset.
+     - Sign-off crossings check of run R09, ``make xcheck``.
+   * - G3
+     - In test mode every gate is open through its test enable, so scan
+       cannot see an enable flip-flop stuck at 1, which shows only as
+       idle current.
+     - low
+     - Kept, as finding R2 requires the test enable on ``test_mode``;
+       written down in the plan (section 5).
+     - None by scan. ``make power`` on every routed database shows the
+       idle figure.
+   * - G4
+     - The interface specification said the chip reset clears every
+       flip-flop, while the enable flip-flops are set.
+     - low
+     - Reworded (interface specification, section 6.1).
+     - Documents only.

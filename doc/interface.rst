@@ -349,9 +349,9 @@ first block.
 
 ``rst_n`` is asserted asynchronously and released through one
 synchronizer in each clock domain. It must be held low for at least 330
-ns (four ``smp_clk`` periods) with all three clocks running. It clears
-every flip-flop, every register to its reset value, both FIFOs of the host
-link and the capture FIFO, and the block queue. It does not clear the
+ns (four ``smp_clk`` periods) with all three clocks running. It returns
+every unit and every register to its reset value, and clears both FIFOs
+of the host link, the capture FIFO and the block queue. It does not clear the
 memories: the taps take their initial values at the first sweep, and
 history is invalid for the first block. The core is ready 4 core cycles
 after release. ``host_rx_ready`` rises no earlier than both the host and

@@ -216,8 +216,20 @@ before the leaves, so its enable comes from one flip-flop placed beside
 it, with no logic after it. That flip-flop takes the wake-up condition
 of the branch, so the branch gets its first edge two cycles after the
 condition rises, and each condition is raised early enough for that.
-The enable flip-flops are also set while the core is in reset and while
-a BIST runs, so every branch is clocked then. Only the enable
+The enable flip-flops are placed beside their gates but hang on leaves of
+the ungated tree, balanced with every other ``core_clk`` sink, so each
+enable is launched at leaf time and latched by the gate's early clock of
+the next cycle. That path met with 6.1 ns to spare at the slow corner in
+run R08. The enable flip-flops are also set while the core is in reset
+and while a BIST runs, so every branch is clocked then. They take the
+core reset on their data input and have no reset pin, because a flop set
+by reset would put an inverter between flop and gate. A reset asserted
+just before an edge can leave one of them undecided for that cycle,
+which is harmless, since every macro enable and every register of the
+branch is already held by the same reset. In test mode every gate is
+open through its test enable, so scan does not observe the enable
+flip-flops through the gates. A gate stuck open shows only as idle
+current. Only the enable
 flip-flops, the reset synchronizers, the pointer and event synchronizers
 of the capture and receive FIFOs, the host link's flag that the core is
 out of reset, the sticky STATUS flags and the ring's count of cycles
@@ -414,7 +426,7 @@ Sample bank read             6.7 ns access, 0.34 ns derate, 0.26 ns uncertainty,
 SRAM input hold              up to 1.05 ns on DIN and BM, 1.38 ns on ADDR at large slews;
                              met by delay cells, about two ``sg13g2_dlygate4sd3_1`` a pin
 Cross-stream loop            9 cycles (section 4)
-Root clock gate enable       one flip-flop beside the gate, no logic
+Root clock gate enable       one flip-flop beside the gate on a leaf clock, no logic
 Host output                  12 ns clock-to-out into 10 pF: output delay 8 ns
 Host input                   9 ns maximum, 2 ns minimum against ``host_clk``
 Sample input                 35 ns maximum, 2 ns minimum against ``smp_clk``
