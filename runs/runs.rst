@@ -12,15 +12,16 @@ stage it reached and its figures at the slow corner (hold at the fast
 corner for sign-off runs). DRC counts the router's markers. Runs with a record
 have an ``.rst`` file of the same number in this folder.
 
-===  =======  ===============  ========  ========  ========  ========  =====  ===========
-Run  Commit   Stage            WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC    Area (mm2)
-===  =======  ===============  ========  ========  ========  ========  =====  ===========
-R01  70196c5  synthesis        --        --        --        --        --     0.626 cells
-R02  70196c5  global place     +0.466    0         +0.100    --        --     1.610
-R03  40216a6  sign-off         +0.871    0         +0.085    3 edges   0      1.629
-R04  23b38c6  sign-off         +1.045    0         +0.065    18 edges  0      1.629
-R05  59c0f45  sign-off         +1.106    0         +0.035    17 edges  0      1.629
-R06  a331bf7  DRC of the fill  --        --        --        --        0      1.629
-R07  76540c9  ECO, sign-off    +1.328    0         +0.134    0 edges   0      1.630
-R08  ef9182d  route, power     +0.980    0         +0.075    9 tracks  0      --
-===  =======  ===============  ========  ========  ========  ========  =====  ===========
+===  =======  ===============  ========  ========  =========  ========  ===  ===========
+Run  Commit   Stage            WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (mm2)
+===  =======  ===============  ========  ========  =========  ========  ===  ===========
+R01  70196c5  synthesis        --        --        --         --        --   0.626 cells
+R02  70196c5  global place     +0.466    0         +0.100     --        --   1.610
+R03  40216a6  sign-off         +0.871    0         +0.085     3 edges   0    1.629
+R04  23b38c6  sign-off         +1.045    0         +0.065     18 edges  0    1.629
+R05  59c0f45  sign-off         +1.106    0         +0.035     17 edges  0    1.629
+R06  a331bf7  DRC of the fill  --        --        --         --        0    1.629
+R07  76540c9  ECO, sign-off    +1.328    0         +0.134     0 edges   0    1.630
+R08  ef9182d  route, power     +0.980    0         +0.075     9 tracks  0    --
+R09  87f8422  sign-off         +0.922    0         +0.065     0         0    1.630
+===  =======  ===============  ========  ========  =========  ========  ===  ===========

@@ -6,51 +6,79 @@ macros and a 60-pad ring. It separates two QPSK streams received on eight
 hydrophones in blocks of 128 symbols, with up to four passes per block,
 and exchanges LLRs with a channel decoder on the host over a byte link.
 
-<img src="doc/img/arosa_routed.png" width="360" alt="Routed chip (run R04)">
+<img src="doc/img/arosa_routed.png" width="360" alt="Routed chip (run R09)">
 
-The picture shows the routed chip: the four sample banks on the west
-side of the core, a tap bank at the north and south edges beside its
-lane, the LLR bank at the east edge, and the pad ring with one core
+The picture shows the routed chip of run R09: the four sample banks on
+the west side of the core, a tap bank at the north and south edges beside
+its lane, the LLR bank at the east edge, and the pad ring with one core
 supply pair on each edge.
 
 ## Status
 
-The chip is **not signed off**. The last whole sign-off (run R05, a clean
-clone of commit 59c0f45, the frozen RTL) ended SIGNOFF OPEN: 27 checks
-pass, and two stay open in
-`signoff/pending` (mutant score and metal coverage). The clock gating of
-commit ef9182d, an RTL change made for the power report, brought both
-power ratios of the project's own check inside their limits on a layout
-of its own, which has not been through a whole sign-off yet. The RTL is frozen
-(see below). Figures come from run R05 unless a row names another run.
+The chip is **not signed off**, and release 1.0 has not been made. The
+last whole run (R09, `make signoff` on a clean clone of commit 87f8422)
+ended SIGNOFF OPEN: every check of the sign-off command passes except
+the mutant score, which stays in `signoff/pending`, and every project
+check passes, the power ratios included. The RTL was changed after its
+freeze for the power report (root clock gates, commit ef9182d, run R08).
+Figures below come from run R09 unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Standard cells | planned about 41,000 (first estimate 32,000, see doc/spec.rst section 1), ceiling 64,000 | 40,853 at LANES = 2 (53,030 at 3), 42,609 with buffers | R01, R05 |
-| Pass over a 128-symbol block | < 40,000 cycles | 33,972 cycles (full load), 25,780 at LANES = 3 | bench workload |
-| Setup, every mode and corner | >= 0 | +1.106 ns | R05 |
-| Hold, every mode and corner | >= 0 | +0.035 ns | R05 |
-| core_clk insertion delay from the pad | <= 3.5 ns | 2.40 ns | R05, `make clock-check` |
-| core_clk skew, SRAM clock pins included | <= 0.6 ns | 0.35 ns | R05, `make clock-check` |
-| Static IR drop at full load | <= 1.6% | 0.32% VDD, 0.31% VSS (passes in R05) | R04 |
-| Full-load power, slow corner | -- | 47.3 mW (52.7 mW in R05) | `make power`, layout of ef9182d |
-| Idle standard-cell power | <= 15% of full load | 3.3% (1.14 of 34.2 mW) | `make power`, layout of ef9182d |
-| Partial-load core power | <= 60% of full load | 51.9% at the same block rate | `make power`, layout of ef9182d |
-| Die | about 2,700 um | 2,700 x 2,700 um | R02 |
-| Core start utilization | 52% | 51.9% (1,686 x 1,686 um core) | R02 |
-| Scan chains | 8 of equal length | 718 or 719 flip-flops, all shifted in simulation | `make scan-sim` |
-| Memory BIST | all 7 macros | passes on the final netlist in 5,141 cycles | `make bist-sim` |
-| Control outputs after reset | never unknown | none unknown | `make xcheck` |
-| Coverage | 90% lines and branches | passes | R05 |
-| Mutants caught | 85% (all), 70% (control) | 23 of 30, 77% (open); control passes | R05 |
-| DRC, LVS | clean | LVS clean; DRC open on Metal2 to Metal5 coverage in 800 um windows (the reworked fill passes the kit's density deck alone) | R05 |
+| Standard cells | planned about 41,000 (first estimate 32,000, see doc/spec.rst section 1), ceiling 64,000 | 41,491 logic cells, 42,864 with buffers (LANES = 2) | R09 |
+| Pass over a 128-symbol block | < 40,000 cycles | 33,972 cycles (full load), 25,780 at LANES = 3 | R09 bench |
+| Setup, every mode and corner | >= 0 | +0.922 ns | R09 |
+| Hold, every mode and corner | >= 0 | +0.065 ns (fast corner, a BIST address pin of a tap bank) | R09 |
+| core_clk insertion delay from the pad | <= 3.5 ns | 2.03 ns | R09, `make clock-check` |
+| core_clk skew, SRAM clock pins included | <= 0.6 ns | 0.29 ns | R09, `make clock-check` |
+| Static IR drop at 1.25 times full load | <= 2% (1.6% at full load) | 0.36% VDD, 0.33% VSS at full load | R09 |
+| Full-load power, slow corner | -- | 46.9 mW (`make power`), 47.5 mW (sign-off) | R09 |
+| Idle standard-cell power | <= 15% of full load | 3.4% (1.14 of 33.8 mW) | R09, `make power` |
+| Partial-load core power | <= 60% of full load | 51.8% at the same block rate | R09, `make power` |
+| Die (locked goal) | 2,700 x 2,700 um | 2,700 x 2,700 um | R09 |
+| Core start utilization | 52% | 51.9% (1,690 x 1,690 um core); 57.1% after layout | R02, R09 |
+| Global route overflow | none | 0 | R09 |
+| Scan chains | 8 of equal length | 720 or 721 flip-flops, all shifted in simulation | R09, `make scan-sim` |
+| Memory BIST | all 7 macros | passes on the final netlist in 5,141 cycles | R09, `make bist-sim` |
+| Control outputs after reset | never unknown | none unknown | R09, `make xcheck` |
+| Coverage | 90% lines and branches | 96.7% lines, 94.6% branches | R09 |
+| Mutants caught | 85% (all), 70% (control) | 20 of 30, 66.7% (open); control 16 of 20, 80% | R09 |
+| DRC, LVS | clean | clean (metal coverage closed in R06) | R09 |
+
+## Closed and open
+
+Closed since run R05: metal coverage in every 800 um window (R06), the
+global route overflow (R07, the route stage now fails on any), the hold
+margin at the fast corner (R07 and the ECO stage), the idle and
+partial-load power ratios (R08, R09), the faults check of the project's
+own checks, and the hand-off views (`make handoff`, committed text views
+in `views/` compared by the sign-off).
+
+Still open:
+
+- Mutants: 20 of 30 caught in R09 against 85%. The clock gating changed
+  the RTL and with it the draw. The survivors are lost resets of
+  pipeline registers (token_pipe, sweep_d, sweep_cycle, step_load, the
+  receive FIFO's pointer synchronizer), wake-up terms of the new gates,
+  the MBIST last-element condition and two ring conditions. The
+  testbench runs that the requirements ask for (each reset alone in
+  mid-traffic at its minimum length, tag wrap, DROPS saturation, a BIST
+  failure through a faulty memory model, test mode, the exact BIST start
+  rule of the interface specification, section 7) are not in the bench
+  yet; the bench still polls STATUS for up to 200 cycles after a BIST
+  start.
+- Release 1.0 waits for a whole run with SIGNOFF PASS.
+- The three-lane build is taken through the testbench and synthesis
+  only, not through layout.
 
 ## RTL freeze
 
-The RTL is frozen from this commit on, with the floorplan of run R04: die 2,700 x 2,700 um, core 1,686 x 1,686
-um centred, sized from a starting utilization of 52%. A later RTL change
-needs a reason from a report, a review or a failing test, given in its
-commit and its run record.
+The RTL was frozen at commit 59c0f45 with the outline of run R04: die
+2,700 x 2,700 um, core 1,686 x 1,686 um centred (1,690 um on the row
+grid), sized from a starting utilization of 52%. A later RTL change needs
+a reason from a report, a review or a failing test, given in its commit
+and its run record. The clock gating of commit ef9182d is the one change
+since, made for the power report (run R08).
 
 ## Layout of the repository
 
@@ -92,21 +120,3 @@ builds everything from synthesis to the hand-off views, runs the whole
 sign-off and then the project's own checks, and fails if any of them
 fails. A stage is redone when the content of its inputs changes.
 `LANES=3` builds the three-lane variant in a folder of its own.
-
-## Open items
-
-- Mutants: 23 of 30 caught against 85%; the survivors need runs that
-  reset pipeline registers while they hold other values.
-- The testbench polls STATUS for up to 200 cycles after a BIST start
-  before it expects BISTRUN. The link now holds the next packet until
-  the start is decided, so a STATUS read right behind the command
-  already shows the outcome, and no run checks that yet.
-- DRC: Metal2 to Metal5 coverage under 25% in some 800 um windows in
-  run R05. The fill step was reworked after it (commit 4ebe894) and
-  passes the kit's density deck on its own build; it has not been
-  through a whole sign-off yet.
-- Hand-off views: `make handoff` builds them and the text views are
-  committed in `views/`. The Liberty views agree with the routed chip's
-  port timing within 0.2% (`make handoff-check`), but no whole
-  `make signoff` has run with them yet.
-- The three-lane floorplan variant has not been taken through layout.
