@@ -60,7 +60,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 60,
     "plusargs": [
       "+test=workload",
       "+test=partial",
@@ -72,7 +72,8 @@
       "+test=bist",
       "+test=packets",
       "+test=drops",
-      "+test=smp_stall"
+      "+test=smp_stall",
+      "+test=resets"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1926,6 +1926,7 @@ module arosa_tb;
   endtask
 
   task automatic enter_test_mode();
+    #(1.3);
     rst_n = 1'b0;
     bench_reset_state();
     #(20.0);
@@ -1939,6 +1940,7 @@ module arosa_tb;
   endtask
 
   task automatic leave_test_mode();
+    #(1.3);
     rst_n = 1'b0;
     bench_reset_state();
     #(20.0);
