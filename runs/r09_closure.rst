@@ -143,3 +143,9 @@ bank and the ring's history condition. The testbench runs aimed at them
 are not in this run. Release 1.0 was not attempted, since ``--release``
 allows nothing open. The strict antenna deck was not run, and the three
 lanes were not taken through layout.
+
+Commits eded292 and c48b0e8 also carry testbench work that their
+messages do not name: tasks for test mode and for resets of each domain,
+an exact check of the BIST start rule behind a held a priori packet,
+and a ``resets`` run that is not yet in the bench's run list. The eleven
+listed runs passed with them in this run.
