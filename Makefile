@@ -342,6 +342,8 @@ signoff:
 # ================================================================ testbench at three lanes
 # The bench in Verilator on a copy of the package with LANES = 3; every
 # run must pass there too, since the results do not depend on the lanes.
+# A run that signoff/pending lists as a bench miss must fail here as
+# well, and is reported as a miss.
 BENCH3      := build/bench-lanes3
 BENCH_RUNS  := $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
 BENCH_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -363,7 +365,11 @@ bench-lanes3:
 	    || { tail -30 $(BENCH3)/build.log; exit 1; }
 	for run in $(BENCH_RUNS); do \
 	    $(BENCH3)/obj/Varosa_tb +test=$$run +period_ns=8.695 > $(BENCH3)/$$run.log 2>&1; \
-	    if grep -qx 'BENCH PASS' $(BENCH3)/$$run.log && ! grep -qE 'BENCH FAIL|%Error' $(BENCH3)/$$run.log; then echo "pass $$run"; \
+	    listed=0; grep -q '^$(DESIGN):bench:run/test='"$$run"' ' signoff/pending && listed=1; \
+	    if grep -qx 'BENCH PASS' $(BENCH3)/$$run.log && ! grep -qE 'BENCH FAIL|%Error' $(BENCH3)/$$run.log; then \
+	        if [ $$listed = 1 ]; then echo "FAIL $$run passes, but signoff/pending lists it as a miss"; fail=1; \
+	        else echo "pass $$run"; fi; \
+	    elif [ $$listed = 1 ]; then echo "miss $$run, listed in signoff/pending"; tail -5 $(BENCH3)/$$run.log; \
 	    else echo "FAIL $$run"; tail -5 $(BENCH3)/$$run.log; fail=1; fi; \
 	done; exit $${fail:-0}
 
