@@ -67,6 +67,12 @@ Still open:
   rule of the interface specification, section 7) are not in the bench
   yet; the bench still polls STATUS for up to 200 cycles after a BIST
   start.
+- The testbench's `resets` run (twelfth run, added after R09) fails in
+  its test-mode part: with `test_mode` = 1 a datapath reset written
+  during a block still cuts its extrinsic packet, and a capture reset
+  still stops capture, where the interface specification (section 6.4)
+  masks both soft resets. It stands in `signoff/pending` as a listed
+  miss, and the three-lane bench reports it as a miss.
 - Release 1.0 waits for a whole run with SIGNOFF PASS.
 - The three-lane build is taken through the testbench and synthesis
   only, not through layout.
