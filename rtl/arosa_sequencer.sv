@@ -169,8 +169,8 @@ module arosa_sequencer
       le_valid_q     <= 1'b0;
     end else begin
       run_q          <= ctrl_run;
-      cap_cmd_q      <= cmd_cap_rst;
-      dp_cmd_q       <= cmd_dp_rst;
+      cap_cmd_q      <= cmd_cap_rst && !test_mode;
+      dp_cmd_q       <= cmd_dp_rst && !test_mode;
       bist_cmd_q     <= cmd_bist_start;
       le_ready_q     <= le_ready;
       apri_pass_q    <= apri_pass;
