@@ -20,7 +20,8 @@ last whole run (R09, `make signoff` on a clean clone of commit 87f8422)
 ended SIGNOFF OPEN: every check of the sign-off command passes except
 the mutant score, which stays in `signoff/pending`, and every project
 check passes, the power ratios included. The RTL was changed after its
-freeze for the power report (root clock gates, commit ef9182d, run R08).
+freeze for the power report (root clock gates, commit ef9182d, run R08)
+and, after R09, for a failing test (commit 3e572a6, see below).
 Figures below come from run R09 unless a row names another run.
 
 | Target | Limit | Measured | Run |
@@ -67,12 +68,14 @@ Still open:
   rule of the interface specification, section 7) are not in the bench
   yet; the bench still polls STATUS for up to 200 cycles after a BIST
   start.
-- The testbench's `resets` run (twelfth run, added after R09) fails in
-  its test-mode part: with `test_mode` = 1 a datapath reset written
-  during a block still cuts its extrinsic packet, and a capture reset
-  still stops capture, where the interface specification (section 6.4)
-  masks both soft resets. It stands in `signoff/pending` as a listed
-  miss, and the three-lane bench reports it as a miss.
+- After R09 the testbench gained a twelfth run, `resets` (each soft
+  reset at random points of a block, the capture reset over a frame
+  crossing, `rst_n` behind a datapath reset, in mid-BIST and in pass 1,
+  and test mode). It found both soft reset commands still acting with
+  `test_mode` = 1, against the interface specification, section 6.4, and
+  the sequencer now masks them (commit 3e572a6). That RTL change has
+  passed the bench and CI but has not been through layout or a whole
+  sign-off; the figures above are those of R09, before it.
 - Release 1.0 waits for a whole run with SIGNOFF PASS.
 - The three-lane build is taken through the testbench and synthesis
   only, not through layout.
