@@ -261,6 +261,14 @@ SEED       ?= 1
 sim: $(RTL_FILES)
 	$(call simulate,$(SIM_TOP),$(SIM_MODELS) $(RTL_FILES) $(TB_FILES),$(SEED),$(BUILD)/sim/$(SIM_TOP)_$(SEED).log)
 
+# The memory BIST on the RTL with faults forced into the macro models, a
+# stuck cell in each macro, in two, and an upset that only the last read
+# of the march sees. It stands apart from the top-level testbench, which
+# may not reach inside the design.
+.PHONY: bist-fault-sim
+bist-fault-sim: $(RTL_FILES)
+	$(call simulate_verdict,bist_fault_tb,$(SIM_MODELS) $(RTL_FILES) tests/cases/host_port.sv tests/cases/bist_fault_tb.sv,$(BUILD)/sim/bist_fault.log,BIST FAULT)
+
 # ================================================================ netlist simulation
 # Scan flush, start from X and memory BIST on the routed netlist, each a
 # run of a few seconds, so they are redone on every call. GATE_NETLIST
