@@ -285,8 +285,12 @@ GATE_MODELS   := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 GATE_BUILD    := $(if $(filter $(BUILD)/final/final.v,$(GATE_NETLIST)),$(BUILD)/final/final.odb)
 DFT           := $(BUILD)/dft
 
+# The BIST runs once on good macros and once for each macro of
+# BIST_STUCK_MACROS with a stuck cell, which the pins must name.
+BIST_STUCK_MACROS ?= 2 5
+
 # The chain lengths, read from the netlist, reach the flush as plusargs
-.PHONY: scan-sim xcheck xcheck-rtl bist-sim
+.PHONY: scan-sim xcheck xcheck-rtl bist-sim $(foreach macro,$(BIST_STUCK_MACROS),bist-sim-stuck-$(macro))
 scan-sim: $(GATE_BUILD)
 	mkdir -p $(DFT)
 	python3 scripts/scan_chains.py $(GATE_NETLIST) --plusargs $(DFT)/chains.plusargs --report $(DFT)/chains.txt
@@ -298,8 +302,11 @@ xcheck: $(GATE_BUILD)
 xcheck-rtl: $(RTL_FILES)
 	$(call simulate_verdict,xcheck_tb,$(SIM_MODELS) $(RTL_FILES) tests/cases/host_port.sv tests/cases/xcheck_tb.sv,$(DFT)/xcheck_rtl.log,XCHECK)
 
-bist-sim: $(GATE_BUILD)
+bist-sim: $(GATE_BUILD) $(foreach macro,$(BIST_STUCK_MACROS),bist-sim-stuck-$(macro))
 	$(call simulate_verdict,bist_netlist_tb,$(GATE_MODELS) $(GATE_NETLIST) tests/cases/host_port.sv tests/cases/bist_netlist_tb.sv,$(DFT)/bist.log,BIST SIM)
+
+bist-sim-stuck-%: $(GATE_BUILD)
+	$(call simulate_verdict,bist_netlist_tb,$(GATE_MODELS) $(GATE_NETLIST) tests/cases/host_port.sv tests/cases/bist_netlist_tb.sv,$(DFT)/bist_stuck_$*.log,BIST SIM,+stuck_macro=$*)
 
 # ================================================================ clean
 .PHONY: clean

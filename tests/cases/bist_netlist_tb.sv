@@ -21,6 +21,10 @@ module bist_netlist_tb;
   localparam byte unsigned REG_BIST  = 8'h12;
   localparam byte unsigned CMD_BIST  = 8'h04;
 
+  // the cell that a stuck fault holds at 1, inside every macro's range
+  localparam int FAULT_ADDRESS = 'h2C;
+  localparam int FAULT_BIT     = 5;
+
   // ====================================================================
   // Pins
   // ====================================================================
@@ -78,6 +82,27 @@ module bist_netlist_tb;
   initial #4.1 forever #(HOST_PERIOD / 2) host_clk = ~host_clk;
 
   // ====================================================================
+  // Faulty memory
+  // ====================================================================
+
+  // +stuck_macro=N holds one cell of macro N (0 to 3 the sample banks, 4
+  // and 5 the tap banks, 6 the LLR bank) at 1. The cell is written back
+  // after every rising edge, so each read of it returns 1.
+  int stuck_macro = -1;
+
+  always @(negedge core_clk)
+    case (stuck_macro)
+      0: dut.\u_core.u_sample_bank_0.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
+      1: dut.\u_core.u_sample_bank_1.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
+      2: dut.\u_core.u_sample_bank_2.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
+      3: dut.\u_core.u_sample_bank_3.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
+      4: dut.\u_core.g_lane[0].u_lane.u_tap_bank.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
+      5: dut.\u_core.g_lane[1].u_lane.u_tap_bank.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
+      6: dut.\u_core.u_llr_bank.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
+      default: ;
+    endcase
+
+  // ====================================================================
   // Test
   // ====================================================================
 
@@ -86,9 +111,16 @@ module bist_netlist_tb;
     realtime      start_time;
     int           cycles;
     int           failed;
+    logic         fail_expected;
+    logic [2:0]   bank_expected;
 
-    expected = '{HDR_REPLY, REG_BIST, 8'h00, 8'h00};
-    failed   = 0;
+    void'($value$plusargs("stuck_macro=%d", stuck_macro));
+    fail_expected = (stuck_macro >= 0);
+    bank_expected = fail_expected ? 3'(stuck_macro) : 3'd0;
+    expected      = '{HDR_REPLY, REG_BIST, {5'd0, bank_expected},
+                      fail_expected ? 8'(1 << stuck_macro) : 8'h00};
+    failed        = 0;
+    $display("%24s %8s", "stuck macro", fail_expected ? $sformatf("%0d", stuck_macro) : "none");
 
     #100.0;
     rst_n = 1'b0;
@@ -110,7 +142,7 @@ module bist_netlist_tb;
     $display("%24s %8d", "core cycles from packet", cycles);
     $display("%24s %8s", "bist_fail", $sformatf("%b", bist_fail));
     $display("%24s %8s", "bist_bank", $sformatf("%0d", bist_bank));
-    if (bist_done !== 1'b1 || bist_fail !== 1'b0 || bist_bank !== 3'd0)
+    if (bist_done !== 1'b1 || bist_fail !== fail_expected || bist_bank !== bank_expected)
       failed++;
 
     host.received.delete();
