@@ -287,7 +287,10 @@ started by a register write of 0x0004 to CMD (packet 0x10, 0x02, 0x00,
 runs March C- on all seven macros, about 5,200 core cycles (5,141 in the
 netlist simulation), and destroys their contents. The host can follow it
 in STATUS (section 5 of the interface specification), and a tester can
-follow it on the status pins alone.
+follow it on the status pins alone. ``make bist-sim`` runs it on the
+routed netlist with good macros, and again with one cell stuck at 1 in
+sample bank 2 and in the tap bank of lane 1, where the pins and the BIST
+register must name that macro.
 
 6.3 Status pins
 ---------------
@@ -376,6 +379,11 @@ committed models.
   reads a clock-to-output about 0.27 ns shorter at 10 pF.
 * Capture cycles in test mode are timed in shift mode, but no capture
   pattern has been simulated.
+* The netlist simulations (scan shift, BIST, the start from X) run
+  without the routed delays, because the simulator takes the kit's cell
+  models without their timing blocks. They show function and
+  connections. The timing of shift and BIST rests on the static timing
+  of the ``shift`` and ``bist`` modes at both corners, with parasitics.
 * The SPEF files hold the bond pad instances, which the netlist leaves
   out, so a reader warns about their pins.
 * The fast corner's SRAM views are characterized at -55 C, against
