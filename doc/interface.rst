@@ -398,14 +398,16 @@ queued. While it runs, every root clock gate is open, the capture unit is
 held in reset and STATUS.BISTRUN is 1. The start is decided before the
 link takes the next packet, so a STATUS read in any later packet shows
 either BISTRUN (or BISTDONE, once the test has ended) or the sticky
-BISTREF of a refused start, never neither. It takes about 5,200 core cycles. At
-the end ``bist_done`` and STATUS.BISTDONE rise, ``bist_fail`` shows
-whether any macro failed and ``bist_bank`` gives the lowest failing index
-(0 to 3 sample banks, 4 and 5 the tap banks of lanes 0 and 1, 6 the LLR
-bank). Then the datapath is reset, the ring is empty with the write slot at
-0 and history invalid, and capture starts again at the next frame. The
-BIST destroys the contents of every macro. ``bist_done`` stays high until
-the next start or ``rst_n``.
+BISTREF of a refused start, never neither. ``bist_done`` rises 5,142 or
+5,143 core cycles after the rising ``host_clk`` edge that takes the last
+byte of the command, the later figure when the receive synchronizer
+resolves a cycle late. At the end ``bist_done`` and STATUS.BISTDONE
+rise, ``bist_fail`` shows whether any macro failed and ``bist_bank``
+gives the lowest failing index (0 to 3 sample banks, 4 and 5 the tap
+banks of lanes 0 and 1, 6 the LLR bank). Then the datapath is reset, the
+ring is empty with the write slot at 0 and history invalid, and capture
+starts again at the next frame. The BIST destroys the contents of every
+macro. ``bist_done`` stays high until the next start or ``rst_n``.
 
 8 Ordering on shared resources
 ==============================

@@ -135,6 +135,11 @@ module arosa_tb;
   always @(posedge core_clk)
     core_cycles++;
 
+  longint host_rise_cycles = 0;
+
+  always @(posedge host_clk)
+    host_rise_cycles = core_cycles;
+
   arosa_chip dut (
     .core_clk      (core_clk),
     .rst_n         (rst_n),
@@ -1540,11 +1545,27 @@ module arosa_tb;
                      status));
   endtask
 
+  // bist_done rises this many core cycles, or one more, after the rising
+  // edge of host_clk that takes the last byte of the command
+  localparam int BIST_LATENCY = 5142;
+
+  longint command_byte   = 0;
+  longint command_cycles = 0;
+
+  // the host BFM counts a byte on the falling edge after it moved
+  always @(negedge host_clk) begin
+    #(0.1);
+    if (command_byte > 0 && host.bytes_sent >= command_byte) begin
+      command_cycles = host_rise_cycles;
+      command_byte   = 0;
+    end
+  end
+
   task automatic run_bist();
-    longint start;
-    int status;
+    longint latency;
+    int     status;
     close_epoch();
-    start = core_cycles;
+    command_byte = host.bytes_sent + host.send_queue.size() + 4;
     bist_start_status(status);
     if ((status & (ST_BISTRUN | ST_BISTDONE)) != ST_BISTRUN)
       fail($sformatf("STATUS %04h in the packet after a BIST start from idle", status));
@@ -1558,9 +1579,11 @@ module arosa_tb;
       end
     join_any
     disable fork;
-    $display("FIGURE bist_cycles %0d", core_cycles - start);
-    if (core_cycles - start < 4000 || core_cycles - start > 7000)
-      fail($sformatf("BIST took %0d core cycles", core_cycles - start));
+    latency = core_cycles - command_cycles;
+    $display("FIGURE bist_cycles %0d", latency);
+    if (latency < BIST_LATENCY || latency > BIST_LATENCY + 1)
+      fail($sformatf("bist_done rose %0d core cycles after the command, expected %0d or %0d",
+                     latency, BIST_LATENCY, BIST_LATENCY + 1));
     @(negedge core_clk);
     if (bist_fail !== 1'b0 || bist_bank !== 3'd0)
       fail($sformatf("bist_fail %b bist_bank %0d on a good chip", bist_fail, bist_bank));
