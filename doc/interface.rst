@@ -349,7 +349,11 @@ first block.
 
 ``rst_n`` is asserted asynchronously and released through one
 synchronizer in each clock domain. It must be held low for at least 330
-ns (four ``smp_clk`` periods) with all three clocks running. It returns
+ns (four ``smp_clk`` periods) with all three clocks running. At power-up
+it may instead fall and rise while ``core_clk`` is still stopped, with the
+other two clocks running. Every register with a reset is then cleared
+without a clock edge, and the core domain leaves reset on the second
+``core_clk`` edge after the clock starts. The reset returns
 every unit and every register to its reset value, and clears both FIFOs
 of the host link, the capture FIFO and the block queue. It does not clear the
 memories: the taps take their initial values at the first sweep, and

@@ -96,8 +96,9 @@ module arosa_tb;
   wire         host_tx_valid;
   wire         host_tx_ready;
 
-  bit          smp_running = 1'b1;
-  longint      core_cycles = 0;
+  bit          core_running = 1'b1;
+  bit          smp_running  = 1'b1;
+  longint      core_cycles  = 0;
 
   // In test mode the tester drives every clock pin from the core clock
   bit          test_clocking = 1'b0;
@@ -111,7 +112,8 @@ module arosa_tb;
     #1.1;
     forever begin
       #(core_period / 2.0);
-      core_clk = ~core_clk;
+      if (core_running || core_clk)
+        core_clk = ~core_clk;
     end
   end
 
@@ -1337,10 +1339,19 @@ module arosa_tb;
   endtask
 
   task automatic test_chip_reset();
-    rst_n = 1'b0;
+    // Power-up: rst_n falls and rises while core_clk is still stopped, so
+    // the core takes its reset without a clock edge and leaves it on the
+    // second edge once the clock runs.
+    core_running = 1'b0;
     shadow_reset();
+    #(1.0);
+    rst_n = 1'b1;
+    #(4.0);
+    rst_n = 1'b0;
     #(330.0);
     rst_n = 1'b1;
+    #(200.0);
+    core_running = 1'b1;
     wait_ready();
     check_reset_values();
     check_read_back();
