@@ -134,10 +134,29 @@ module arosa_tb;
     end
   end
 
-  always @(posedge core_clk)
-    core_cycles++;
+  // edge times for runs that place events against the clocks, with the
+  // core clock counted from its last start
+  realtime core_first_rise  = 0;
+  realtime core_last_rise   = 0;
+  longint  core_first_cycle = 0;
+  realtime smp_fall         = 0;
+  realtime host_fall        = 0;
+  longint  host_rise_cycles = 0;
 
-  longint host_rise_cycles = 0;
+  always @(posedge core_clk) begin
+    core_cycles++;
+    if (core_cycles == 1 || $realtime - core_last_rise > 1.5 * core_period) begin
+      core_first_rise  = $realtime;
+      core_first_cycle = core_cycles;
+    end
+    core_last_rise = $realtime;
+  end
+
+  always @(negedge smp_free)
+    smp_fall = $realtime;
+
+  always @(negedge host_free)
+    host_fall = $realtime;
 
   always @(posedge host_clk)
     host_rise_cycles = core_cycles;
@@ -604,6 +623,7 @@ module arosa_tb;
   localparam int FLUSH_RESET = -2;
 
   realtime last_byte_time = 0;
+  realtime header_time    = 0;
 
   task automatic next_byte(output int value);
     host.received.get(value);
@@ -935,6 +955,7 @@ module arosa_tb;
           replies.push_back(reply);
         end
       end else if (value == HDR_EXTRINSIC) begin
+        header_time = last_byte_time;
         parse_extrinsic();
       end else begin
         fail($sformatf("byte %02h from the chip where a packet header was due", value));
@@ -1443,6 +1464,74 @@ module arosa_tb;
   endtask
 
   // --------------------------------------------------------------------
+  // Frames and releases placed against core_clk
+  // --------------------------------------------------------------------
+
+  // The last word of such a frame is sampled this long after a rising
+  // edge of core_clk. The phase keeps the edges that carry the frame into
+  // the core off the core edges, so that every trial crosses in the same
+  // cycle.
+  localparam real FRAME_PHASE_NS = 1.0;
+  localparam real PHASE_LIMIT_NS = 0.2;
+
+  function automatic real magnitude(input real value);
+    return (value < 0.0) ? -value : value;
+  endfunction
+
+  // time since the last rising edge of core_clk before t
+  function automatic real core_phase(input realtime t);
+    real period = (core_last_rise - core_first_rise) / real'(core_cycles - core_first_cycle);
+    real cycles = (t - core_last_rise) / period;
+    return (cycles - $floor(cycles)) * period;
+  endfunction
+
+  // First frame start after earliest whose last word is sampled at the
+  // frame phase and, for an offset above 0, offset ns after a falling
+  // edge of host_clk.
+  function automatic realtime frame_slot(input realtime earliest, input real offset);
+    realtime start = smp_fall + smp_period * $ceil((earliest - smp_fall) / smp_period);
+    for (int i = 0; i < 100000; i++) begin
+      realtime finish = start + 15.5 * smp_period;
+      real     error  = 0.0;
+      if (offset > 0.0) begin
+        real steps = (finish - offset - host_fall) / host_period;
+        error = (steps - $floor(steps + 0.5)) * host_period;
+      end
+      if (magnitude(core_phase(finish) - FRAME_PHASE_NS) < PHASE_LIMIT_NS && magnitude(error) < PHASE_LIMIT_NS)
+        return start;
+      start += smp_period;
+    end
+    fail("no frame start found at the required phase");
+    return start;
+  endfunction
+
+  // Sends one frame from a start found by frame_slot, and returns the
+  // time at which its last word is sampled.
+  task automatic placed_frame(input realtime start, output realtime finish);
+    #(start - 0.5 - $realtime);
+    void'(push_frames(1));
+    finish = start + 15.5 * smp_period;
+  endtask
+
+  // Releases the host's hold on a falling edge of host_clk and sends one
+  // frame whose last word is sampled offset ns later.
+  task automatic release_then_frame(input real offset, output realtime released, output realtime finish);
+    realtime start = frame_slot($realtime + offset + 1000.0, offset);
+    released = host_fall + host_period * $floor((start + 15.5 * smp_period - offset - host_fall) / host_period + 0.5);
+    #(released - 0.5 - $realtime);
+    host.tx_hold = 1'b0;
+    placed_frame(start, finish);
+  endtask
+
+  // Releases the host's hold on the next falling edge of host_clk.
+  task automatic release_hold(output realtime released);
+    @(posedge host_free);
+    host.tx_hold = 1'b0;
+    @(negedge host_free);
+    released = $realtime;
+  endtask
+
+  // --------------------------------------------------------------------
   // Capture reset
   // --------------------------------------------------------------------
 
@@ -1484,6 +1573,83 @@ module arosa_tb;
     check_block_reg(2, 2, 0);
     check_reg(REG_STATUS, ST_SHORT);
     command(CMD_CLEAR);
+    check_reg(REG_STATUS, 0);
+    check_drops();
+    queue_meet_trials();
+  endtask
+
+  // A block that completes in the cycle in which the sequencer takes the
+  // head of the queue must join the queue with its own history flag. In
+  // each trial the block in process is held by the host, one block waits,
+  // and a block captured after a capture reset, without history, gets
+  // its last frame as the held block ends. The block taken last before the
+  // trials carried history, so that a flag taken from the wrong entry
+  // shows in the words of the block.
+  //
+  // The time from the release of the hold to that take is measured from
+  // the header of the next block, and the time from a last frame to a
+  // take from the header of a block that starts on an idle chip. Both are
+  // known only to a host_clk period, so the trials step the last frame
+  // by one core cycle from four cycles late to four cycles early. Every
+  // trial places its frame and release at the same phase of core_clk,
+  // so the cycle of the meeting moves by one from trial to trial. A trial
+  // whose frame is early puts its block into the second entry, so the
+  // late trials come first.
+  localparam int MEET_TRIALS = 9;
+
+  task automatic queue_meet_trials();
+    realtime released, finish, start;
+    real     idle_start, held_end, offset;
+    int      first, tag;
+    write_reg(REG_CTRL, ctrl_value(1, 1));
+    post_write(REG_CMD, CMD_CAPTURE);
+    close_epoch();
+    wait_sent();
+    #(2000.0);
+    declare_epoch(frames.size(), EPOCH_CAPTURE_RESET);
+    tag = tag_next & 255;
+
+    // start on an idle chip, then held from its header
+    first = push_frames(127);
+    wait_frame_finished(first + 126);
+    start = frame_slot($realtime + 1000.0, 0.0);
+    placed_frame(start, finish);
+    wait_header(tag, 1);
+    host.tx_hold = 1'b1;
+    idle_start = header_time - finish;
+
+    // two more blocks with history, the second in the queue's second entry
+    first = push_frames(2 * 128);
+    wait_frame_finished(first + 2 * 128 - 1);
+    #(5000.0);
+    release_hold(released);
+    tag = (tag + 1) & 255;
+    wait_header(tag, 1);
+    host.tx_hold = 1'b1;
+    held_end = header_time - released;
+    offset   = held_end - idle_start + core_period;
+    $display("queue meeting expected %0.1f ns after the release (idle start %0.1f ns, held end %0.1f ns)",
+             offset, idle_start, held_end);
+
+    for (int trial = 0; trial < MEET_TRIALS; trial++) begin
+      post_write(REG_CMD, CMD_CAPTURE);
+      close_epoch();
+      wait_sent();
+      #(2000.0);
+      declare_epoch(frames.size(), EPOCH_CAPTURE_RESET);
+      first = push_frames(127);
+      wait_frame_finished(first + 126);
+      release_then_frame(offset + (MEET_TRIALS / 2 - trial) * core_period, released, finish);
+      $display("queue meeting trial %0d: last frame %0.1f ns after the release", trial, finish - released);
+      tag = (tag + 1) & 255;
+      wait_header(tag, 1);
+      host.tx_hold = 1'b1;
+    end
+
+    host.tx_hold = 1'b0;
+    wait_blocks(blocks_done + 2);
+    wait_quiet(2000.0);
+    check_block_reg(tag + 1, 1, 0);
     check_reg(REG_STATUS, 0);
     check_drops();
   endtask
@@ -2152,7 +2318,7 @@ module arosa_tb;
     // the tag wrap captures 256 blocks
     if (test_name == "drops")
       watchdog_us = 60000.0;
-    if (test_name == "resets")
+    if (test_name == "resets" || test_name == "capture_reset")
       watchdog_us = 15000.0;
 
     case (test_name)
