@@ -756,6 +756,7 @@ module arosa_tb;
     int      mismatches;
     string   report;
     longint  header_cycle;
+    bit      cut_by_reset;
 
     header_cycle = core_cycles;
     next_byte(tag);
@@ -790,23 +791,22 @@ module arosa_tb;
       end
     end
 
-    mismatches = 0;
-    report     = "";
-    byte_count = 0;
+    mismatches   = 0;
+    report       = "";
+    byte_count   = 0;
+    cut_by_reset = 1'b0;
     for (word = 0; word < block_words; word++) begin
       int observed_i, observed_q;
       next_byte(observed_i);
-      if (observed_i == FLUSH_RESET)
-        return;
-      if (observed_i == FLUSH)
+      cut_by_reset = (observed_i == FLUSH_RESET);
+      if (observed_i == FLUSH || cut_by_reset)
         break;
       byte_count++;
       if (word == 0)
         expect_pass();
       next_byte(observed_q);
-      if (observed_q == FLUSH_RESET)
-        return;
-      if (observed_q == FLUSH)
+      cut_by_reset = (observed_q == FLUSH_RESET);
+      if (observed_q == FLUSH || cut_by_reset)
         break;
       byte_count++;
       word_place(word, n, s);
@@ -821,6 +821,14 @@ module arosa_tb;
           report = {report, $sformatf("\n  symbol %0d stream %0d: expected (%0d, %0d), observed (%0d, %0d)",
                     n, s, expect_i[0][n][s], expect_q[0][n][s], signed8(observed_i), signed8(observed_q))};
       end
+    end
+
+    // the words that came before rst_n are judged, and nothing else
+    if (cut_by_reset) begin
+      if (mismatches > 0 && !(candidates == 2 && candidate_ok[1]))
+        fail($sformatf("tag %0d pass %0d: %0d of %0d words before rst_n differ from the model%s",
+                       tag, pass, mismatches, word, report));
+      return;
     end
 
     if (word < block_words) begin
@@ -1579,23 +1587,19 @@ module arosa_tb;
   endtask
 
   // A block that completes in the cycle in which the sequencer takes the
-  // head of the queue must join the queue with its own history flag. In
-  // each trial the block in process is held by the host, one block waits,
-  // and a block captured after a capture reset, without history, gets
-  // its last frame as the held block ends. The block taken last before the
-  // trials carried history, so that a flag taken from the wrong entry
-  // shows in the words of the block.
+  // head of the queue must join with its own history flag. Each trial
+  // holds the block in process at the host with one block waiting, and
+  // gives a block without history (after a capture reset) its last frame
+  // as the held block ends. The second queue entry holds a block with
+  // history, so a flag taken from it shows in the words.
   //
-  // The time from the release of the hold to that take is measured from
-  // the header of the next block, and the time from a last frame to a
-  // take from the header of a block that starts on an idle chip. Both are
-  // known only to a host_clk period, so the trials step the last frame
-  // by one core cycle from four cycles late to four cycles early. Every
-  // trial places its frame and release at the same phase of core_clk,
-  // so the cycle of the meeting moves by one from trial to trial. A trial
-  // whose frame is early puts its block into the second entry, so the
-  // late trials come first.
-  localparam int MEET_TRIALS = 9;
+  // The meeting time comes from two block headers, one after the release
+  // of the hold and one after a last frame on an idle chip. Both are known
+  // to a host_clk period only, so the trials step the frame by one core
+  // cycle from two cycles late to two early, each at the same phase of
+  // core_clk. Late trials come first, because an early frame overwrites
+  // the second entry.
+  localparam int MEET_TRIALS = 5;
 
   task automatic queue_meet_trials();
     realtime released, finish, start;
