@@ -200,10 +200,29 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set last  [expr {($chain + 1) * $count / $chains - 1}]
     set members [lrange $flops $first $last]
 
-    # No chain ends on the first stage of a synchronizer
-    for {set end [expr {[llength $members] - 1}]} {$end > 0 && [first_stage [lindex $members $end]]} {incr end -1} {}
-    set moved [lindex $members $end]
-    set members [concat [lreplace $members $end $end] [list $moved]]
+    # The first stage of a synchronizer must feed its second stage alone,
+    # so it never ends a chain or drives a lockup latch. Where it would end
+    # a run of its clock tree, it trades places with the nearest flop of
+    # that run that is no first stage.
+    set member_trees {}
+    foreach inst $members { lappend member_trees [tree_of $inst] }
+    set size [llength $members]
+    for {set k 0} {$k < $size} {incr k} {
+        set inst [lindex $members $k]
+        set tree [lindex $member_trees $k]
+        if {![first_stage $inst]} continue
+        if {$k < $size - 1 && [lindex $member_trees [expr {$k + 1}]] eq $tree} continue
+        set swap -1
+        for {set i [expr {$k - 1}]} {$i >= 0 && [lindex $member_trees $i] eq $tree} {incr i -1} {
+            if {![first_stage [lindex $members $i]]} {
+                set swap $i
+                break
+            }
+        }
+        if {$swap < 0} { error "chain $chain: [$inst getName] ends a run of its clock tree, and no flop of that run can take its place" }
+        lset members $k [lindex $members $swap]
+        lset members $swap $inst
+    }
 
     set source [pad_net $block host_rx_data\[$chain\] p2c]
     set source_tree ""
