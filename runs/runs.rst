@@ -24,4 +24,5 @@ R06  a331bf7  DRC of the fill  --        --        --         --        0    1.6
 R07  76540c9  ECO, sign-off    +1.328    0         +0.134     0 edges   0    1.630
 R08  ef9182d  route, power     +0.980    0         +0.075     9 tracks  0    --
 R09  87f8422  sign-off         +0.922    0         +0.065     0         0    1.630
+R10  aed01fb  sign-off         +0.988    0         +0.136     0         0    1.634
 ===  =======  ===============  ========  ========  =========  ========  ===  ===========
