@@ -284,8 +284,9 @@ every output                               --              0.0 to 30.0 ns
 The memory BIST runs in functional mode, with ``test_mode`` low, and is
 started by a register write of 0x0004 to CMD (packet 0x10, 0x02, 0x00,
 0x04). It is refused while a block is in process or queued. The BIST
-runs March C- on all seven macros, about 5,200 core cycles (5,141 in the
-netlist simulation), and destroys their contents. The host can follow it
+runs March C- on all seven macros and destroys their contents.
+``bist_done`` rises a fixed number of core cycles after the command,
+given in the interface specification, section 7. The host can follow it
 in STATUS (section 5 of the interface specification), and a tester can
 follow it on the status pins alone. ``make bist-sim`` runs it on the
 routed netlist with good macros, and again with one cell stuck at 1 in
