@@ -305,7 +305,7 @@ xcheck-rtl: $(RTL_FILES)
 bist-sim: $(GATE_BUILD) $(foreach macro,$(BIST_STUCK_MACROS),bist-sim-stuck-$(macro))
 	$(call simulate_verdict,bist_netlist_tb,$(GATE_MODELS) $(GATE_NETLIST) tests/cases/host_port.sv tests/cases/bist_netlist_tb.sv,$(DFT)/bist.log,BIST SIM)
 
-bist-sim-stuck-%: $(GATE_BUILD)
+$(foreach macro,$(BIST_STUCK_MACROS),bist-sim-stuck-$(macro)): bist-sim-stuck-%: $(GATE_BUILD)
 	$(call simulate_verdict,bist_netlist_tb,$(GATE_MODELS) $(GATE_NETLIST) tests/cases/host_port.sv tests/cases/bist_netlist_tb.sv,$(DFT)/bist_stuck_$*.log,BIST SIM,+stuck_macro=$*)
 
 # ================================================================ clean
