@@ -147,21 +147,22 @@ and ``host_rx_ready``, the sample inputs ``smp_frame`` and ``smp_data``,
 and the BIST outputs ``bist_done``, ``bist_fail`` and ``bist_bank``.
 
 The board budgets of the table below are those of the constraints. The
-chip's figures are the worst over the pins of a row, read from the
-Liberty views at the slow and the fast corner, with no on-chip variation
-and no clock uncertainty.
+chip's figures are the worst over the pins of a row at the slow and the
+fast corner, with no on-chip variation and no clock uncertainty, from
+the timing run of ``make handoff-check`` on the routed database of run
+R11. The Liberty views agree with them within 0.15%.
 
 =============  ========  ==========================  ======================
 Pins           Clock     Board budget                Chip, slow / fast
 =============  ========  ==========================  ======================
-Host inputs    host_clk  input delay 2.0 to 9.0      setup 1.63 / 0.60,
-                                                     hold 0.80 / 0.35
-Host outputs   host_clk  clock-to-out 0.0 to 12.0    late 7.01 / 2.88,
-                         into 10 pF                  early 6.07 / 2.30
-Sample inputs  smp_clk   input delay 2.0 to 35.0     setup 0.27 / 0.09,
-                                                     hold 0.85 / 0.34
-BIST outputs   core_clk  clock-to-out up to 12.0     late 8.27 / 3.32,
-                         into 10 pF                  early 6.98 / 2.65
+Host inputs    host_clk  input delay 2.0 to 9.0      setup 2.41 / 0.89,
+                                                     hold 0.22 / 0.10
+Host outputs   host_clk  clock-to-out 0.0 to 12.0    late 6.74 / 2.81,
+                         into 10 pF                  early 6.27 / 2.40
+Sample inputs  smp_clk   input delay 2.0 to 35.0     setup 1.23 / 0.52,
+                                                     hold 0.75 / 0.27
+BIST outputs   core_clk  clock-to-out up to 12.0     late 8.29 / 3.33,
+                         into 10 pF                  early 6.88 / 2.63
 =============  ========  ==========================  ======================
 
 All figures are in ns. The output budget of 12 ns includes the output
@@ -217,8 +218,8 @@ Each core supply pad is tied to a ring of TopMetal1 and TopMetal2 in the
 gap between the core and the pads, by two 30 um straps on each top
 metal, and the ring feeds a mesh over the core. All four pads of a rail
 must be bonded, because the drop figures below assume current through
-each of them. At full load each core rail carries about 43 mA at 1.08 V,
-or 11 mA a pad (R09).
+each of them. At full load each core rail carries about 44 mA at 1.08 V,
+or 11 mA a pad (R11).
 
 5 Power and IR drop
 ===================
@@ -231,24 +232,24 @@ full-load power.
 ==================================  ====================  ===========  =====
 Figure                              Limit                 Measured     Run
 ==================================  ====================  ===========  =====
-Full-load power                     --                    46.9 mW      R09
-Partial-load core power             60% of full load      51.8%        R09
-Idle standard-cell power            15% of full load      3.4%         R09
-Static IR drop on VDD, full load    1.6%                  0.36%        R09
-Static IR drop on VSS, full load    1.6%                  0.33%        R09
+Full-load power                     --                    47.4 mW      R11
+Partial-load core power             60% of full load      51.9%        R11
+Idle standard-cell power            15% of full load      3.3%         R11
+Static IR drop on VDD, full load    1.6%                  0.33%        R11
+Static IR drop on VSS, full load    1.6%                  0.34%        R11
 ==================================  ====================  ===========  =====
 
 The power of each workload is given below by part, in mW, from
-``make power`` on the routed database of run R09. Partial load is taken
+``make power`` on the routed database of run R11. Partial load is taken
 at the full-load block rate, so its pass is followed by idle time until
 the next block.
 
 =============  ========  ========  ========  ========
 Workload       Cells     SRAMs     Pads      Total
 =============  ========  ========  ========  ========
-Full load      33.78     12.58     0.51      46.87
-Partial load   18.84     5.19      0.27      24.30
-Idle           1.14      0.02      0.03      1.18
+Full load      34.35     12.58     0.51      47.44
+Partial load   19.16     5.19      0.27      24.62
+Idle           1.15      0.02      0.03      1.20
 =============  ========  ========  ========  ========
 
 6 Test modes
