@@ -1,21 +1,21 @@
 name,figure,value
-arosa,bench_bist_cycles,5150
+arosa,bench_bist_cycles,5142
 arosa,bench_idle_end_ns,779267
 arosa,bench_idle_start_ns,21457
 arosa,bench_partial_pass_cycles,19866
 arosa,bench_pass_cycles,33972
 arosa,bench_workload_end_ns,2.862e+06
 arosa,bench_workload_start_ns,498924
-arosa,cell_area_um2,779972
-arosa,core_area_um2,2.85566e+06
+arosa,cell_area_um2,785606
+arosa,core_area_um2,2.8428e+06
 arosa,die_area_um2,7.29e+06
 arosa,excepted_endpoints,1810
 arosa,exceptions,21
-arosa,hold_slack_ns,0.06517
+arosa,hold_slack_ns,0.135259
 arosa,max_delays_ns,28.695
 arosa,period_ns,8.695
-arosa,power_mw,47.467
-arosa,setup_slack_ns,0.921997
-arosa,synth_cells,42864
-arosa,timed_endpoints,34725
-arosa,wire_length_um,2.77752e+06
+arosa,power_mw,48.0201
+arosa,setup_slack_ns,0.949046
+arosa,synth_cells,42727
+arosa,timed_endpoints,34723
+arosa,wire_length_um,2.75658e+06
