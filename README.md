@@ -6,77 +6,83 @@ macros and a 60-pad ring. It separates two QPSK streams received on eight
 hydrophones in blocks of 128 symbols, with up to four passes per block,
 and exchanges LLRs with a channel decoder on the host over a byte link.
 
-<img src="doc/img/arosa_routed.png" width="360" alt="Routed chip (run R09)">
+<img src="doc/img/arosa_routed.png" width="360" alt="Routed chip (run R11)">
 
-The picture shows the routed chip of run R09: the four sample banks on
+The picture shows the routed chip of run R11: the four sample banks on
 the west side of the core, a tap bank at the north and south edges beside
 its lane, the LLR bank at the east edge, and the pad ring with one core
 supply pair on each edge.
 
 ## Status
 
-The chip is **not signed off**, and release 1.0 has not been made. The
-last whole run (R09, `make signoff` on a clean clone of commit 87f8422)
-ended SIGNOFF OPEN: every check of the sign-off command passes except
-the mutant score, which stays in `signoff/pending`, and every project
-check passes, the power ratios included. The RTL was changed after its
-freeze for the power report (root clock gates, commit ef9182d, run R08)
-and, after R09, for a failing test (commit 3e572a6, see below).
-Figures below come from run R09 unless a row names another run.
+The chip is **not signed off**, and release 1.0 is not made. The last
+whole run (R11, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a
+clean clone of commit 9b8679a) ended SIGNOFF OPEN: 30 checks of the
+sign-off command pass, every project check passes (the power ratios, the
+clock tree, scan shift, the start from X, the netlist BIST and the
+timing models), and the mutant score stays open in `signoff/pending`. A
+release needs `signoff run signoff/arosa.toml --release` to pass, which
+allows nothing open, so it was not attempted. The hand-off views in
+`views/` and `make handoff` come from the layout of R11. Figures below
+come from R11 unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Standard cells | planned about 41,000 (first estimate 32,000, see doc/spec.rst section 1), ceiling 64,000 | 41,491 logic cells, 42,864 with buffers (LANES = 2) | R09 |
-| Pass over a 128-symbol block | < 40,000 cycles | 33,972 cycles (full load), 25,780 at LANES = 3 | R09 bench |
-| Setup, every mode and corner | >= 0 | +0.922 ns | R09 |
-| Hold, every mode and corner | >= 0 | +0.065 ns (fast corner, a BIST address pin of a tap bank) | R09 |
-| core_clk insertion delay from the pad | <= 3.5 ns | 2.03 ns | R09, `make clock-check` |
-| core_clk skew, SRAM clock pins included | <= 0.6 ns | 0.29 ns | R09, `make clock-check` |
-| Static IR drop at 1.25 times full load | <= 2% (1.6% at full load) | 0.36% VDD, 0.33% VSS at full load | R09 |
-| Full-load power, slow corner | -- | 46.9 mW (`make power`), 47.5 mW (sign-off) | R09 |
-| Idle standard-cell power | <= 15% of full load | 3.4% (1.14 of 33.8 mW) | R09, `make power` |
-| Partial-load core power | <= 60% of full load | 51.8% at the same block rate | R09, `make power` |
-| Die (locked goal) | 2,700 x 2,700 um | 2,700 x 2,700 um | R09 |
-| Core start utilization | 52% | 51.9% (1,690 x 1,690 um core); 57.1% after layout | R02, R09 |
-| Global route overflow | none | 0 | R09 |
-| Scan chains | 8 of equal length | 720 or 721 flip-flops, all shifted in simulation | R09, `make scan-sim` |
-| Memory BIST | all 7 macros | passes on the final netlist in 5,141 cycles | R09, `make bist-sim` |
-| Control outputs after reset | never unknown | none unknown | R09, `make xcheck` |
-| Coverage | 90% lines and branches | 96.7% lines, 94.6% branches | R09 |
-| Mutants caught | 85% (all), 70% (control) | 20 of 30, 66.7% (open); control 16 of 20, 80% | R09 |
-| DRC, LVS | clean | clean (metal coverage closed in R06) | R09 |
+| Standard cells | planned about 41,000 (first estimate 32,000, see doc/spec.rst section 1), ceiling 64,000 | 41,333 logic cells, 42,727 with buffers (LANES = 2) | R11 |
+| Pass over a 128-symbol block | < 40,000 cycles | 33,972 cycles (full load), 25,780 at LANES = 3 | R11 bench; `make bench-lanes3` on commit d7accdf |
+| Setup, every mode and corner | >= 0 | +0.949 ns (slow corner, inside lane 0) | R11 |
+| Hold, every mode and corner | >= 0 | +0.135 ns (fast corner, a scan path in lane 1) | R11 |
+| core_clk insertion delay from the pad | <= 3.5 ns | 2.35 ns | R11, `make clock-check` |
+| core_clk skew, SRAM clock pins included | <= 0.6 ns | 0.28 ns | R11, `make clock-check` |
+| Static IR drop at 1.25 times full load | <= 2% (1.6% at full load) | 0.33% VDD, 0.34% VSS at full load | R11 |
+| Full-load power, slow corner | -- | 47.4 mW (`make power`), 48.0 mW (sign-off) | R11 |
+| Idle standard-cell power | <= 15% of full load | 3.3% (1.15 of 34.4 mW) | R11, `make power` |
+| Partial-load core power | <= 60% of full load | 51.9% at the same block rate | R11, `make power` |
+| Die (locked goal) | 2,700 x 2,700 um | 2,700 x 2,700 um | R11 |
+| Core start utilization | 52% | 52.0% (1,686 um core on the row grid); 56.8% after layout | R11 |
+| Global route overflow | none | 0 | R11 |
+| Scan chains | 8 of equal length | 720 or 721 flip-flops, all shifted in simulation | R11, `make scan-sim` |
+| Memory BIST | all 7 macros | passes on the final netlist in 5,141 cycles; a stuck cell in sample bank 2 or in the tap bank of lane 1 is reported on the pins | R11, `make bist-sim` |
+| Control outputs after reset | never unknown | none unknown | R11, `make xcheck` |
+| Coverage | 90% lines and branches | 96.9% lines, 95.4% branches | R11 |
+| Mutants caught | 85% (all), 70% (control) | 22 of 30, 73.3% (open); control 16 of 20, 80% | R11 |
+| DRC, LVS | clean | clean | R11 |
+
+The netlist simulations run without the routed delays, because the
+simulator takes the kit's cell models without their timing blocks; the
+timing of shift and BIST rests on the sign-off's static timing of those
+modes. The runs of `make bist-sim` with a stuck macro were skipped in
+R11 by a Makefile fault (fixed in commit c2d358a) and were run afterwards
+on R11's netlist (runs/r11_whole_signoff.rst).
 
 ## Closed and open
 
 Closed since run R05: metal coverage in every 800 um window (R06), the
 global route overflow (R07, the route stage now fails on any), the hold
 margin at the fast corner (R07 and the ECO stage), the idle and
-partial-load power ratios (R08, R09), the faults check of the project's
-own checks, and the hand-off views (`make handoff`, committed text views
-in `views/` compared by the sign-off).
+partial-load power ratios (R08, R11), the faults check of the project's
+own checks, the hand-off views (`make handoff`, committed text views in
+`views/` compared by the sign-off), the soft resets in test mode (commit
+3e572a6, found by the testbench's `resets` run) and a scan lockup latch
+behind a synchronizer's first stage (R10, fixed in the scan stitch).
 
 Still open:
 
-- Mutants: 20 of 30 caught in R09 against 85%. The clock gating changed
-  the RTL and with it the draw. The survivors are lost resets of
-  pipeline registers (token_pipe, sweep_d, sweep_cycle, step_load, the
-  receive FIFO's pointer synchronizer), wake-up terms of the new gates,
-  the MBIST last-element condition and two ring conditions. The
-  testbench runs that the requirements ask for (each reset alone in
-  mid-traffic at its minimum length, tag wrap, DROPS saturation, a BIST
-  failure through a faulty memory model, test mode, the exact BIST start
-  rule of the interface specification, section 7) are not in the bench
-  yet; the bench still polls STATUS for up to 200 cycles after a BIST
-  start.
-- After R09 the testbench gained a twelfth run, `resets` (each soft
-  reset at random points of a block, the capture reset over a frame
-  crossing, `rst_n` behind a datapath reset, in mid-BIST and in pass 1,
-  and test mode). It found both soft reset commands still acting with
-  `test_mode` = 1, against the interface specification, section 6.4, and
-  the sequencer now masks them (commit 3e572a6). That RTL change has
-  passed the bench and CI but has not been through layout or a whole
-  sign-off; the figures above are those of R09, before it.
-- Release 1.0 waits for a whole run with SIGNOFF PASS.
+- Mutants: 22 of 30 caught in R11 against 85%, after three attempts
+  (R05, R09 and R11). The testbench now checks the BIST latency to the
+  cycle, a power-up reset with `core_clk` stopped, and a block's last
+  frame meeting the take of the queue head, which caught two more. The
+  eight survivors do not reach the pins while the memories are good:
+  lost resets that the clock edge given in every reset flushes or that
+  are loaded before use, wake terms of clock gates whose branch other
+  terms keep clocked, and a tap bank left out of the march, which only a
+  faulty memory shows (`make bist-fault-sim` catches it, outside the
+  sign-off's testbench). The reasons for each are in
+  runs/r11_whole_signoff.rst. Because the design and the draw stay as
+  they are, the item stays in `signoff/pending` and release 1.0 waits.
+- The testbench's twelve runs take 52 s together in the sign-off, over
+  the 40 s that the command advises; the gate-level and mutant checks
+  are slower for it but pass.
 - The three-lane build is taken through the testbench and synthesis
   only, not through layout.
 
@@ -86,8 +92,10 @@ The RTL was frozen at commit 59c0f45 with the outline of run R04: die
 2,700 x 2,700 um, core 1,686 x 1,686 um centred (1,690 um on the row
 grid), sized from a starting utilization of 52%. A later RTL change needs
 a reason from a report, a review or a failing test, given in its commit
-and its run record. The clock gating of commit ef9182d is the one change
-since, made for the power report (run R08).
+and its run record. Two changes were made since: the clock gating of
+commit ef9182d for the power report (run R08), and the test-mode mask
+of both soft resets in commit 3e572a6 for a failing test (runs R10 and
+R11).
 
 ## Layout of the repository
 
