@@ -63,7 +63,8 @@ The findings and their cover are listed below.
        (interface specification, section 7).
      - ``tb/arosa_tb.sv +test=bist`` (BIST from idle, and a start in
        mid-block that is refused), and ``make bist-sim`` on the final
-       netlist.
+       netlist, with good macros and with a stuck cell in sample bank 2
+       and in the tap bank of lane 1.
    * - R4
      - Resetting only the ``smp_clk`` side of the capture FIFO lets
        stale frames into the ring and misaligns every later block.
@@ -118,16 +119,16 @@ The findings and their cover are listed below.
      - SRAM input hold is met by delay cells only, with their area
        reserved in the channels.
      - Hold slack into every SRAM pin at both corners in the sign-off
-       timing (run R09: the worst hold end of the chip is a BIST address
-       pin of a tap bank at +0.065 ns, behind three hold buffers) and the project's clock
+       timing (run R11: the worst hold end of the chip is a lane register
+       at +0.135 ns, so every SRAM input has more) and the project's clock
        script over all ``core_clk`` sinks, SRAM clock pins included.
    * - R11
      - Insertion delay and skew are not in the locked limits.
      - medium
      - Kept out of the lock. The project's clock script measures them
        from the pad over all ``core_clk`` sinks.
-     - ``make clock-check`` on every routed database (run R09:
-       insertion 2.03 ns, skew 0.29 ns), also run by ``make signoff``.
+     - ``make clock-check`` on every routed database (run R11:
+       insertion 2.35 ns, skew 0.28 ns), also run by ``make signoff``.
    * - S1
      - Capture cannot stall. With a slow host or slow passes it
        overwrites the history and then the block in process, and the
@@ -172,8 +173,8 @@ The findings and their cover are listed below.
      - The enable flip-flops hang on leaves of the ungated tree,
        balanced with every other sink, and the path from them to the
        gate's early clock is budgeted in the plan (sections 5 and 9).
-     - ``make clock-check`` (run R09: skew 0.29 ns over all sinks, the
-       enable flip-flops included) and the sign-off timing of run R09.
+     - ``make clock-check`` (run R11: skew 0.28 ns over all sinks, the
+       enable flip-flops included) and the sign-off timing of run R11.
    * - G2
      - The enable flip-flops take the asynchronous core reset on their
        data input, so a reset just before an edge can leave one
@@ -181,7 +182,7 @@ The findings and their cover are listed below.
      - low
      - Kept and written down in the plan (section 5): every macro enable
        and every register of the branch is held by the same reset.
-     - Sign-off crossings check of run R09, ``make xcheck``.
+     - Sign-off crossings check of run R11, ``make xcheck``.
    * - G3
      - In test mode every gate is open through its test enable, so scan
        cannot see an enable flip-flop stuck at 1, which shows only as
