@@ -328,6 +328,117 @@ puts $summary [format "%-20s %8d" "scan_en buffers" $buffers]
 puts $summary [format "%-20s %8d" "scan_en levels" $level]
 close $summary
 
+# ================================================================ spare cells
+# A group of spare cells stands at each point of a square grid over the
+# core where one row has room for the whole group, clear of blockages.
+# Inputs are tied and outputs left open. Spare flops are kept off the
+# chains and the clock tree, with the clock pin tied low and the reset
+# tied high. The gates and tie cells are kept from repair; the flops are
+# left free, because a kept flop stops the tree builder.
+proc overlaps {box x0 y0 x1 y1} {
+    expr {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]}
+}
+
+set tie_low   [$db findMaster sg13g2_tielo]
+set pitch     [expr {round($spare(pitch) * $dbu)}]
+set clearance [expr {round($spare(clearance) * $dbu)}]
+set width     0
+set spare_masters {}
+foreach {name copies} $spare(cells) {
+    set master [$db findMaster $name]
+    if {$master eq "NULL"} { error "no spare cell $name" }
+    for {set copy 0} {$copy < $copies} {incr copy} {
+        lappend spare_masters [list $master [regsub {^sg13g2_} $name {}]_$copy]
+        incr width [$master getWidth]
+    }
+}
+set ties [expr {int(ceil(([llength $spare_masters] * 3.0) / $spare(tie_loads))) + 1}]
+incr width [expr {$ties * [$tie_low getWidth]}]
+
+set blocked {}
+foreach blockage [$block getBlockages] { lappend blocked [$blockage getBBox] }
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend blocked [$inst getBBox] }
+}
+
+set groups 0
+set spare_report [open [file join $stage(reports) spares.txt] w]
+puts $spare_report [format "%-14s %10s %10s %6s" group x_um y_um cells]
+for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+    for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+        set column [expr {($x - [$core xMin]) / $pitch}]
+        set line   [expr {($y - [$core yMin]) / $pitch}]
+
+        # The row under the point, with the group inside it
+        set row_found ""
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box yMin] <= $y && $y < [$box yMax] && [$box xMin] <= $x - $width / 2 && $x + $width / 2 <= [$box xMax]} {
+                set row_found $row
+                break
+            }
+        }
+        if {$row_found eq ""} continue
+        set box  [$row_found getBBox]
+        set site [[$row_found getSite] getWidth]
+        set left [expr {[$box xMin] + (($x - $width / 2 - [$box xMin]) / $site) * $site}]
+        set free 1
+        foreach other $blocked {
+            if {[overlaps $other [expr {$left - $clearance}] [expr {[$box yMin] - $clearance}] \
+                                 [expr {$left + $width + $clearance}] [expr {[$box yMax] + $clearance}]]} { set free 0 }
+        }
+        if {!$free} continue
+
+        set group [format "spare_%02d_%02d" $column $line]
+        set place_x $left
+        set low_loads {}
+        set high_loads {}
+        set kept {}
+        foreach entry $spare_masters {
+            lassign $entry master suffix
+            set inst [odb::dbInst_create $block $master "${group}_$suffix"]
+            $inst setOrient [$row_found getOrient]
+            $inst setLocation $place_x [$box yMin]
+            $inst setPlacementStatus PLACED
+            incr place_x [$master getWidth]
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                if {[[$iterm getMTerm] getName] in $spare(high_pins)} {
+                    lappend high_loads $iterm
+                } else {
+                    lappend low_loads $iterm
+                }
+            }
+            if {![string match *sdf* [$master getName]]} { lappend kept $inst }
+        }
+
+        # Tie cells, each holding at most the fan-out limit
+        set tie_index 0
+        foreach {kind loads master pin} [list low $low_loads $tie_low L_LO high $high_loads $tie_high L_HI] {
+            for {set first 0} {$first < [llength $loads]} {incr first $spare(tie_loads)} {
+                set name "${group}_tie${kind}_$tie_index"
+                set tie [odb::dbInst_create $block $master $name]
+                set net [odb::dbNet_create $block "${name}_net"]
+                [$tie findITerm $pin] connect $net
+                foreach iterm [lrange $loads $first [expr {$first + $spare(tie_loads) - 1}]] { $iterm connect $net }
+                $tie setOrient [$row_found getOrient]
+                $tie setLocation $place_x [$box yMin]
+                $tie setPlacementStatus PLACED
+                $net setDoNotTouch 1
+                lappend kept $tie
+                incr place_x [$master getWidth]
+                incr tie_index
+            }
+        }
+        foreach inst $kept { $inst setDoNotTouch 1 }
+        puts $spare_report [format "%-14s %10.1f %10.1f %6d" $group [expr {double($left) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+            [expr {[llength $spare_masters] + $tie_index}]]
+        incr groups
+    }
+}
+close $spare_report
+puts "spare groups: $groups"
+
 global_connect
 
 # ================================================================ legal placement and repair

@@ -154,6 +154,17 @@ set place(hold_margin) 0.1
 # Output flops sit this far inside the core edge nearest their pad
 set place(output_inset) 20.0
 
+# ================================================================ spare cells
+# Groups of spare cells for metal-only changes, one group every
+# spare(pitch) um in both directions where the rows leave room. Each tie
+# cell holds at most spare(tie_loads) inputs, the kit's fan-out limit.
+set spare(pitch)     180.0
+set spare(cells)     {sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_a21oi_1 1
+                      sg13g2_a21o_1 1 sg13g2_mux2_1 1 sg13g2_buf_4 2 sg13g2_sdfrbpq_1 1}
+set spare(high_pins) {RESET_B}
+set spare(tie_loads) 8
+set spare(clearance) 10.0
+
 # ================================================================ clock tree
 # Leaf clusters stay within the kit's fan-out limit of 8, which binds
 # clock nets too.
