@@ -36,13 +36,47 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
 source $kit(rc)
 estimate_parasitics -placement
 
-# Unclocked registers and unconstrained endpoints
+# Unclocked registers and unconstrained endpoints. Spare flops have their
+# clock pin tied low and carry no function, so they are the one kind of
+# register that may stand unclocked; each listed pin is looked up.
+proc tied_low {block name} {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return 0 }
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal] && [[$other getMTerm] getName] eq "L_LO"} { return 1 }
+    }
+    return 0
+}
+
 report_to setup.txt {check_setup -verbose -no_clock -unconstrained_endpoints -loops}
 set file [open [file join $stage(reports) setup.txt]]
+set warning ""
+set listed 0
+set spare_clocks 0
+set unclocked 0
 foreach line [split [read $file] \n] {
-    if {[regexp {^Warning: (.*)$} $line -> text]} { fail "constraints: $text" }
+    if {[regexp {^Warning: (.*)$} $line -> text]} {
+        if {$warning ne "" && $listed} { fail "constraints: $warning" }
+        set warning $text
+        set listed 0
+        if {![regexp {There (?:are|is) (\d+) unclocked register/latch pins?} $text -> unclocked]} {
+            fail "constraints: $text"
+            set warning ""
+        }
+    } elseif {$warning ne "" && [regexp {^\s+(\S+)$} $line -> pin]} {
+        if {[tied_low $block $pin]} {
+            incr spare_clocks
+        } else {
+            incr listed
+        }
+    } elseif {$warning ne "" && [string trim $line] ne ""} {
+        fail "constraints: unparsed line after '$warning': $line"
+    }
 }
+if {$warning ne "" && $listed} { fail "constraints: $warning" }
+if {$unclocked != $spare_clocks + $listed} { fail "constraints: $unclocked unclocked register pins, $spare_clocks of them read as tied low" }
 close $file
+puts "clock pins tied low: $spare_clocks"
 
 # ================================================================ macros
 # Each macro is placed and fixed, inside the core, on the manufacturing

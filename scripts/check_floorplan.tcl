@@ -273,14 +273,59 @@ for {set index 0} {$index < $target(chains)} {incr index} {
     lappend lengths $length
     foreach fault $faults { lappend chain_faults "chain $index: $fault" }
 }
+# Spare flops have their clock pin tied low, and stay off the chains
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops }
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    set clock_driver [driver_of [[$inst findITerm CLK] getNet]]
+    if {$clock_driver ne "" && [[$clock_driver getMTerm] getName] eq "L_LO"} {
+        incr spare_flops
+    } else {
+        incr scan_flops
+    }
 }
 set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
 set chained [expr {[llength $lengths] ? [tcl::mathop::+ {*}$lengths] : 0}]
 result [expr {[llength $lengths] == $target(chains) && $spread <= $target(spread) && $chained == $scan_flops && ![llength $chain_faults]}] chains \
     "lengths [join $lengths { }], $chained of $scan_flops scan flops[expr {[llength $chain_faults] ? "; [join [lrange $chain_faults 0 4] {; }]" : ""}]"
+
+# ================================================================ spare cells
+# Each spare group holds the planned mix with every input tied and every
+# output open, and no spare sits on a clock net.
+set spare_cells {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(spare_\d+_\d+)_} [$inst getName] -> group]} { dict lappend spare_cells $group $inst }
+}
+set spare_faults {}
+dict for {group members} $spare_cells {
+    set mix {}
+    foreach inst $members {
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_tie* $master]} continue
+        dict incr mix $master
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal]} {
+                set driver [driver_of $net]
+                if {$driver eq "" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                    lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] is not tied"
+                }
+            } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+                lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] drives a load"
+            }
+        }
+    }
+    foreach {master copies} $spare(cells) {
+        if {![dict exists $mix $master] || [dict get $mix $master] != $copies} {
+            lappend spare_faults "$group holds [expr {[dict exists $mix $master] ? [dict get $mix $master] : 0}] of $copies $master"
+        }
+    }
+}
+set spare_groups [dict size $spare_cells]
+set per_group [tcl::mathop::+ {*}[dict values [dict create {*}$spare(cells)]]]
+result [expr {$spare_groups > 0 && $spare_flops == $spare_groups * [dict get $spare(cells) sg13g2_sdfrbpq_1] && ![llength $spare_faults]}] spares \
+    "$spare_groups groups of $per_group cells, $spare_flops spare flops off the chains[expr {[llength $spare_faults] ? "; [join [lrange $spare_faults 0 4] {; }]" : ""}]"
 
 # ================================================================ verdict
 set report [open [file join $::env(FLOW_REPORTS) check_floorplan.txt] w]

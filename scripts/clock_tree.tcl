@@ -101,12 +101,28 @@ foreach inst [$block getInsts] {
     }
 }
 
+proc tied_low {name} {
+    set iterm [$::block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return 0 }
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal] && [[$other getMTerm] getName] eq "L_LO"} { return 1 }
+    }
+    return 0
+}
+
 set latency {}
 set missing {}
 set macro_times {}
 set unclocked_pins {}
+set tied_pins 0
 foreach pin [lsort -unique $sinks] {
     set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+
+    # Spare flops have their clock pin tied low, and are no sinks
+    if {![llength $clocks] && [tied_low [get_full_name $pin]]} {
+        incr tied_pins
+        continue
+    }
     if {![llength $clocks]} { lappend unclocked_pins [get_full_name $pin] }
     if {$target(clock) ni $clocks} continue
     set arrival [late_arrival $pin $target(clock)]
@@ -131,7 +147,7 @@ result [expr {[dict size $latency] > 0}] sinks \
 result [expr {![llength $missing]}] arrivals \
     "[llength $missing] pins of $target(clock) without an arrival[expr {[llength $missing] ? ", such as [lindex $missing 0]" : ""}]"
 result [expr {![llength $unclocked_pins]}] clocked \
-    "[llength $unclocked_pins] register clock pins reached by no clock[expr {[llength $unclocked_pins] ? ", such as [lindex $unclocked_pins 0]" : ""}]"
+    "[llength $unclocked_pins] register clock pins reached by no clock, $tied_pins tied low[expr {[llength $unclocked_pins] ? ", such as [lindex $unclocked_pins 0]" : ""}]"
 result [expr {[dict size $macros] > 0 && ![llength $unclocked]}] macros \
     "[expr {[dict size $macros] - [llength $unclocked]}] of [dict size $macros] macros reached[expr {[llength $unclocked] ? ", not [join $unclocked {, }]" : ""}]"
 if {![dict size $latency] || ![llength $macro_times]} { finish }

@@ -178,6 +178,10 @@ def main():
     loads, drivers = index_nets(cells)
     flops = {name for name, (cell, _) in cells.items() if SCAN_FLOP.fullmatch(cell)}
 
+    # Spare flops have their clock pin tied low and belong on no chain
+    spares = {name for name in flops if drivers.get(cells[name][1].get("CLK"), ("", ""))[1] == "L_LO"}
+    flops -= spares
+
     chains = []
     problems = gate_problems(cells, drivers)
     for index in range(CHAINS):
@@ -196,6 +200,8 @@ def main():
                 position += 1
     for name in sorted(flops - set(on_chain)):
         problems.append(f"{plain(name)} is on no chain")
+    for name in sorted(spares & set(on_chain)):
+        problems.append(f"spare flop {plain(name)} is on chain {on_chain[name][0]}")
 
     lengths = [sum(kind == "flop" for _, kind in elements) for elements in chains]
     lockups = [sum(kind == "lockup" for _, kind in elements) for elements in chains]
@@ -217,7 +223,8 @@ def main():
         report.write(f"{'chain':<6} {'flops':>6} {'lockups':>8}\n")
         for index in range(CHAINS):
             report.write(f"{index:<6} {lengths[index]:>6} {lockups[index]:>8}\n")
-        report.write(f"{'all':<6} {sum(lengths):>6} {sum(lockups):>8}   of {len(flops)} scan flops\n\n")
+        report.write(f"{'all':<6} {sum(lengths):>6} {sum(lockups):>8}   of {len(flops)} scan flops, "
+                     f"{len(spares)} spare flops apart\n\n")
 
         report.write(f"{'kind':<20} {'chain':>5} {'place':>6}  flop\n")
         watched = [(kind_of(name), on_chain[name], plain(name)) for name in on_chain if kind_of(name)]
