@@ -152,3 +152,10 @@ handoff-check: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/$(corner).bu
 pads: $(HANDOFF_DB)
 	$(call layout,scripts/pad_ring.tcl,$(HANDOFF_DB),$(BUILD)/reports/pads/pads.rst,$(BUILD)/reports/pads)
 	cat $(BUILD)/reports/pads/pads.rst
+
+# ================================================================ spare cells
+# Place of each spare cell group, as a table for the integration notes
+.PHONY: spares
+spares: $(HANDOFF_DB)
+	$(call layout,scripts/spare_cells.tcl,$(HANDOFF_DB),$(BUILD)/reports/spares/spares.rst,$(BUILD)/reports/spares)
+	cat $(BUILD)/reports/spares/spares.rst
