@@ -364,7 +364,70 @@ with a clocked budget has no arc, or where a model or the timing run is
 missing or cannot be read. ``HANDOFF_CHECK_VIEWS=views`` checks the
 committed models.
 
-8 Known limits
+8 Spare cells
+=============
+
+The layout holds 49 groups of spare cells for metal-only changes, each
+of 12 gates and flip-flops with their tie cells (the mix is given in the
+specification, section 8.1). The table below gives each group's box in
+die coordinates, with the origin at the die's lower left corner. It is
+written by ``make spares`` from the routed database of run R13.
+
+============  ========  ========  ========  ========  =====  =====
+Group          x0 (um)   y0 (um)   x1 (um)   y1 (um)  Cells  Flops
+============  ========  ========  ========  ========  =====  =====
+spare_00_03      565.4    1130.2     625.9    1145.3     12      1
+spare_00_04      565.9    1315.4     625.0    1323.0     12      1
+spare_00_05      565.9    1489.3     625.9    1496.9     12      1
+spare_00_06      566.4    1670.8     625.9    1682.1     12      1
+spare_01_03      746.4    1126.4     807.8    1141.6     12      1
+spare_01_04      745.9    1315.4     805.9    1319.2     12      1
+spare_01_05      745.0    1489.3     806.9    1500.7     12      1
+spare_01_06      745.4    1670.8     806.9    1682.1     12      1
+spare_02_03      925.9    1130.2     988.3    1141.6     12      1
+spare_02_04      925.4    1311.7     990.7    1319.2     12      1
+spare_02_05      925.9    1489.3     986.4    1500.7     12      1
+spare_02_06      925.9    1674.5     985.9    1678.3     12      1
+spare_03_03     1105.9    1130.2    1165.4    1141.6     12      1
+spare_03_04     1105.0    1311.7    1165.9    1323.0     12      1
+spare_03_05     1105.9    1493.1    1165.9    1496.9     12      1
+spare_03_06     1105.0    1670.8    1164.5    1682.1     12      1
+spare_04_03     1285.9    1130.2    1347.4    1141.6     12      1
+spare_04_04     1285.9    1311.7    1345.0    1319.2     12      1
+spare_04_05     1281.6    1493.1    1346.4    1500.7     12      1
+spare_04_06     1283.5    1670.8    1345.9    1682.1     12      1
+spare_05_01     1465.9     774.9    1525.9     778.7     12      1
+spare_05_02     1464.5     952.6    1525.9     963.9     12      1
+spare_05_03     1466.4    1130.2    1526.4    1141.6     12      1
+spare_05_04     1465.4    1311.7    1524.5    1323.0     12      1
+spare_05_05     1465.4    1489.3    1527.4    1500.7     12      1
+spare_05_06     1464.0    1670.8    1525.9    1682.1     12      1
+spare_05_07     1464.5    1856.0    1528.8    1863.5     12      1
+spare_05_08     1465.9    2033.6    1525.9    2037.4     12      1
+spare_06_01     1644.5     771.1    1706.4     782.5     12      1
+spare_06_02     1645.9     952.6    1707.8     963.9     12      1
+spare_06_03     1644.5    1130.2    1706.4    1137.8     12      1
+spare_06_04     1645.4    1311.7    1707.4    1323.0     12      1
+spare_06_06     1645.4    1670.8    1706.4    1682.1     12      1
+spare_06_07     1645.4    1852.2    1706.9    1859.8     12      1
+spare_06_08     1645.0    2029.9    1706.4    2041.2     12      1
+spare_07_01     1825.9     774.9    1885.9     778.7     12      1
+spare_07_02     1825.4     952.6    1885.4     963.9     12      1
+spare_07_03     1825.4    1130.2    1897.9    1141.6     12      1
+spare_07_04     1825.0    1311.7    1886.9    1319.2     12      1
+spare_07_06     1825.4    1670.8    1886.4    1682.1     12      1
+spare_07_07     1824.5    1852.2    1884.5    1867.3     12      1
+spare_07_08     1825.9    2033.6    1885.9    2037.4     12      1
+spare_08_01     2005.9     771.1    2066.4     782.5     12      1
+spare_08_02     2005.4     952.6    2067.4     963.9     12      1
+spare_08_03     2005.9    1130.2    2065.9    1141.6     12      1
+spare_08_04     2004.5    1311.7    2065.9    1323.0     12      1
+spare_08_06     2005.9    1674.5    2065.9    1678.3     12      1
+spare_08_07     2005.9    1856.0    2065.9    1859.8     12      1
+spare_08_08     2005.9    2033.6    2065.9    2037.4     12      1
+============  ========  ========  ========  ========  =====  =====
+
+9 Known limits
 ==============
 
 * The chip is not signed off. The open items are listed in the README.

@@ -412,6 +412,44 @@ tracks on Metal2 and Metal4 stay free under it. Over each macro, Metal5 straps
 cross its supply pins and are tied to TopMetal1. Signals use Metal1 to
 Metal5.
 
+8.1 Spare cells
+---------------
+
+Spare cells are left in the standard-cell area for the metal-only
+changes that follow a release. The place stage puts one group at each
+point of a square grid of 180 um pitch over the core, wherever one row
+holds the whole group clear of macros and placement blockages. That
+gives 49 groups, so a change needs a wire of about 180 um at most to
+the nearest group. Every group holds the cells below.
+
+======================  =====  ===============================================
+Cell                    Count  Use
+======================  =====  ===============================================
+``sg13g2_inv_2``        2      polarity fixes, small terms
+``sg13g2_nand2_2``      2      any two-input function, gating terms
+``sg13g2_nor2_2``       2      any two-input function, gating terms
+``sg13g2_a21oi_1``      1      an added enable or term in an AND-OR path
+``sg13g2_a21o_1``       1      the same without inversion
+``sg13g2_mux2_1``       1      a select or a bypass
+``sg13g2_buf_4``        2      drive for a longer new wire, or hold delay
+``sg13g2_sdfrbpq_1``    1      an added state bit or pipeline stage, the
+                               design's own scan flip-flop with reset
+======================  =====  ===============================================
+
+Every input is tied by a ``sg13g2_tielo`` or ``sg13g2_tiehi`` of the
+group, each holding at most 8 pins (the kit's fan-out limit), and every
+output is left open. Four low and one high tie cell make 17 cells a
+group, 833 in all, and about 11,100 um\ :sup:`2` (0.4% of the core).
+The spare flip-flop has its clock pin tied low and its reset tied high,
+so it stays off the scan chains and out of the clock tree. A change that
+uses it connects its clock to the nearest leaf clock net. The gates,
+tie cells and tie nets are marked don't-touch in the database so that
+repair leaves them alone, and a change clears the mark on what it
+reconnects. The flip-flop is left unmarked, because the clock tree
+builder stops at a marked flip-flop. Cells are named
+``spare_COLUMN_ROW_CELL_INDEX`` after their grid point, and the
+integration notes give each group's place.
+
 9 Timing budgets
 ================
 
