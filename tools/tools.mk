@@ -18,6 +18,11 @@ THREADS ?= 8
 # bounded. Half of the 0.6 ns budget leaves the rest to routing.
 LAYOUT_TREE_OPTIONS ?= -max_skew 0.3
 
+# The layout tool's SDF writer gives 0 to arcs that timing leaves out (the
+# reset arcs and those held by case analysis) unless it is told to work
+# them out.
+LAYOUT_SDF_OPTIONS ?= -compute_unused_arcs
+
 # ================================================================ synthesis
 # $(call synthesize,OUT,RTL,SDC,UNITS) runs tools/synth.tcl into folder OUT
 define synthesize
@@ -47,6 +52,7 @@ define layout
 	FLOW_REPORTS=$(4) \
 	FLOW_THREADS=$(THREADS) \
 	FLOW_TREE_OPTIONS="$(LAYOUT_TREE_OPTIONS)" \
+	FLOW_SDF_OPTIONS="$(LAYOUT_SDF_OPTIONS)" \
 	$(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(THREADS) \
 	    -log $(4)/$(basename $(notdir $(1))).log $(1) > /dev/null 2>&1 \
 	    || { tail -30 $(4)/$(basename $(notdir $(1))).log; exit 1; }
@@ -177,3 +183,71 @@ define simulate_verdict
 	    echo "$(4) FAIL: exit $$status, see $(3)"; exit 1; \
 	fi
 endef
+
+# $(call simulate_timed,TOP,FILES,LOG,NAME,SDF,PICK[,PLUSARGS]) runs a
+# netlist testbench with the delays of SDF on its instance dut, the min or
+# max of each triplet as PICK says. Notifiers stay at rest, and every
+# failed timing check goes to LOG.tchk. The run passes only if it exits 0
+# and prints NAME PASS, the SDF was applied in full, and every check that
+# failed after the time the testbench names lies on a synchronizer stage:
+# setup or hold on one of SYNC_FIRST_STAGES, recovery or removal on one
+# of RESET_SYNC_STAGES. SDF rows of instances that the netlist leaves out
+# are matched by SDF_ABSENT.
+define simulate_timed
+	mkdir -p $(dir $(3))
+	rm -f $(3).tchk $(3).violations $(3).status
+	$(SIM_TOOL) sim $(2) --top $(1) --seed $(SEED) --threads 1 \
+	    -sdf $(6):$(1).dut=$(5) -sdf_port_wires +no_notifier -tchk_report $(3).tchk $(7) > $(3) 2>&1; \
+	echo $$? > $(3).status
+	@status=$$(cat $(3).status 2>/dev/null); \
+	grep -v -e ': warning: ' -e '^\[sdf\] ' $(3) | tail -n 24; \
+	fail=0; \
+	if [ "$$status" != 0 ] || ! grep -q '^$(4) PASS' $(3); then \
+	    echo "$(4) FAIL: exit $$status, see $(3)"; fail=1; \
+	fi; \
+	grep '^\[sdf\] ' $(3) | awk -v absent=$$(grep -c -e '$(SDF_ABSENT)' $(5)) '$(SDF_APPLIED)' \
+	    || { echo "$(4) FAIL: the SDF was not applied in full, see $(3)"; fail=1; }; \
+	from=$$(sed -n 's/^timing checks judged from \([0-9][0-9]*\) ps$$/\1/p' $(3)); \
+	rows=$$(sed -n 's/^\[tchk\] timing checks (report-only, unit 1ps): \([0-9][0-9]*\) violation.*/\1/p' $(3)); \
+	if [ -z "$$from" ] || [ -z "$$rows" ] \
+	    || [ "$$(head -n 1 $(3).tchk 2>/dev/null)" != "$$(printf 't\tinstance\tcell\tcheck\tt_ref\tt_event\tlimit\tshort_by')" ] \
+	    || [ $$(($$(wc -l < $(3).tchk) - 1)) -ne $$rows ]; then \
+	    echo "$(4) FAIL: the timing checks could not be judged, see $(3)"; exit 1; \
+	fi; \
+	SYNC='$(SYNC_FIRST_STAGES)' RESET='$(RESET_SYNC_STAGES)' \
+	    awk -F '\t' -v from=$$from -v out=$(3).violations '$(CHECKS_JUDGED)' $(3).tchk \
+	    || { head -n 8 $(3).violations; echo "$(4) FAIL: timing checks failed, see $(3).violations"; fail=1; }; \
+	exit $$fail
+endef
+
+# The simulator's line on an SDF: every cell found, every path and check
+# applied, every wire but those of absent instances, nothing clamped,
+# skipped or unparsed, and no instance annotated in part
+SDF_APPLIED = \
+    function numbers(pattern,  text) { \
+        if (!match($$0, pattern)) return "none"; \
+        text = substr($$0, RSTART, RLENGTH); \
+        gsub(/[^0-9]+/, " ", text); sub(/^ /, "", text); sub(/ $$/, "", text); \
+        return text \
+    } \
+    { lines++ } \
+    { split(numbers("cells [0-9]+/[0-9]+ matched [(][0-9]+ not found, [0-9]+ CELLTYPE"), n, " "); \
+      if (n[1] != n[2] || n[3] != 0 || n[4] != 0) bad = bad " cells" } \
+    { split(numbers("IOPATH [0-9]+ [(][0-9]+ applied"), n, " "); if (n[1] != n[2]) bad = bad " IOPATH" } \
+    { split(numbers("INTERCONNECT/PORT [0-9]+ [(][0-9]+ applied, [0-9]+ unresolved"), n, " "); \
+      if (n[1] != n[2] + n[3] || n[3] != absent) bad = bad " INTERCONNECT" } \
+    { split(numbers("TIMINGCHECK [0-9]+ [(][0-9]+ applied"), n, " "); if (n[1] != n[2]) bad = bad " TIMINGCHECK" } \
+    { if (numbers("clamped [0-9]+; skipped constructs [0-9]+; parse errors [0-9]+") != "0 0 0") bad = bad " parse" } \
+    /coverage:/ { if (numbers("[(][0-9]+ partial, [0-9]+ not, [0-9]+ path rows") != "0 0 0") bad = bad " coverage" } \
+    END { if (lines != 1) bad = bad " summary"; if (bad != "") print "SDF not applied in full:" bad; exit (bad != "") }
+
+# Failed timing checks by kind and place, the rows outside the
+# synchronizer stages written to out
+CHECKS_JUDGED = \
+    NR == 1 { next } \
+    $$1 < from { early++; next } \
+    $$4 ~ /^\$$(setup|hold|setuphold)$$/ && $$2 ~ ENVIRON["SYNC"] { sync++; next } \
+    $$4 ~ /^\$$(recovery|removal|recrem)$$/ && $$2 ~ ENVIRON["RESET"] { sync++; next } \
+    { print > out; other++ } \
+    END { printf "timing checks: %d failed, %d before %d ps, %d on synchronizer stages, %d elsewhere\n", \
+          NR - 1, early, from, sync, other; exit (other > 0) }
