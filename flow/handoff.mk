@@ -13,12 +13,16 @@ HANDOFF_DB      := $(BUILD)/final/final.odb
 HANDOFF_MODES   := func shift bist
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
+# The delays of the netlist runs come from the corners that bound them
+HANDOFF_SDF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+
 HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds \
                  $(HANDOFF)/$(TOP).v \
                  $(HANDOFF)/$(TOP).lef \
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib) \
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef) \
-                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
+                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc) \
+                 $(foreach corner,$(HANDOFF_SDF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).sdf)
 
 # Kit views of each corner, the typical one as the slow and fast ones are
 # taken: cells from the platform, pads and SRAMs from the kit
@@ -39,7 +43,8 @@ HANDOFF_CAP_fast_1p32V_m40C := 0.88
 
 .SECONDARY: $(HANDOFF_VIEWS) \
             $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc-$(mode).inputs) \
-            $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/spef-$(corner).inputs $(HANDOFF_WORK)/lib-$(corner).inputs)
+            $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/spef-$(corner).inputs $(HANDOFF_WORK)/lib-$(corner).inputs) \
+            $(foreach corner,$(HANDOFF_SDF_CORNERS),$(HANDOFF_WORK)/sdf-$(corner).inputs)
 
 # ================================================================ layout and netlist
 $(HANDOFF)/$(TOP).gds: $(BUILD)/final/final.gds
@@ -104,6 +109,21 @@ $(HANDOFF)/$(TOP)_%.lib: export HANDOFF_SPEF = $(HANDOFF)/$(TOP)_$*.spef
 $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF_WORK)/lib-%.inputs
 	$(if $(HANDOFF_LIBS_$*),,$(error no libraries are given for corner $*))
 	$(call layout,flow/handoff_lib.tcl,$(HANDOFF_DB),$@,$(HANDOFF_WORK)/lib-$*,$(HANDOFF_MODEL_SDC))
+
+# ================================================================ delays
+# Each corner in a session of its own, with the functional constraints,
+# which the BIST mode shares. The SDF files are never committed.
+HANDOFF_SDF_SDC := $(HANDOFF)/$(TOP)_func.sdc
+
+$(HANDOFF_WORK)/sdf-%.inputs: $(HANDOFF_DB) $(HANDOFF_SDF_SDC) $(HANDOFF)/$(TOP)_%.spef \
+                              flow/handoff_sdf.tcl $(FLOW_COMMON) FORCE
+	$(call inputs,$* $(HANDOFF_LIBS_$*) $(LAYOUT_SDF_OPTIONS))
+$(HANDOFF)/$(TOP)_%.sdf: export HANDOFF_LIBS = $(HANDOFF_LIBS_$*)
+$(HANDOFF)/$(TOP)_%.sdf: export HANDOFF_SPEF = $(HANDOFF)/$(TOP)_$*.spef
+$(HANDOFF)/$(TOP)_%.sdf: $(HANDOFF_WORK)/sdf-%.inputs
+	$(if $(HANDOFF_LIBS_$*),,$(error no libraries are given for corner $*))
+	$(call layout,flow/handoff_sdf.tcl,$(HANDOFF_DB),$@,$(HANDOFF_WORK)/sdf-$*,$(HANDOFF_SDF_SDC))
+	grep '^SRAM read rows copied' $(HANDOFF_WORK)/sdf-$*/handoff_sdf.log
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
