@@ -77,7 +77,14 @@ module bist_netlist_tb;
     .tx_ready (host_tx_ready)
   );
 
-  initial #1.3 forever #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  // +core_period_ns=P runs core_clk at another period, such as one below
+  // the worst path of a timed run
+  real core_period = CORE_PERIOD;
+
+  initial begin
+    void'($value$plusargs("core_period_ns=%f", core_period));
+    #1.3 forever #(core_period / 2) core_clk = ~core_clk;
+  end
   initial #2.9 forever #(SMP_PERIOD / 2)  smp_clk  = ~smp_clk;
   initial #4.1 forever #(HOST_PERIOD / 2) host_clk = ~host_clk;
 
@@ -123,9 +130,15 @@ module bist_netlist_tb;
     $display("%24s %8s", "stuck macro", fail_expected ? $sformatf("%0d", stuck_macro) : "none");
 
     #100.0;
+    $display("%24s %8.3f ns", "core_clk period", core_period);
     rst_n = 1'b0;
     #RESET_NS;
     rst_n = 1'b1;
+
+    // The reset is asserted with the clocks running, so flops may take
+    // their data inside a setup or hold window until it has reached
+    // them. A timed run judges its timing checks from the release on.
+    $display("timing checks judged from %0d ps", longint'($realtime * 1000.0));
     #1000.0;
 
     if (bist_done !== 1'b0) begin

@@ -105,6 +105,7 @@ module scan_shift_tb;
     failed        = 0;
     half          = (longest + 7) / 4 * 4;
     stream_length = 2 * half;
+    $display("timing checks judged from 0 ps");
 
     // Inputs change on the falling edge and outputs are read there
     for (cycle = 0; cycle < stream_length + longest; cycle++) begin
