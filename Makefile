@@ -308,6 +308,63 @@ bist-sim: $(GATE_BUILD) $(foreach macro,$(BIST_STUCK_MACROS),bist-sim-stuck-$(ma
 $(foreach macro,$(BIST_STUCK_MACROS),bist-sim-stuck-$(macro)): bist-sim-stuck-%: $(GATE_BUILD)
 	$(call simulate_verdict,bist_netlist_tb,$(GATE_MODELS) $(GATE_NETLIST) tests/cases/host_port.sv tests/cases/bist_netlist_tb.sv,$(DFT)/bist_stuck_$*.log,BIST SIM,+stuck_macro=$*)
 
+# ---------------------------------------------------------------- timed runs
+# The scan flush and the memory BIST again, with the delays of the slow
+# corner (the largest value of each triplet) and of the fast corner (the
+# smallest). Each run takes one thread, so make -j runs them side by side.
+# SDF_slow and SDF_fast point them at other delays, BIST_CORE_PERIOD runs
+# the BIST at another core_clk period in ns.
+SDF_slow         ?= $(BUILD)/handoff/$(TOP)_slow_1p08V_125C.sdf
+SDF_fast         ?= $(BUILD)/handoff/$(TOP)_fast_1p32V_m40C.sdf
+SDF_PICK_slow    := max
+SDF_PICK_fast    := min
+BIST_CORE_PERIOD ?=
+DFT_SDF          := $(BUILD)/dft-sdf
+
+# A timing check may fail by design on the first stage of a synchronizer,
+# whose data comes from another clock, and on either flop of a reset
+# synchronizer, which rst_n releases at any time. Every other check must
+# hold. The bond pads are in the layout but not in the netlist.
+SYNCHRONIZERS       := u_capture.u_frame_fifo.u_wr_gray_sync u_capture.u_frame_fifo.u_rd_gray_sync \
+                       u_capture.u_smp_state_sync u_host_link.u_core_live_sync \
+                       u_host_link.u_rx_fifo.u_wr_gray_sync u_host_link.u_rx_fifo.u_rd_gray_sync \
+                       u_host_link.u_tx_fifo.u_wr_gray_sync u_host_link.u_tx_fifo.u_rd_gray_sync
+RESET_SYNCHRONIZERS := u_clocking.u_core_reset_sync u_clocking.u_host_reset_sync u_clocking.u_smp_reset_sync
+sync_flops           = \.dut\.u_core\.($(subst $() ,|,$(subst .,\.,$(1))))\.$(2)\$$
+SYNC_FIRST_STAGES   := $(call sync_flops,$(SYNCHRONIZERS),meta(\[[0-9]+\])?)
+RESET_SYNC_STAGES   := $(call sync_flops,$(RESET_SYNCHRONIZERS),(meta|sync_n))
+SDF_ABSENT          := IO_BOND_
+
+TIMED_CORNERS    := slow fast
+SCAN_TIMED       := $(foreach corner,$(TIMED_CORNERS),scan-sim-sdf-$(corner))
+BIST_TIMED       := $(foreach corner,$(TIMED_CORNERS),bist-sim-sdf-$(corner))
+BIST_TIMED_STUCK := $(foreach corner,$(TIMED_CORNERS),$(foreach macro,$(BIST_STUCK_MACROS),bist-sim-sdf-$(corner)-stuck-$(macro)))
+BIST_TIMED_FILES := $(GATE_MODELS) $(GATE_NETLIST) tests/cases/host_port.sv tests/cases/bist_netlist_tb.sv
+BIST_TIMED_ARGS   = $(if $(BIST_CORE_PERIOD),+core_period_ns=$(BIST_CORE_PERIOD))
+
+# slow-stuck-2 names the corner and the macro of a faulty-macro run
+stuck_corner = $(firstword $(subst -stuck-, ,$(1)))
+stuck_macro  = $(lastword $(subst -stuck-, ,$(1)))
+
+TIMED_RUNS := $(SCAN_TIMED) $(BIST_TIMED) $(BIST_TIMED_STUCK)
+.PHONY: $(TIMED_RUNS)
+$(filter %-sdf-slow bist-sim-sdf-slow-stuck-%,$(TIMED_RUNS)): $(SDF_slow)
+$(filter %-sdf-fast bist-sim-sdf-fast-stuck-%,$(TIMED_RUNS)): $(SDF_fast)
+
+# The chain lengths, read from the netlist as for the untimed flush
+$(DFT_SDF)/chains.plusargs: $(GATE_NETLIST) scripts/scan_chains.py
+	mkdir -p $(@D)
+	python3 scripts/scan_chains.py $(GATE_NETLIST) --plusargs $@ --report $(DFT_SDF)/chains.txt
+
+$(SCAN_TIMED): scan-sim-sdf-%: $(GATE_BUILD) $(DFT_SDF)/chains.plusargs
+	$(call simulate_timed,scan_shift_tb,$(GATE_MODELS) $(GATE_NETLIST) tests/cases/scan_shift_tb.sv,$(DFT_SDF)/scan_shift_$*.log,SCAN SHIFT,$(SDF_$*),$(SDF_PICK_$*),$$(cat $(DFT_SDF)/chains.plusargs))
+
+$(BIST_TIMED): bist-sim-sdf-%: $(GATE_BUILD) $(foreach macro,$(BIST_STUCK_MACROS),bist-sim-sdf-%-stuck-$(macro))
+	$(call simulate_timed,bist_netlist_tb,$(BIST_TIMED_FILES),$(DFT_SDF)/bist_$*.log,BIST SIM,$(SDF_$*),$(SDF_PICK_$*),$(BIST_TIMED_ARGS))
+
+$(BIST_TIMED_STUCK): bist-sim-sdf-%: $(GATE_BUILD)
+	$(call simulate_timed,bist_netlist_tb,$(BIST_TIMED_FILES),$(DFT_SDF)/bist_$(call stuck_corner,$*)_stuck_$(call stuck_macro,$*).log,BIST SIM,$(SDF_$(call stuck_corner,$*)),$(SDF_PICK_$(call stuck_corner,$*)),+stuck_macro=$(call stuck_macro,$*) $(BIST_TIMED_ARGS))
+
 # ================================================================ clean
 .PHONY: clean
 clean:
@@ -339,7 +396,7 @@ early: $(BUILD)/place.odb
 SIGNOFF_OUT    := build/signoff/$(DESIGN)
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 SIGNOFF_FLAGS  ?=
-PROJECT_CHECKS := clock-check check-floorplan scan-sim xcheck bist-sim handoff-check
+PROJECT_CHECKS := clock-check check-floorplan scan-sim xcheck bist-sim $(SCAN_TIMED) $(BIST_TIMED) handoff-check
 
 .PHONY: signoff
 signoff:
