@@ -333,6 +333,9 @@ proc branch_of_net {net} {
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} { return unknown }
     set inst [get_cells -of_objects $driver]
+
+    # Spare flops have their clock pin tied low
+    if {[get_property $inst ref_name] eq "sg13g2_tielo"} { return [set ::branch_net($key) spare] }
     if {[get_property $inst is_clock_gate] || [string match u_pad* [get_full_name $inst]]} {
         return [set ::branch_net($key) [source_name $inst]]
     }
