@@ -328,6 +328,7 @@ Timing model at each corner              ``arosa_chip_CORNER.lib``       yes
 Scan-inserted netlist                    ``arosa_chip.v``                no
 Parasitics at each corner                ``arosa_chip_CORNER.spef``      no
 Constraints of each mode                 ``arosa_chip_MODE.sdc``         yes
+Delays at the slow and fast corner       ``arosa_chip_CORNER.sdf``       no
 =======================================  ==============================  =========
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
@@ -344,6 +345,9 @@ The views hold the following.
 * The parasitics are extracted once with the flow's nominal rules. The
   slow corner's SPEF gives every capacitance 12% more in its header unit,
   and the fast corner's 12% less, as sign-off's corners do.
+* The delays of each corner are written by the timer from the routed
+  netlist with that corner's libraries and SPEF, in a session of its
+  own. Every arc holds a delay, those under case analysis included.
 * The constraints of each mode are written by the timer in one file,
   with clocks propagated and library cells named without their library,
   so that they read at every corner.
@@ -444,11 +448,18 @@ spare_08_08     2005.9    2033.6    2065.9    2037.4     12      1
   reads a clock-to-output about 0.27 ns shorter at 10 pF.
 * Capture cycles in test mode are timed in shift mode, but no capture
   pattern has been simulated.
-* The netlist simulations (scan shift, BIST, the start from X) run
-  without the routed delays, because the simulator takes the kit's cell
-  models without their timing blocks. They show function and
-  connections. The timing of shift and BIST rests on the static timing
-  of the ``shift`` and ``bist`` modes at both corners, with parasitics.
+* The scan flush and the memory BIST also run on the routed netlist
+  with the SDF of the slow and of the fast corner (``make
+  scan-sim-sdf-slow``, ``scan-sim-sdf-fast``, ``bist-sim-sdf-slow`` and
+  ``bist-sim-sdf-fast``), at 25 MHz and 115 MHz, and fail on any failed
+  timing check outside the listed synchronizer first stages. Only those
+  two corners are simulated, and the BIST does not exercise the lane
+  datapaths, whose functional timing rests on the static timing alone.
+  The start from X (``make xcheck``) runs without delays.
+* The kit's SRAM models time a read from the BIST clock pin at a fixed
+  1 ns, and the SRAM Liberty has no arc from that pin. The SDF gives
+  each BIST clock pin the read rows of its port's clock, which shares
+  its net.
 * The SPEF files hold the bond pad instances, which the netlist leaves
   out, so a reader warns about their pins.
 * The fast corner's SRAM views are characterized at -55 C, against
