@@ -26,4 +26,5 @@ R08  ef9182d  route, power     +0.980    0         +0.075     9 tracks  0    --
 R09  87f8422  sign-off         +0.922    0         +0.065     0         0    1.630
 R10  aed01fb  sign-off         +0.988    0         +0.136     0         0    1.634
 R11  9b8679a  sign-off         +0.949    0         +0.135     0         0    1.633
+R12  3e220f9  timed netlist    --        --        --         --        --   --
 ===  =======  ===============  ========  ========  =========  ========  ===  ===========
