@@ -116,7 +116,10 @@ BIST gets no tag.
 
 The capture FIFO holds four frames. A frame that arrives while it is full
 is lost, STATUS.OVERRUN is set, and the block that it belongs to is
-dropped as above. Overrun cannot happen at the minimum frame spacing.
+dropped as above. A lost frame still counts as one of the 128 frames of
+its block, so the blocks after it keep their boundaries. A lost first
+frame therefore drops the block that it starts, not the block before it.
+Overrun cannot happen at the minimum frame spacing.
 
 3 Equalizer
 ===========

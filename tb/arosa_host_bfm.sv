@@ -39,6 +39,7 @@ module arosa_host_bfm (
 
   mailbox #(int) received = new();
   realtime      received_time[$];
+  event         received_event;
 
   real          core_period_ns     = 8.695;
 
@@ -64,6 +65,13 @@ module arosa_host_bfm (
 
   function automatic void send(input byte unsigned value);
     send_queue.push_back(value);
+  endfunction
+
+  // A blocking get on the mailbox is polled in every time step, so the
+  // reader waits on this event instead
+  function automatic void deliver(input int value);
+    void'(received.try_put(value));
+    -> received_event;
   endfunction
 
   // ====================================================================
@@ -140,7 +148,7 @@ module arosa_host_bfm (
       bytes_received++;
       if (!scan_outputs) begin
         received_time.push_back($realtime);
-        void'(received.try_put(int'(data_seen)));
+        deliver(int'(data_seen));
       end
     end else if (valid_seen && rst_n && rst_seen) begin
       if (!tx_valid || (!scan_outputs && tx_data !== data_seen))

@@ -626,7 +626,9 @@ module arosa_tb;
   realtime header_time    = 0;
 
   task automatic next_byte(output int value);
-    host.received.get(value);
+    while (host.received.num() == 0)
+      @(host.received_event);
+    void'(host.received.try_get(value));
     if (value >= 0)
       last_byte_time = $realtime;
   endtask
@@ -1133,7 +1135,7 @@ module arosa_tb;
     block_active = 1'b0;
     block_pass   = 0;
     replies.delete();
-    void'(host.received.try_put(FLUSH_RESET));
+    host.deliver(FLUSH_RESET);
     host.flush();
   endfunction
 
@@ -1687,7 +1689,7 @@ module arosa_tb;
     wait_sent();
     reset_time = $realtime;
     wait_quiet(20000.0);
-    void'(host.received.try_put(FLUSH));
+    host.deliver(FLUSH);
     while (host.received.num() != 0)
       #(10.0);
     #(100.0);
@@ -1734,13 +1736,14 @@ module arosa_tb;
   longint command_cycles = 0;
 
   // the host BFM counts a byte on the falling edge after it moved
-  always @(negedge host_clk) begin
-    #(0.1);
-    if (command_byte > 0 && host.bytes_sent >= command_byte) begin
-      command_cycles = host_rise_cycles;
-      command_byte   = 0;
+  always @(negedge host_clk)
+    if (command_byte > 0) begin
+      #(0.1);
+      if (host.bytes_sent >= command_byte) begin
+        command_cycles = host_rise_cycles;
+        command_byte   = 0;
+      end
     end
-  end
 
   task automatic run_bist();
     longint latency;
@@ -1931,6 +1934,62 @@ module arosa_tb;
   // Dropped blocks and capture overrun
   // --------------------------------------------------------------------
 
+  // Overrun at a block boundary. Tag k is captured during the last pass
+  // of tag k-1, and its last 23 frames and the first frame of tag k+1
+  // come at the full frame rate. The sweep writes one frame a symbol, so
+  // tag k loses frames and is dropped. Whether the first frame of tag k+1
+  // is lost as well depends on where the write falls in the symbol, which
+  // the interface does not fix: the host's tags tell, and tag k+1 is then
+  // either dropped or processed from that frame on. The burst is placed
+  // against the pass header so that this frame is the third loss that the
+  // ring holds at once, behind frames written after the second.
+  localparam int  BURST_FRAMES   = 24;
+  localparam int  BURST_HEAD     = 70;
+  localparam real BURST_DELAY_NS = 2600.0;
+
+  task automatic overrun_at_boundary();
+    int  drops, tag, group, done;
+    bit  lost;
+    read_reg(REG_DROPS, drops);
+    command(CMD_CLEAR);
+    write_reg(REG_CTRL, ctrl_value(3, 2));
+    tag   = tag_next & 255;
+    group = groups.size();
+    done  = blocks_done;
+
+    // tag k-1 and the head of tag k
+    void'(push_frames(128 - members.size() + BURST_HEAD));
+    wait_header(tag, 2);
+
+    // rest of tag k, the burst ending with the first frame of tag k+1
+    #(BURST_DELAY_NS);
+    void'(push_frames(128 - BURST_HEAD - BURST_FRAMES));
+    void'(push_frames(BURST_FRAMES, 16));
+    void'(push_frames(2 * 128));
+    wait (groups.size() > group + 1);
+    groups[group + 1].outcome = OUTCOME_OVERRUN;
+
+    // tags k+1 and k+2 in one pass
+    wait_blocks(done + 1);
+    wait_quiet(2000.0);
+    write_reg(REG_CTRL, ctrl_value(3, 1));
+    wait_header((tag + 3) & 255, 1);
+    lost = !groups[group + 2].started;
+    if (lost) begin
+      groups[group + 2].outcome = OUTCOME_OVERRUN;
+      $display("tag %0d dropped, its first frame lost", (tag + 2) & 255);
+    end else begin
+      $display("tag %0d processed", (tag + 2) & 255);
+    end
+    wait_blocks(blocks_done + 1);
+    wait_frame_finished(frames.size() - 1);
+    wait_quiet(2000.0);
+    check_block_reg(tag + 3, 1, 0);
+    check_reg(REG_STATUS, ST_DROP | ST_OVERRUN);
+    check_reg(REG_DROPS, drops + (lost ? 2 : 1));
+    check_drops();
+  endtask
+
   task automatic test_drops();
     int first, status, burst;
     startup(-1);
@@ -1988,6 +2047,7 @@ module arosa_tb;
     check_block_reg(2, 2, 0);
     check_reg(REG_STATUS, ST_DROP | ST_OVERRUN);
     check_drops();
+    overrun_at_boundary();
   endtask
 
   // --------------------------------------------------------------------
@@ -2053,7 +2113,7 @@ module arosa_tb;
   // and abandons the block in process and the queue.
   task automatic settle_datapath_reset(input realtime reset_time);
     wait_quiet(3000.0);
-    void'(host.received.try_put(FLUSH));
+    host.deliver(FLUSH);
     while (host.received.num() != 0)
       #(10.0);
     #(100.0);
