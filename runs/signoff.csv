@@ -6,16 +6,16 @@ arosa,bench_partial_pass_cycles,19866
 arosa,bench_pass_cycles,33972
 arosa,bench_workload_end_ns,2.862e+06
 arosa,bench_workload_start_ns,498924
-arosa,cell_area_um2,785606
+arosa,cell_area_um2,793796
 arosa,core_area_um2,2.8428e+06
 arosa,die_area_um2,7.29e+06
-arosa,excepted_endpoints,1810
+arosa,excepted_endpoints,1814
 arosa,exceptions,21
-arosa,hold_slack_ns,0.135259
+arosa,hold_slack_ns,0.133735
 arosa,max_delays_ns,28.695
 arosa,period_ns,8.695
-arosa,power_mw,48.0201
-arosa,setup_slack_ns,0.949046
+arosa,power_mw,47.9338
+arosa,setup_slack_ns,0.952074
 arosa,synth_cells,42727
-arosa,timed_endpoints,34723
-arosa,wire_length_um,2.75658e+06
+arosa,timed_endpoints,34725
+arosa,wire_length_um,2.76767e+06
