@@ -91,19 +91,9 @@ behind a synchronizer's first stage (R10, fixed in the scan stitch).
 
 Still open:
 
-- Mutants: 22 of 30 caught in R11 against 85%, after three attempts
-  (R05, R09 and R11). The testbench now checks the BIST latency to the
-  cycle, a power-up reset with `core_clk` stopped, and a block's last
-  frame meeting the take of the queue head, which caught two more. The
-  eight survivors do not reach the pins while the memories are good:
-  lost resets that the clock edge given in every reset flushes or that
-  are loaded before use, wake terms of clock gates whose branch other
-  terms keep clocked, and a tap bank left out of the march, which only a
-  faulty memory shows (`make bist-fault-sim` catches it, outside the
-  sign-off's testbench). The reasons for each are in
-  runs/r11_whole_signoff.rst. Because the design and the draw stay as
-  they are, the item stays in `signoff/pending` and release 1.0 waits.
-- The testbench's twelve runs take 52 s together in the sign-off, over
+- Mutants: 22 of 30 caught in R13 against 85%, after four attempts
+  (R05, R09, R11 and R13); see the release section above.
+- The testbench's twelve runs take 48 s together in the sign-off, over
   the 40 s that the command advises; the gate-level and mutant checks
   are slower for it but pass.
 - The three-lane build is taken through the testbench and synthesis
