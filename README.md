@@ -28,7 +28,8 @@ run may not renew the record. A second run of the same commit with
 `runs/signoff.csv`; the release run has not been repeated since. Every
 project check passed on the release database, and the views in
 `views/` equal its layout. Figures below come from R13 unless a row
-names another run.
+names another run. This README was last brought up to date at commit
+2e05fb3, whose changes after d38de4a are records and documents only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,7 +42,9 @@ names another run.
 | Idle standard-cell power | <= 15% of full load | 3.4% (1.16 of 34.3 mW) | R13, `make power` |
 | Partial-load core power | <= 60% of full load | 51.9% | R13, `make power` |
 | Full-load power, slow corner | -- | 47.3 mW (`make power`), 47.9 mW (sign-off) | R13 |
-| Static IR drop | <= 2% at 1.25 times full load | passes (sign-off ir) | R13 |
+| Static IR drop | <= 2% at 1.25 times full load | 0.34% (3.7 mV) worst rail at the sign-off workload | R13 |
+| Coverage | 90% lines and branches | 96.9% lines, 95.4% branches | R13 |
+| Global route overflow | none | 0 | R13 |
 | Utilization | 52% at the floorplan | 52.0%; 57.2% placed | R13 |
 | Scan, BIST on the routed netlist | pass | pass without delays and with the SDF of the slow and fast corner | R13, R12 |
 | Mutants caught | 85% (all), 70% (control) | 22 of 30 (open); control 17 of 20 | R13 |
