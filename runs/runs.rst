@@ -27,5 +27,5 @@ R09  87f8422  sign-off         +0.922    0         +0.065     0         0    1.6
 R10  aed01fb  sign-off         +0.988    0         +0.136     0         0    1.634
 R11  9b8679a  sign-off         +0.949    0         +0.135     0         0    1.633
 R12  3e220f9  timed netlist    --        --        --         --        --   --
-R13  d38de4a  release run      +0.952    0         +0.134     0         0    1.633
+R13  d38de4a  release run      +0.952    0         +0.134     0         0    1.644
 ===  =======  ===============  ========  ========  =========  ========  ===  ===========
