@@ -296,9 +296,9 @@ The registers are 16 bits wide. Reset values apply after ``rst_n``.
 =======  ===========  ====  =========  ==========================================
 Address  Name         Type  Reset      Fields
 =======  ===========  ====  =========  ==========================================
-0x00     ID           RO    0xAE02     chip identifier
+0x00     ID           RO    0xAE12     chip and revision (section 5.1)
 0x01     CTRL         RW    0x001E     [0] RUN, [1] STREAM0, [2] STREAM1, [4:3] PASSES
-0x02     CMD          WO    --         [0] capture reset, [1] datapath reset, [2] BIST start, [3] clear sticky flags
+0x02     CMD          WO    --         [0] capture reset, [1] datapath reset, [2] BIST start, [3] clear flags (section 5.1)
 0x03     MU           RW    0x1000     step size, unsigned
 0x04     DELTA        RW    0x0100     regularization, unsigned
 0x05     GAMMA        RW    0x0010     [5:0] proportionate gain floor
@@ -314,7 +314,7 @@ Address  Name         Type  Reset      Fields
 0x10     STATUS       RO    0x0000     flags, table below
 0x11     BLOCK        RO    0x0000     [7:0] tag, [10:8] pass, [12:11] queued blocks
 0x12     BIST         RO    0x0000     [7:0] failing macros, [10:8] first failing index
-0x13     DROPS        RO    0x0000     dropped blocks, saturating
+0x13     DROPS        RO    0x0000     dropped blocks, saturating (section 5.1)
 =======  ===========  ====  =========  ==========================================
 
 STATUS holds live flags in its low byte and sticky flags in its high
@@ -343,6 +343,42 @@ while STATUS.BUSY is 0: a write during a block takes effect at a symbol
 that is not specified. CTRL.RUN can be changed at any time. BLOCK gives
 the block in process, or the last one when idle, with pass 0 before the
 first block.
+
+5.1 Revisions and flag clear
+----------------------------
+
+ID holds the chip code 0xAE in bits [15:8], the metal revision in bits
+[7:4] and the base-layer revision in bits [3:0]. Release 1.0 reads
+0xAE02. Metal revision 1 reads 0xAE12 and differs from it only as the
+table below shows.
+
+==========================  ========================  ===========================
+Behaviour                   0xAE02 (release 1.0)      0xAE12 (metal revision 1)
+==========================  ========================  ===========================
+CMD bit 3                   clears the sticky flags   clears the sticky flags and
+                                                      DROPS
+DROPS returns to 0          on ``rst_n``              on ``rst_n`` and CMD bit 3
+==========================  ========================  ===========================
+
+The clear takes effect on the ``core_clk`` edge that ends the cycle in
+which the register write is made, on an idle chip as in a block. An
+event in that cycle is kept in its sticky flag. DROPS counts a drop one
+cycle before STATUS.DROP is set, so a clear can meet a drop in two ways,
+and in both DROPS reads 1 after the clear with STATUS.DROP set.
+
+=====================================  =============================================
+Drop counted                           Outcome of the clear
+=====================================  =============================================
+on the edge before the clear's edge    STATUS.DROP is kept set, DROPS is set to 1
+on the clear's edge                    DROPS is set to 1, STATUS.DROP is set on the
+                                       next edge
+earlier, or not at all                 STATUS.DROP and DROPS read 0
+=====================================  =============================================
+
+From the second ``core_clk`` edge after a clear, DROPS is 0 exactly when
+STATUS.DROP is 0. DROPS still stops at 0xFFFF. In release 1.0 only
+``rst_n`` clears DROPS, so after CMD bit 3 STATUS.DROP can read 0 while
+DROPS does not.
 
 6 Resets
 ========
@@ -445,6 +481,8 @@ Host transmit FIFO empty                 ``host_tx_valid`` low.
 Extrinsic words and a full transmit      The next stream sweep waits; no word is lost.
 FIFO
 Read reply and extrinsic packet          The reply waits for the packet's end.
+CMD bit 3 and a drop (metal revision 1)  DROPS reads 1 and STATUS.DROP stays or becomes
+                                         set (section 5.1).
 Two lanes on one sample bank (three      Each lane takes the shared bank in its own part of
 lanes)                                   the sweep (section 9). They never meet.
 =======================================  ====================================================
