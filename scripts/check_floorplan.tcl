@@ -34,6 +34,38 @@ set core  [$block getCoreArea]
 
 proc um {value} { expr {$value / double($::dbu)} }
 
+# ================================================================ used spares
+# A metal-only change names the spare cells it connects, one line per
+# signal pin: instance, pin and the net it must be on. Every other spare
+# cell keeps the spare rules.
+set used {}
+set used_faults {}
+set used_given [expr {[info exists ::env(FLOW_SPARES_USED)] && $::env(FLOW_SPARES_USED) ne ""}]
+if {$used_given} {
+    set used_list $::env(FLOW_SPARES_USED)
+    if {[catch {open $used_list} channel]} {
+        lappend used_faults "cannot read the list $used_list"
+    } else {
+        set number 0
+        foreach line [split [read $channel] \n] {
+            incr number
+            set fields [regexp -all -inline {\S+} $line]
+            if {![llength $fields] || [string index [lindex $fields 0] 0] eq "#"} continue
+            if {[llength $fields] != 3} {
+                lappend used_faults "line $number of [file tail $used_list] is not 'instance pin net': [string trim $line]"
+                continue
+            }
+            lassign $fields name pin net
+            if {[dict exists $used $name $pin]} {
+                lappend used_faults "line $number of [file tail $used_list] lists $name/$pin again"
+                continue
+            }
+            dict set used $name $pin $net
+        }
+        close $channel
+    }
+}
+
 # ================================================================ utilization
 set macro_area 0.0
 set cell_area  0.0
@@ -213,11 +245,15 @@ proc pad_iterm {block port pin} {
 proc trace_chain {block index} {
     set input [[pad_iterm $block host_rx_data\[$index\] p2c] getNet]
     set output [pad_iterm $block host_tx_data\[$index\] c2p]
-    # The scan output mux, behind buffers if any
+    # The scan output mux, behind buffers and inverter pairs if any. Timing
+    # repair after the clock tree puts inverter pairs on the output paths.
     set mux [[driver_of [$output getNet]] getInst]
-    while {[string match sg13g2_buf_* [[$mux getMaster] getName]]} {
+    set inverted 0
+    while {[regexp {^sg13g2_(buf|inv)_} [[$mux getMaster] getName] -> kind]} {
+        if {$kind eq "inv"} { set inverted [expr {!$inverted}] }
         set mux [[driver_of [[$mux findITerm A] getNet]] getInst]
     }
+    if {$inverted} { return [list 0 [list "the output of chain $index is inverted behind [$mux getName]"]] }
     set property [odb::dbStringProperty_find $mux scan_chain_end]
     if {$property eq "NULL"} { return [list 0 [list "no chain ends at [$mux getName]"]] }
     set net [[$mux findITerm [$property getValue]] getNet]
@@ -273,11 +309,17 @@ for {set index 0} {$index < $target(chains)} {incr index} {
     lappend lengths $length
     foreach fault $faults { lappend chain_faults "chain $index: $fault" }
 }
-# Spare flops have their clock pin tied low, and stay off the chains
+# Spare flops have their clock pin tied low, and stay off the chains.
+# Listed spare flops stay off them too, whatever drives their clock.
 set scan_flops 0
 set spare_flops 0
+set used_flops 0
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {[dict exists $used [$inst getName]]} {
+        incr used_flops
+        continue
+    }
     set clock_driver [driver_of [[$inst findITerm CLK] getNet]]
     if {$clock_driver ne "" && [[$clock_driver getMTerm] getName] eq "L_LO"} {
         incr spare_flops
@@ -292,7 +334,8 @@ result [expr {[llength $lengths] == $target(chains) && $spread <= $target(spread
 
 # ================================================================ spare cells
 # Each spare group holds the planned mix with every input tied and every
-# output open, and no spare sits on a clock net.
+# output open, and no spare sits on a clock net. Cells on the list of used
+# spares are held to their listed nets instead.
 set spare_cells {}
 foreach inst [$block getInsts] {
     if {[regexp {^(spare_\d+_\d+)_} [$inst getName] -> group]} { dict lappend spare_cells $group $inst }
@@ -304,6 +347,7 @@ dict for {group members} $spare_cells {
         set master [[$inst getMaster] getName]
         if {[string match sg13g2_tie* $master]} continue
         dict incr mix $master
+        if {[dict exists $used [$inst getName]]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {[$iterm isInputSignal]} {
@@ -324,8 +368,56 @@ dict for {group members} $spare_cells {
 }
 set spare_groups [dict size $spare_cells]
 set per_group [tcl::mathop::+ {*}[dict values [dict create {*}$spare(cells)]]]
-result [expr {$spare_groups > 0 && $spare_flops == $spare_groups * [dict get $spare(cells) sg13g2_sdfrbpq_1] && ![llength $spare_faults]}] spares \
-    "$spare_groups groups of $per_group cells, $spare_flops spare flops off the chains[expr {[llength $spare_faults] ? "; [join [lrange $spare_faults 0 4] {; }]" : ""}]"
+set spare_flops_planned [expr {$spare_groups * [dict get $spare(cells) sg13g2_sdfrbpq_1] - $used_flops}]
+result [expr {$spare_groups > 0 && $spare_flops == $spare_flops_planned && ![llength $spare_faults]}] spares \
+    "$spare_groups groups of $per_group cells, $spare_flops spare flops off the chains[expr {$used_given ? ", [dict size $used] listed as used" : ""}][expr {[llength $spare_faults] ? "; [join [lrange $spare_faults 0 4] {; }]" : ""}]"
+
+# ================================================================ used spare cells
+# Each listed cell is a spare gate or flop with every signal pin on its
+# listed net and its output loaded. A used flop is off the chains.
+# Net names are compared without escapes, so the list can take them from
+# the netlist or from the database.
+proc bare {name} { string map {\\ {}} $name }
+
+if {$used_given} {
+    dict for {name pins} $used {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend used_faults "$name is not in the database"
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^spare_\d+_\d+_} $name] || [string match sg13g2_tie* $master]} {
+            lappend used_faults "$name ($master) is not a spare gate or flop"
+            continue
+        }
+        dict for {pin net} $pins {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                lappend used_faults "$name/$pin is not a signal pin of $master"
+                continue
+            }
+            set actual [$iterm getNet]
+            if {$actual eq "NULL"} {
+                lappend used_faults "$name/$pin is on no net, not $net"
+            } elseif {[bare [$actual getName]] ne [bare $net]} {
+                lappend used_faults "$name/$pin is on [$actual getName], not $net"
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            set pin [$mterm getName]
+            if {![dict exists $pins $pin]} { lappend used_faults "$name/$pin is not listed" }
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && ($net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2)} {
+                lappend used_faults "$name/$pin drives no load"
+            }
+        }
+    }
+    result [expr {![llength $used_faults]}] "used spares" \
+        "[dict size $used] spare cells listed as used ($used_flops flops)[expr {[llength $used_faults] ? "; [join [lrange $used_faults 0 4] {; }]" : ""}]"
+}
 
 # ================================================================ verdict
 set report [open [file join $::env(FLOW_REPORTS) check_floorplan.txt] w]

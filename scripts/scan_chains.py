@@ -20,6 +20,22 @@ INVERTING = re.compile(r"sg13g2_inv_\d+")
 CLOCK_GATE = re.compile(r"sg13g2_\w*(lgcp|clkgate|icg)\w*")
 GATE_WITH_TEST = "sg13g2_slgcp_1"
 
+SPARE_NAME = re.compile(r"spare_\d+_\d+_\w+")
+TIE_CELL = re.compile(r"sg13g2_tie\w+")
+
+# Signal pins of the spare masters, inputs then outputs. The netlist leaves
+# out open pins, so they cannot be read from it.
+SPARE_PINS = {
+    "sg13g2_inv_2":     (("A",), ("Y",)),
+    "sg13g2_nand2_2":   (("A", "B"), ("Y",)),
+    "sg13g2_nor2_2":    (("A", "B"), ("Y",)),
+    "sg13g2_a21oi_1":   (("A1", "A2", "B1"), ("Y",)),
+    "sg13g2_a21o_1":    (("A1", "A2", "B1"), ("X",)),
+    "sg13g2_mux2_1":    (("A0", "A1", "S"), ("X",)),
+    "sg13g2_buf_4":     (("A",), ("X",)),
+    "sg13g2_sdfrbpq_1": (("CLK", "D", "RESET_B", "SCD", "SCE"), ("Q",)),
+}
+
 # Flops whose shift data could reset a domain or stop a clock
 WATCHED = [
     ("reset synchronizer", re.compile(r"_reset_sync\.")),
@@ -166,24 +182,108 @@ def gate_problems(cells, drivers):
     return problems
 
 
+# ================================================================ used spares
+def read_used(path):
+    used = {}
+    problems = []
+    try:
+        lines = open(path).read().split("\n")
+    except OSError as error:
+        return used, [f"cannot read the list {path}: {error.strerror}"]
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if len(fields) != 3:
+            problems.append(f"line {number} of {path} is not 'instance pin net': {line.strip()}")
+            continue
+        name, pin, net = fields
+        if pin in used.get(name, {}):
+            problems.append(f"line {number} of {path} lists {name}/{pin} again")
+            continue
+        used.setdefault(name, {})[pin] = net
+    return used, problems
+
+
+def bare(name):
+    return name.replace("\\", "").strip()
+
+
+def used_problems(used, cells, loads):
+    problems = []
+    for name, listed in sorted(used.items()):
+        if name not in cells:
+            problems.append(f"used spare {name} is not in the netlist")
+            continue
+        cell, pins = cells[name]
+        if not SPARE_NAME.fullmatch(name) or cell not in SPARE_PINS:
+            problems.append(f"used spare {name} ({cell}) is not a spare gate or flop")
+            continue
+        inputs, outputs = SPARE_PINS[cell]
+        for pin, net in sorted(listed.items()):
+            if pin not in inputs + outputs:
+                problems.append(f"used spare {name}/{pin} is not a signal pin of {cell}")
+            elif pin not in pins:
+                problems.append(f"used spare {name}/{pin} is on no net, not {net}")
+            elif bare(pins[pin]) != bare(net):
+                problems.append(f"used spare {name}/{pin} is on {bare(pins[pin])}, not {net}")
+        for pin in inputs + outputs:
+            if pin not in listed:
+                problems.append(f"used spare {name}/{pin} is not listed")
+        for pin in outputs:
+            if not loads.get(pins.get(pin)):
+                problems.append(f"used spare {name}/{pin} drives no load")
+    return problems
+
+
+def spare_problems(used, cells, loads, drivers):
+    problems = []
+    for name, (cell, pins) in sorted(cells.items()):
+        if not SPARE_NAME.fullmatch(name) or TIE_CELL.fullmatch(cell) or name in used:
+            continue
+        if cell not in SPARE_PINS:
+            problems.append(f"spare {name} is {cell}, not a spare master")
+            continue
+        inputs, outputs = SPARE_PINS[cell]
+        for pin in inputs:
+            driver = drivers.get(pins.get(pin))
+            if not driver or not TIE_CELL.fullmatch(cells[driver[0]][0]):
+                problems.append(f"spare {name}/{pin} is not tied")
+        for pin in outputs:
+            if loads.get(pins.get(pin)):
+                problems.append(f"spare {name}/{pin} drives a load")
+    return problems
+
+
 # ================================================================ main
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--plusargs", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--spares-used")
     args = parser.parse_args()
 
     cells = read_netlist(args.netlist)
     loads, drivers = index_nets(cells)
     flops = {name for name, (cell, _) in cells.items() if SCAN_FLOP.fullmatch(cell)}
 
-    # Spare flops have their clock pin tied low and belong on no chain
+    used = {}
+    problems = []
+    if args.spares_used:
+        used, problems = read_used(args.spares_used)
+        problems += used_problems(used, cells, loads)
+        problems += spare_problems(used, cells, loads, drivers)
+
+    # Spare flops have their clock pin tied low and belong on no chain,
+    # as do the spare flops put to use
+    used_flops = flops & set(used)
+    flops -= used_flops
     spares = {name for name in flops if drivers.get(cells[name][1].get("CLK"), ("", ""))[1] == "L_LO"}
     flops -= spares
 
     chains = []
-    problems = gate_problems(cells, drivers)
+    problems += gate_problems(cells, drivers)
     for index in range(CHAINS):
         elements, chain_problems = trace_chain(index, cells, loads)
         chains.append(elements)
@@ -202,6 +302,8 @@ def main():
         problems.append(f"{plain(name)} is on no chain")
     for name in sorted(spares & set(on_chain)):
         problems.append(f"spare flop {plain(name)} is on chain {on_chain[name][0]}")
+    for name in sorted(used_flops & set(on_chain)):
+        problems.append(f"used spare flop {plain(name)} is on chain {on_chain[name][0]}")
 
     lengths = [sum(kind == "flop" for _, kind in elements) for elements in chains]
     lockups = [sum(kind == "lockup" for _, kind in elements) for elements in chains]
@@ -224,7 +326,10 @@ def main():
         for index in range(CHAINS):
             report.write(f"{index:<6} {lengths[index]:>6} {lockups[index]:>8}\n")
         report.write(f"{'all':<6} {sum(lengths):>6} {sum(lockups):>8}   of {len(flops)} scan flops, "
-                     f"{len(spares)} spare flops apart\n\n")
+                     f"{len(spares)} spare flops apart\n")
+        if args.spares_used:
+            report.write(f"{'used':<6} {len(used):>6} spare cells listed as used ({len(used_flops)} flops)\n")
+        report.write("\n")
 
         report.write(f"{'kind':<20} {'chain':>5} {'place':>6}  flop\n")
         watched = [(kind_of(name), on_chain[name], plain(name)) for name in on_chain if kind_of(name)]
