@@ -229,8 +229,11 @@ clock-check: $(if $(filter $(BUILD)/final/final.odb,$(CLOCK_DB)),$(BUILD)/final/
 
 # ================================================================ project checks
 # Holds the placed design and the flow's settings to the floorplan and
-# scan targets of the plan. CHECK_DB points it at another database.
+# scan targets of the plan. CHECK_DB points it at another database, and
+# FLOW_SPARES_USED at the list of spare cells that a metal change used.
 CHECK_DB ?= $(BUILD)/place.odb
+FLOW_SPARES_USED ?=
+export FLOW_SPARES_USED
 
 .PHONY: check-floorplan
 check-floorplan: $(if $(filter $(BUILD)/place.odb,$(CHECK_DB)),$(BUILD)/place.odb)
@@ -289,15 +292,23 @@ DFT           := $(BUILD)/dft
 # BIST_STUCK_MACROS with a stuck cell, which the pins must name.
 BIST_STUCK_MACROS ?= 2 5
 
-# The chain lengths, read from the netlist, reach the flush as plusargs
+# The spare cells that a metal change connected, held by the chain trace
+# to their listed connections
+SCAN_SPARES_USED ?=
+SCAN_SPARE_ARGS   = $(if $(SCAN_SPARES_USED),--spares-used $(SCAN_SPARES_USED))
+
+# The chain lengths, read from the netlist, reach the flush as plusargs.
+# XCHECK_TB points the start from X at a revision's copy of its bench,
+# which expects that revision's ID.
+XCHECK_TB ?= tests/cases/xcheck_tb.sv
 .PHONY: scan-sim xcheck xcheck-rtl bist-sim $(foreach macro,$(BIST_STUCK_MACROS),bist-sim-stuck-$(macro))
 scan-sim: $(GATE_BUILD)
 	mkdir -p $(DFT)
-	python3 scripts/scan_chains.py $(GATE_NETLIST) --plusargs $(DFT)/chains.plusargs --report $(DFT)/chains.txt
+	python3 scripts/scan_chains.py $(GATE_NETLIST) --plusargs $(DFT)/chains.plusargs --report $(DFT)/chains.txt $(SCAN_SPARE_ARGS)
 	$(call simulate_verdict,scan_shift_tb,$(GATE_MODELS) $(GATE_NETLIST) tests/cases/scan_shift_tb.sv,$(DFT)/scan_shift.log,SCAN SHIFT,$$(cat $(DFT)/chains.plusargs))
 
 xcheck: $(GATE_BUILD)
-	$(call simulate_verdict,xcheck_tb,$(GATE_MODELS) $(GATE_NETLIST) tests/cases/host_port.sv tests/cases/xcheck_tb.sv,$(DFT)/xcheck.log,XCHECK)
+	$(call simulate_verdict,xcheck_tb,$(GATE_MODELS) $(GATE_NETLIST) tests/cases/host_port.sv $(XCHECK_TB),$(DFT)/xcheck.log,XCHECK)
 
 xcheck-rtl: $(RTL_FILES)
 	$(call simulate_verdict,xcheck_tb,$(SIM_MODELS) $(RTL_FILES) tests/cases/host_port.sv tests/cases/xcheck_tb.sv,$(DFT)/xcheck_rtl.log,XCHECK)
@@ -354,7 +365,7 @@ $(filter %-sdf-fast bist-sim-sdf-fast-stuck-%,$(TIMED_RUNS)): $(SDF_fast)
 # The chain lengths, read from the netlist as for the untimed flush
 $(DFT_SDF)/chains.plusargs: $(GATE_NETLIST) scripts/scan_chains.py
 	mkdir -p $(@D)
-	python3 scripts/scan_chains.py $(GATE_NETLIST) --plusargs $@ --report $(DFT_SDF)/chains.txt
+	python3 scripts/scan_chains.py $(GATE_NETLIST) --plusargs $@ --report $(DFT_SDF)/chains.txt $(SCAN_SPARE_ARGS)
 
 $(SCAN_TIMED): scan-sim-sdf-%: $(GATE_BUILD) $(DFT_SDF)/chains.plusargs
 	$(call simulate_timed,scan_shift_tb,$(GATE_MODELS) $(GATE_NETLIST) tests/cases/scan_shift_tb.sv,$(DFT_SDF)/scan_shift_$*.log,SCAN SHIFT,$(SDF_$*),$(SDF_PICK_$*),$$(cat $(DFT_SDF)/chains.plusargs))
@@ -398,8 +409,14 @@ SIGNOFF_FAILED := $(BUILD)/signoff.failed
 SIGNOFF_FLAGS  ?=
 PROJECT_CHECKS := clock-check check-floorplan scan-sim xcheck bist-sim $(SCAN_TIMED) $(BIST_TIMED) handoff-check
 
-.PHONY: signoff
+.PHONY: signoff signoff-release
 signoff:
+	$(MAKE) signoff-release; release=$$?; \
+	$(MAKE) signoff-eco; revision=$$?; \
+	echo "release 1.0: exit $$release, metal revision 1: exit $$revision"; \
+	[ $$release = 0 ] && [ $$revision = 0 ]
+
+signoff-release:
 	$(if $(filter build/$(DESIGN),$(BUILD)),,$(error the sign-off configuration reads build/$(DESIGN), not $(BUILD)))
 	$(MAKE) gds handoff
 	rm -f $(SIGNOFF_FAILED)
@@ -410,6 +427,92 @@ signoff:
 	tail -n 20 $(BUILD)/power.log
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || echo $$check >> $(SIGNOFF_FAILED); done
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
+
+# ================================================================ metal revision 1
+# The revision's RTL and testbench are patches on copies of rtl/ and tb/,
+# and its layout is a metal-only change of the release database, so the
+# release's sources, scripts and database stay as they are. Targets that
+# the release already has run again on the revision's folder, with BUILD
+# pointing there and the revision's final database taken as given.
+# make signoff runs it after release 1.0, on the release's database.
+ECO          := arosa_eco1
+ECO_BUILD    := build/$(ECO)
+ECO_SRC      := $(ECO_BUILD)/src
+ECO_PATCHES  := eco/$(ECO)_rtl.patch eco/$(ECO)_tb.patch eco/$(ECO)_cases.patch
+ECO_CONFIG   := signoff/$(ECO).toml
+ECO_FINAL    := $(ECO_BUILD)/final/final.odb
+ECO_SPARES   := $(ECO_BUILD)/final/spares_used.txt
+ECO_SPEF     := $(ECO_BUILD)/reports/metal_eco/metal_eco.spef
+ECO_RTL      := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(filter rtl/%,$(RTL_FILES)))
+ECO_TB       := $(patsubst tb/%,$(ECO_SRC)/tb/%,$(TB_FILES))
+ECO_MAKE      = $(MAKE) BUILD=$(ECO_BUILD) -o $(ECO_FINAL)
+
+# Patched copies, and a design description that names them
+$(ECO_BUILD)/src.inputs: $(wildcard rtl/*.sv tb/*.sv tests/cases/*) design.json $(ECO_PATCHES) FORCE
+	$(call inputs,)
+$(ECO_BUILD)/design.json: $(ECO_BUILD)/src.inputs
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; done
+	sed -E 's#"(rtl|tb)/#"$(ECO_SRC)/\1/#' design.json > $@
+	python3 -c "import json; d = json.load(open('$@')); assert all(f.startswith('$(ECO_SRC)/') for f in d['files'] + d['bench']['files'])"
+
+.PHONY: eco-sources eco-function
+eco-sources: $(ECO_BUILD)/design.json
+
+# The revision's lock, design, bench, coverage and mutants, as CI runs them
+eco-function: $(ECO_BUILD)/design.json
+	signoff run $(ECO_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/signoff-$(ECO)-function
+
+# Synthesis of the revised RTL, which equivalence compares the changed
+# database with
+$(ECO_BUILD)/synth.inputs: $(ECO_BUILD)/design.json $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
+	$(call inputs,$(TOP) $(THREADS) $(KIT_SLOW_LIBS) $(KIT_LEFS))
+$(ECO_BUILD)/synth/synth.v: $(ECO_BUILD)/synth.inputs
+	$(call synthesize,$(ECO_BUILD)/synth,$(ECO_RTL),$(FLOW_SDC),)
+
+# The change on the release's final database, routed and extracted, with
+# the list of the spare cells that it used
+$(ECO_BUILD)/metal_eco.inputs: $(BUILD)/final/final.odb flow/metal_eco.tcl eco/$(ECO).tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+	$(call inputs,$(KIT_VIEWS) $(MODES))
+$(ECO_FINAL): export FLOW_MODES = $(foreach mode,$(MODES),$(mode) constraints/$(DESIGN)_$(mode).sdc)
+$(ECO_FINAL): export ECO_CHANGE = eco/$(ECO).tcl
+$(ECO_FINAL): export ECO_SPARES_USED = $(ECO_SPARES)
+$(ECO_FINAL): $(ECO_BUILD)/metal_eco.inputs
+	$(call layout,flow/metal_eco.tcl,$(BUILD)/final/final.odb,$@,$(ECO_BUILD)/reports/metal_eco)
+
+.PHONY: eco-final eco-gds eco-handoff
+eco-final: $(ECO_FINAL)
+eco-gds: $(ECO_FINAL)
+	$(ECO_MAKE) gds
+eco-handoff: eco-gds
+	$(ECO_MAKE) handoff
+
+# The project's checks on the revision: eco-check-TARGET runs TARGET of
+# the release on the revision's database, netlist, views and extraction,
+# with the list of the spare cells that the change used. It builds
+# nothing first, so that a copy of the build can be checked as it is.
+ECO_CHECK_VARS := CHECK_DB=$(ECO_FINAL) FLOW_SPARES_USED=$(ECO_SPARES) SCAN_SPARES_USED=$(ECO_SPARES) \
+                  POWER_SPEF=$(ECO_SPEF) TB_FILES="$(ECO_TB)" XCHECK_TB=$(ECO_SRC)/tests/cases/xcheck_tb.sv
+ECO_CHECKS     := $(foreach check,$(PROJECT_CHECKS),eco-check-$(check))
+ECO_FAILED     := $(ECO_BUILD)/signoff.failed
+
+eco-check-%: FORCE
+	$(ECO_MAKE) $* $(ECO_CHECK_VARS)
+
+.PHONY: signoff-eco
+signoff-eco:
+	$(MAKE) eco-handoff
+	rm -f $(ECO_FAILED)
+	{ $(ECO_MAKE) power $(ECO_CHECK_VARS) > $(ECO_BUILD)/power.log 2>&1 || echo power >> $(ECO_FAILED); } & \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+	    signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(ECO) || echo "signoff run" >> $(ECO_FAILED); \
+	wait
+	tail -n 20 $(ECO_BUILD)/power.log
+	for check in $(ECO_CHECKS); do $(MAKE) $$check || echo $$check >> $(ECO_FAILED); done
+	if [ -s $(ECO_FAILED) ]; then echo "failed:"; cat $(ECO_FAILED); exit 1; fi
 
 # ================================================================ testbench at three lanes
 # The bench in Verilator on a copy of the package with LANES = 3; every
