@@ -17,8 +17,8 @@ proc spare_in {point masters} {
     foreach group [groups_by_distance $point] {
         set found {}
         foreach master $masters {
-            set inst [free_spare $group $master]
-            if {$inst eq "" || $inst in $found} { set found {}; break }
+            set inst [free_spare $group $master $found]
+            if {$inst eq ""} { set found {}; break }
             lappend found $inst
         }
         if {[llength $found]} { return [lmap inst $found { take $inst }] }
@@ -95,7 +95,7 @@ connect $nand Y [pin_net $enable_flop D]
 
 # ================================================================ drop count clear
 # _72539_ is the sticky clear decode, !(reg_write & address == CMD &
-# data[3]). Its buffered copy reaches the drop count, whose next state
+# data[3]). Its buffered copies reach the drop count, whose next state
 # becomes: clear ? (drop met ? 1 : 0) : next state of release 1.0.
 set clear_gate [cell _72539_ sg13g2_nand2b_1]
 if {[[pin_net $clear_gate B] getName] ne {u_core.u_host_link.u_parser.reg_write_data\[3\]}} {
@@ -108,10 +108,14 @@ for {set bit 0} {$bit < 16} {incr bit} {
 }
 set drops_point [center $drop_flops]
 
-lassign [spare_in $drops_point {sg13g2_buf_4}] clear_buffer
-set clear_n [new_net eco_flag_clear_n]
-connect $clear_buffer A [pin_net $clear_gate Y]
-connect $clear_buffer X $clear_n
+# Two buffers share the 16 loads, within the kit's fan-out limit of 8
+set clear_n {}
+foreach buffer [spare_in $drops_point {sg13g2_buf_4 sg13g2_buf_4}] {
+    set net [new_net eco_flag_clear_n_[llength $clear_n]]
+    connect $buffer A [pin_net $clear_gate Y]
+    connect $buffer X $net
+    lappend clear_n $net
+}
 
 # A drop met by the clear: counted on the edge before (drop_event) or on
 # the clear's own edge (drop_event's next state)
@@ -126,13 +130,13 @@ lassign [spare_in [center [list [lindex $drop_flops 0]]] {sg13g2_mux2_1}] bit_mu
 set old [cut_d [lindex $drop_flops 0] eco_drops_d_0]
 connect $bit_mux A0 $meet
 connect $bit_mux A1 $old
-connect $bit_mux S  $clear_n
+connect $bit_mux S  [lindex $clear_n 0]
 connect $bit_mux X  [pin_net [lindex $drop_flops 0] D]
 
 for {set bit 1} {$bit < 16} {incr bit} {
     set flop [lindex $drop_flops $bit]
     set old  [pin_net $flop D]
-    set next [spare_and [center [list $flop]] $old $clear_n eco_drops_d_$bit]
+    set next [spare_and [center [list $flop]] $old [lindex $clear_n [expr {$bit / 8}]] eco_drops_d_$bit]
     connect $flop D $next
 }
 

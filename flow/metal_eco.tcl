@@ -98,9 +98,9 @@ proc groups_by_distance {point} {
     foreach group [dict keys $::spare_groups] { lappend ranked [list $group [group_distance $group $point]] }
     lmap entry [lsort -real -index 1 $ranked] { lindex $entry 0 }
 }
-proc free_spare {group master} {
+proc free_spare {group master {taken {}}} {
     foreach inst [dict get $::spare_groups $group] {
-        if {[[$inst getMaster] getName] eq $master && $inst ni $::used} { return $inst }
+        if {[[$inst getMaster] getName] eq $master && $inst ni $::used && $inst ni $taken} { return $inst }
     }
     return ""
 }
