@@ -13,7 +13,9 @@ failing case that was worked through the plan. A second reading of the
 plan, also before any run, added the cases S1 to S4. The root clock
 gates added for the power ratios (commit ef9182d) changed the clock
 architecture and were reviewed the same way from the documents, which
-gave G1 to G4. The table gives the
+gave G1 to G4. The change of metal revision 1 (CMD bit 3 clears DROPS,
+ID 0xAE12) was reviewed from the documents before its patch was
+written, which gave E1 to E4. The table gives the
 severity, the fix made (or the reason for none) and the test or run that
 covers it. Test runs are named by file and plusarg, for example
 ``tb/arosa_tb.sv +test=workload``.
@@ -198,3 +200,47 @@ The findings and their cover are listed below.
      - low
      - Reworded (interface specification, section 6.1).
      - Documents only.
+   * - E1
+     - The floorplan check fails a spare group whose input is not tied
+       or whose output has a load, and the chain trace counts a spare
+       flip-flop whose clock is no longer tied as a scan flop on no
+       chain. Both fail on any database of a metal change.
+     - high
+     - The change's stage writes the list of the spare cells that it
+       connects. Both checks hold a listed cell to its listed nets and
+       every other spare to the spare rules, and act as before without
+       a list.
+     - ``make eco-check-check-floorplan`` and ``make eco-check-scan-sim``
+       on the revision's database, each seen to fail with a used spare
+       left off the list (faults of ``signoff/arosa_eco1.toml``).
+   * - E2
+     - ``drops`` and ``drop_event`` change on one edge and the sticky
+       flags take the event a cycle later. A plain clear of both after
+       a drop counted on the edge before it leaves STATUS.DROP = 1 with
+       DROPS = 0.
+     - high
+     - The outcome is defined at the registers (interface specification,
+       section 5.1): a clear that meets a drop on either edge leaves
+       DROPS = 1 with STATUS.DROP set.
+     - The revision's ``+test=drops`` moves the clear across a drop in
+       ``host_clk`` steps and checks the rule at every step. Its
+       coverage shows the branch of a met drop reached.
+   * - E3
+     - The sequencer's root gate wakes on the register write through a
+       registered enable, so its branch has no edge in the cycle of the
+       write. On an idle chip a clear decoded from the write would clear
+       STATUS and leave DROPS.
+     - medium
+     - The branch wakes one cycle earlier from the parser's last-byte
+       state, as the register branch does. The clock tree stays as
+       released.
+     - The revision's bench clears an idle chip. The frozen check shows
+       the clock tree unchanged.
+   * - E4
+     - Continuous integration that runs only the revision's lock,
+       design and bench would pass a patched bench that never reaches
+       the clear meeting a drop.
+     - medium
+     - CI runs the revision's lock, design, bench, coverage and mutants
+       beside the chip's.
+     - ``.ci/run``.

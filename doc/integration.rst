@@ -368,6 +368,18 @@ with a clocked budget has no arc, or where a model or the timing run is
 missing or cannot be read. ``HANDOFF_CHECK_VIEWS=views`` checks the
 committed models.
 
+7.1 Metal revision 1
+--------------------
+
+``make eco-handoff`` builds the same views of metal revision 1 from its
+database into ``build/arosa_eco1/handoff/``, and its text views are
+committed in ``views/arosa_eco1/``. The revision changes wires and vias
+on Metal1 to Metal5 only, so its abstract is release 1.0's, and sign-off
+compares the built one with ``views/arosa_chip.lef``. Its constraints
+equal release 1.0's. A die of the revision reads ID 0xAE12, and software
+tells the revisions apart by ID bits [7:4] (interface specification,
+section 5.1).
+
 8 Spare cells
 =============
 
@@ -430,6 +442,27 @@ spare_08_06     2005.9    1674.5    2065.9    1678.3     12      1
 spare_08_07     2005.9    1856.0    2065.9    1859.8     12      1
 spare_08_08     2005.9    2033.6    2065.9    2037.4     12      1
 ============  ========  ========  ========  ========  =====  =====
+
+8.1 Spares used by metal revision 1
+-----------------------------------
+
+Metal revision 1 uses 38 spare cells of the six groups below, chosen by
+distance to the logic that each joins (specification, section 8.2). Its
+stage lists every pin of each used cell in
+``build/arosa_eco1/final/spares_used.txt``. A later change can take the
+other 43 groups whole and the free cells of these six.
+
+============  =====  ==================================================
+Group         Cells  Cells used
+============  =====  ==================================================
+spare_04_04   2      inv_2, nand2_2
+spare_06_03   4      a21o_1, inv_2, mux2_1, nand2_2
+spare_06_04   10     a21o_1, a21oi_1, 2 buf_4, 2 inv_2, mux2_1,
+                     2 nand2_2, nor2_2
+spare_07_03   8      a21o_1, 2 inv_2, mux2_1, 2 nand2_2, 2 nor2_2
+spare_07_04   8      a21o_1, a21oi_1, 2 inv_2, mux2_1, 2 nand2_2, nor2_2
+spare_08_03   6      a21o_1, a21oi_1, 2 nand2_2, 2 nor2_2
+============  =====  ==================================================
 
 9 Known limits
 ==============

@@ -450,6 +450,58 @@ builder stops at a marked flip-flop. Cells are named
 ``spare_COLUMN_ROW_CELL_INDEX`` after their grid point, and the
 integration notes give each group's place.
 
+8.2 Metal revision 1
+--------------------
+
+Metal revision 1 makes CMD bit 3 clear DROPS together with the sticky
+flags and gives ID the value 0xAE12 (interface specification, section
+5.1). The change is built from spare cells of release 1.0 and made in
+metal alone. Cells, their places, the clock tree, the pins and the power
+grid on TopMetal1 and TopMetal2 stay as released. The release's RTL,
+testbench and scripts are not changed. The revised RTL and benches are
+patches in ``eco/`` that make applies to copies, and the change is a
+stage (``flow/metal_eco.tcl`` with ``eco/arosa_eco1.tcl``) on the
+release's final database.
+
+The change needs the functions below. Each is built from the free spares
+of the group nearest to the logic that it joins.
+
+==============================  ==========================================  ===============
+Function                        Built as                                    Spare cells
+==============================  ==========================================  ===============
+Clear to the drop count         the sticky clear decode, buffered for       2 ``buf_4``
+                                8 loads each
+Drop met by the clear           ``drop_event`` or its next state            1 ``a21o``
+DROPS bit 0                     clear selects the met drop                  1 ``mux2``
+DROPS bits 1 to 15              next state of release 1.0 and not clear     15 AND terms,
+                                                                            24 cells
+Address 0 decode                four ``nor2``, two ``nand2``, one           7 cells
+                                ``a21oi``
+ID bit 4                        read of address 0 or the old next state     1 ``a21o``
+Sequencer branch wake           old enable or the parser's last-byte        ``inv``, ``nand2``
+                                state
+==============================  ==========================================  ===============
+
+An AND term takes an ``a21o`` or ``mux2`` with one input tied low, or a
+``nand2`` or ``a21oi`` followed by an inverter (a ``nor2`` with one input
+low serves as one). The 38 cells come from six groups near the host link
+and the ring (spare_04_04, spare_06_03, spare_06_04, spare_07_03,
+spare_07_04 and spare_08_03), and the other 43 groups stay whole
+elsewhere. No spare flip-flop is used, so the clock tree keeps its sinks.
+
+The sequencer's root gate opens on the parser's last-byte state, as the
+register branch's does, because its registered enable would otherwise
+give the ring its first edge one cycle after the register write, when
+the clear has gone. The drop count takes the clear on the same
+``core_clk`` edge as the sticky flags.
+
+The stage takes a new net for each reconnected pin, routes every net
+whose pins changed again after an incremental global route, extracts
+the wires and times every mode at both corners. It stops on a cell that
+is added, resized or moved. It writes the list of the spare cells that
+it used, which the floorplan check and the chain trace read, and the GDS
+is merged and filled again from the new DEF.
+
 9 Timing budgets
 ================
 
