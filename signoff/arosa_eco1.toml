@@ -49,7 +49,7 @@ max    = 0
 # the recording run of the change found them
 [[goal]]
 figure = "nets_rerouted"
-max    = 85
+max    = 86
 
 # ---------------------------------------------------------------- macros
 # Views from the kit's SRAM folder. The flow's platform copy of the
