@@ -483,7 +483,8 @@ $(ECO_FINAL): export ECO_SPARES_USED = $(ECO_SPARES)
 $(ECO_FINAL): $(ECO_BUILD)/metal_eco.inputs
 	$(call layout,flow/metal_eco.tcl,$(BUILD)/final/final.odb,$@,$(ECO_BUILD)/reports/metal_eco)
 
-.PHONY: eco-final eco-gds eco-handoff
+.PHONY: eco-synth eco-final eco-gds eco-handoff
+eco-synth: $(ECO_BUILD)/synth/synth.v
 eco-final: $(ECO_FINAL)
 eco-gds: $(ECO_FINAL)
 	$(ECO_MAKE) gds
@@ -504,7 +505,7 @@ eco-check-%: FORCE
 
 .PHONY: signoff-eco
 signoff-eco:
-	$(MAKE) eco-handoff
+	$(MAKE) eco-synth eco-handoff
 	rm -f $(ECO_FAILED)
 	{ $(ECO_MAKE) power $(ECO_CHECK_VARS) > $(ECO_BUILD)/power.log 2>&1 || echo power >> $(ECO_FAILED); } & \
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \

@@ -125,8 +125,9 @@ R11).
 | `tools/` | Everything that names the synthesis, layout, equivalence and simulation tools; see `tools/README.rst` |
 | `scripts/` | The project's own checks: floorplan and scan targets, clock tree, scan chain trace, power ratios, timing models against the routed chip, pad table |
 | `tests/cases/` | Testbenches of the netlist simulations (scan shift, four-state reset, BIST, power activity) |
-| `signoff/` | Sign-off configuration, locked limits and pending items |
-| `views/` | Hand-off views that integration reads: LEF abstract, Liberty of each corner, SDC of each mode (see `doc/integration.rst`) |
+| `eco/` | Metal revision 1: patches of the RTL and benches, and the change on spare cells that `flow/metal_eco.tcl` makes |
+| `signoff/` | Sign-off configurations of release 1.0 (`arosa.toml`) and metal revision 1 (`arosa_eco1.toml`), locked limits and pending items |
+| `views/` | Hand-off views that integration reads: LEF abstract, Liberty of each corner, SDC of each mode (see `doc/integration.rst`); those of metal revision 1 in `views/arosa_eco1/` |
 | `runs/` | Table of runs and a record of each run that decided something |
 
 ## Building and testing
@@ -140,7 +141,9 @@ The test command is `bash .ci/run`. It runs the testbench through the
 sign-off command (lock, design, bench, coverage and mutants), the testbench again at three
 lanes, the flow through global placement with its checks, equivalence of
 the placed netlist with the RTL, the early sign-off run on the placed
-layout, and the floorplan and scan check. It prints `N passed, N failed`.
+layout, and the floorplan and scan check. Beside these it applies the
+patches of metal revision 1 and runs that configuration's lock, design,
+bench, coverage and mutants. It prints `N passed, N failed`.
 
 Single stages are Makefile targets: `make synth`, `make synth-units`,
 `make floorplan`, `make scan`, `make pdn`, `make place`, `make checks`,
@@ -148,8 +151,12 @@ Single stages are Makefile targets: `make synth`, `make synth-units`,
 `make equiv`, `make early`, `make check-floorplan`, `make clock-check`,
 `make scan-sim`, `make xcheck`, `make bist-sim`, `make power`,
 `make signoff-function`, `make bench-lanes3`, `make handoff`,
-`make views`, `make handoff-check` and `make pads`. `make signoff`
-builds everything from synthesis to the hand-off views, runs the whole
-sign-off and then the project's own checks, and fails if any of them
-fails. A stage is redone when the content of its inputs changes.
+`make views`, `make handoff-check` and `make pads`. Metal revision 1
+has `make eco-sources`, `make eco-final`, `make eco-gds`, `make
+eco-handoff`, `make eco-function` and `make eco-check-TARGET`, which
+runs a project check of the release on the revision's database. `make
+signoff` builds everything from synthesis to the hand-off views, runs
+the whole sign-off and then the project's own checks for release 1.0,
+then does the same for metal revision 1 on the release's database, and
+fails if any of them fails. A stage is redone when the content of its inputs changes.
 `LANES=3` builds the three-lane variant in a folder of its own.
