@@ -468,7 +468,7 @@ eco-function: $(ECO_BUILD)/design.json
 
 # Synthesis of the revised RTL, which equivalence compares the changed
 # database with
-$(ECO_BUILD)/synth.inputs: $(ECO_BUILD)/design.json $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
+$(ECO_BUILD)/synth.inputs: $(ECO_BUILD)/design.json $(ECO_BUILD)/src.inputs $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
 	$(call inputs,$(TOP) $(THREADS) $(KIT_SLOW_LIBS) $(KIT_LEFS))
 $(ECO_BUILD)/synth/synth.v: $(ECO_BUILD)/synth.inputs
 	$(call synthesize,$(ECO_BUILD)/synth,$(ECO_RTL),$(FLOW_SDC),)
