@@ -19,3 +19,23 @@ arosa,setup_slack_ns,0.952074
 arosa,synth_cells,42727
 arosa,timed_endpoints,34725
 arosa,wire_length_um,2.76767e+06
+arosa_eco1,bench_bist_cycles,5142
+arosa_eco1,bench_idle_end_ns,779267
+arosa_eco1,bench_idle_start_ns,21457
+arosa_eco1,bench_partial_pass_cycles,19866
+arosa_eco1,bench_pass_cycles,33972
+arosa_eco1,bench_workload_end_ns,2.862e+06
+arosa_eco1,bench_workload_start_ns,498924
+arosa_eco1,cell_area_um2,793796
+arosa_eco1,core_area_um2,2.8428e+06
+arosa_eco1,die_area_um2,7.29e+06
+arosa_eco1,excepted_endpoints,1814
+arosa_eco1,exceptions,21
+arosa_eco1,hold_slack_ns,0.133735
+arosa_eco1,max_delays_ns,28.695
+arosa_eco1,period_ns,8.695
+arosa_eco1,power_mw,47.9372
+arosa_eco1,setup_slack_ns,0.952158
+arosa_eco1,synth_cells,42851
+arosa_eco1,timed_endpoints,34725
+arosa_eco1,wire_length_um,2.77583e+06
