@@ -212,7 +212,8 @@ The findings and their cover are listed below.
        a list.
      - ``make eco-check-check-floorplan`` and ``make eco-check-scan-sim``
        on the revision's database, each seen to fail with a used spare
-       left off the list (faults of ``signoff/arosa_eco1.toml``).
+       left off the list (faults of ``signoff/arosa_eco1.toml``, run
+       R15).
    * - E2
      - ``drops`` and ``drop_event`` change on one edge and the sticky
        flags take the event a cycle later. A plain clear of both after
@@ -223,8 +224,8 @@ The findings and their cover are listed below.
        section 5.1): a clear that meets a drop on either edge leaves
        DROPS = 1 with STATUS.DROP set.
      - The revision's ``+test=drops`` moves the clear across a drop in
-       ``host_clk`` steps and checks the rule at every step. Its
-       coverage shows the branch of a met drop reached.
+       ``host_clk`` steps and checks the rule at every step, and both
+       meeting outcomes must be seen (run R15).
    * - E3
      - The sequencer's root gate wakes on the register write through a
        registered enable, so its branch has no edge in the cycle of the
@@ -234,8 +235,9 @@ The findings and their cover are listed below.
      - The branch wakes one cycle earlier from the parser's last-byte
        state, as the register branch does. The clock tree stays as
        released.
-     - The revision's bench clears an idle chip. The frozen check shows
-       the clock tree unchanged.
+     - The revision's ``+test=drops`` clears an idle chip, on the RTL
+       and the changed netlist (gatesim of run R15). The frozen check
+       shows the clock tree unchanged.
    * - E4
      - Continuous integration that runs only the revision's lock,
        design and bench would pass a patched bench that never reaches
