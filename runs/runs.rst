@@ -30,4 +30,5 @@ R12  3e220f9  timed netlist    --        --        --         --        --   --
 R13  d38de4a  release run      +0.952    0         +0.134     0         0    1.644
 R14  8ca8385  release run      +0.952    0         +0.134     0         0    1.644
 R15  ee2b5bf  metal ECO        +0.952    0         +0.134     0         0    1.644
+R16  da1737e  release run 1.1  +0.952    0         +0.134     0         0    1.644
 ===  =======  ===============  ========  ========  =========  ========  ===  ===========
