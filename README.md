@@ -11,49 +11,52 @@ and exchanges LLRs with a channel decoder on the host over a byte link.
 The picture shows the routed chip of run R13: the four sample banks on
 the west side of the core, a tap bank at the north and south edges beside
 its lane, the LLR bank at the east edge, and the pad ring with one core
-supply pair on each edge.
+supply pair on each edge. Release 1.1 differs from it in 86 nets
+only.
 
 ## Status
 
-The chip is **not signed off**: the mutant score is open. Release 1.0
-was built from commit d38de4a (run R13, runs/r13_release.rst) with a
-clean clone and an empty HOME by `make signoff THREADS=8
-SIGNOFF_FLAGS=--release`. It printed `SIGNOFF FAIL arosa (not signed
-off): 30 passed; failed: mutants, record`. With `--release` nothing may
-stay open, so the pending mutant score (22 of 30, 73.3%, bar 85%)
-fails, and the record check failed on one figure (excepted endpoints
-1,814 against 1,810, the spare flops' clock pins), because a release
-run may not renew the record. A second run of the same commit with
-`--record` ended SIGNOFF OPEN with only mutants open and renewed
-`runs/signoff.csv`; the release run has not been repeated since. Every
-project check passed on the release database, and the views in
-`views/` equal its layout. Figures below come from R13 unless a row
-names another run. This README was last brought up to date at commit
-2e05fb3, whose changes after d38de4a are records and documents only.
+The chip is **not signed off**: the mutant score is open in both
+configurations, release 1.0 (`signoff/arosa.toml`) and its metal
+revision 1 (`signoff/arosa_eco1.toml`, release 1.1).
 
-| Target | Limit | Measured | Run |
+Release 1.0 was built from commit 8ca8385 (run R14,
+runs/r14_release.rst) with a clean clone and an empty HOME by `make
+signoff THREADS=8 SIGNOFF_FLAGS=--release`. It printed `SIGNOFF FAIL
+arosa (not signed off): 31 passed; failed: mutants; not applicable:
+frozen, levels`. With `--release` nothing may stay open, so the pending
+mutant score (22 of 30, 73.3%, bar 85%) is its one failure, and every
+project check passed. Release 1.1 is given in its own section below.
+The table gives release 1.0's figures from R14 and release 1.1's from
+R15, which R16 repeated exactly, unless a row names another run. This README was last brought up to
+date at commit 9f1eed6.
+
+| Target | Limit | Release 1.0 | Release 1.1 |
 |---|---|---|---|
-| Standard cells | planned about 41,000, ceiling 64,000 | 42,727 with buffers, plus 833 spare cells | R13 |
-| Pass over a 128-symbol block | < 40,000 cycles | 33,972 cycles | R13 bench |
-| Setup, every mode and corner | >= 0 | +0.952 ns | R13 |
-| Hold, every mode and corner | >= 0 | +0.134 ns | R13 |
-| core_clk insertion delay | <= 3.5 ns | 2.33 ns | R13, `make clock-check` |
-| core_clk skew | <= 0.6 ns | 0.30 ns | R13, `make clock-check` |
-| Idle standard-cell power | <= 15% of full load | 3.4% (1.16 of 34.3 mW) | R13, `make power` |
-| Partial-load core power | <= 60% of full load | 51.9% | R13, `make power` |
-| Full-load power, slow corner | -- | 47.3 mW (`make power`), 47.9 mW (sign-off) | R13 |
-| Static IR drop | <= 2% at 1.25 times full load | 0.34% (3.7 mV) worst rail at the sign-off workload | R13 |
-| Coverage | 90% lines and branches | 96.9% lines, 95.4% branches | R13 |
-| Global route overflow | none | 0 | R13 |
-| Utilization | 52% at the floorplan | 52.0%; 57.2% placed | R13 |
-| Scan, BIST on the routed netlist | pass | pass without delays and with the SDF of the slow and fast corner | R13, R12 |
-| Mutants caught | 85% (all), 70% (control) | 22 of 30 (open); control 17 of 20 | R13 |
-| DRC, LVS | clean | clean | R13 |
+| Standard cells | planned about 41,000, ceiling 64,000 | 42,727 with buffers, plus 833 spare cells | the same cells, 38 spares in use |
+| Pass over a 128-symbol block | < 40,000 cycles | 33,972 cycles | 33,972 cycles |
+| Setup, every mode and corner | >= 0 | +0.952 ns | +0.952 ns |
+| Hold, every mode and corner | >= 0 | +0.134 ns | +0.134 ns |
+| core_clk insertion delay (`make clock-check`) | <= 3.5 ns | 2.33 ns | 2.33 ns |
+| core_clk skew (`make clock-check`) | <= 0.6 ns | 0.30 ns | 0.30 ns |
+| Idle standard-cell power (`make power`) | <= 15% of full load | 3.4% (1.159 of 34.257 mW) | 3.4% (1.159 of 34.260 mW) |
+| Partial-load core power (`make power`) | <= 60% of full load | 51.9% | 51.9% |
+| Full-load power, slow corner | -- | 47.3 mW (`make power`), 47.9 mW (sign-off) | 47.3 mW (`make power`), 47.9 mW (sign-off) |
+| Static IR drop | <= 2% at 1.25 times full load | 0.34% (3.7 mV) worst rail | 0.34% (3.7 mV) worst rail |
+| Coverage | 90% lines and branches | 96.9% lines, 95.4% branches | 96.9% lines, 95.6% branches |
+| Global route overflow | none | 0 | 0 |
+| Utilization | 52% at the floorplan | 52.0%; 57.2% placed | unchanged |
+| Scan, BIST on the routed netlist | pass | pass without delays and with the SDF of the slow and fast corner | the same, on the revision's netlist and SDF |
+| Mutants caught | 85% (all), 70% (control) | 22 of 30 (open); control 17 of 20 | 22 of 30 (open); control 17 of 20 |
+| DRC, LVS | clean | clean | clean |
+| Cells added, removed, resized, moved | 0 (metal change) | -- | 0, 0, 0, 0; 86 nets rerouted |
 
 ## Release 1.0
 
-The one open item is the mutant score. Each survivor, by module and
-signal, and how it was judged not to reach the pins:
+Release 1.0 is commit 8ca8385 with the layout of commit d38de4a, and
+its release run is R14 (R13 built the same layout before the record was
+renewed). The one open item is the mutant score. Each survivor, by
+module and signal, and how it was judged not to reach the pins:
 
 | Mutant | Change | Reason | Judged by |
 |---|---|---|---|
@@ -81,6 +84,59 @@ runs (R12). The layout holds 49 spare cell groups
 The testbench's twelve runs take 48 s against the command's advice of
 40 s.
 
+## Release 1.1
+
+Release 1.1 is metal revision 1 of release 1.0, made in metal alone on
+its spare cells. The host judges the link by DROPS over an interval, but
+in release 1.0 only `rst_n` cleared the counter, which also throws away
+the taps and the queue, and a saturated counter told nothing more. In
+release 1.1 CMD bit 3 clears DROPS together with the sticky flags, with
+DROPS reading 1 where the clear meets a drop, and ID reads 0xAE12 so
+that software can tell the revisions apart (doc/interface.rst section
+5.1). Nothing else changes.
+
+The release's RTL, testbench and scripts are as they were, and make
+still rebuilds release 1.0's database. The revised RTL and benches are
+patches in `eco/` that make applies to copies in `build/arosa_eco1/src`.
+The change is a stage on the release's routed database
+(`flow/metal_eco.tcl` with `eco/arosa_eco1.tcl`): 38 spare cells of six
+groups are reconnected, the 86 touched nets routed again, the wires
+extracted, and the GDS merged and filled again. No cell is added, moved,
+resized or removed, and the clock tree and the power grid on TopMetal1
+and TopMetal2 are as released (doc/spec.rst section 8.2, run R15).
+Equivalence with the synthesis of the revised RTL passed, and the
+sequencer's branch now wakes on the parser's last-byte state, so that a
+clear reaches an idle chip.
+
+Runs: R15 (runs/r15_metal_revision_1.rst) is the change and the
+revision's recording run, which wrote its rows of `runs/signoff.csv`.
+R16 (runs/r16_release_1_1.rst) is the release run of commit
+da1737e, a clean clone with an empty HOME built by `make signoff
+THREADS=8 SIGNOFF_FLAGS=--release`, which builds and signs off release
+1.0 and then the revision on its database. It printed:
+
+    SIGNOFF FAIL arosa (not signed off): 31 passed; failed: mutants; not applicable: frozen, levels
+    SIGNOFF FAIL arosa_eco1 (not signed off): 32 passed; failed: mutants; not applicable: levels
+
+In both the pending mutant score is the only failure, since nothing may
+stay open with `--release`; both record checks passed, and every
+project check passed on both databases.
+
+The open item of release 1.1 is its mutant score, 22 of 30 with the
+draw and the survivors of release 1.0, since the patch leaves the drawn
+expressions as they are (`signoff/pending`, arosa_eco1:mutants:all). The
+testbench's twelve runs take 84 s against the 40 s advised, because the
+new walk of the clear across a drop waits for two passes a step.
+
+Hand-off of release 1.1 (`make eco-handoff`, into
+`build/arosa_eco1/handoff/`): the GDS with seal ring and fill made
+again, the routed netlist, SPEF and Liberty at each corner, SDF of the
+slow and fast corner, SDC of each mode and the LEF, which equals release
+1.0's; the text views in `views/arosa_eco1/`; the list of the used
+spares (`build/arosa_eco1/final/spares_used.txt`); the power of the three
+workloads and the project's checks on the revision's database (`make
+eco-check-TARGET`).
+
 ## Closed and open
 
 Closed since run R05: metal coverage in every 800 um window (R06), the
@@ -92,13 +148,21 @@ own checks, the hand-off views (`make handoff`, committed text views in
 3e572a6, found by the testbench's `resets` run) and a scan lockup latch
 behind a synchronizer's first stage (R10, fixed in the scan stitch).
 
+Closed with release 1.1: the release run of release 1.0 against the
+renewed record (R14), metal revision 1 with its patch, stage,
+configuration and views (R15), and the floorplan check on a routed
+database, whose chain trace now passes the inverter pairs that timing
+repair puts on the scan outputs.
+
 Still open:
 
-- Mutants: 22 of 30 caught in R13 against 85%, after four attempts
-  (R05, R09, R11 and R13); see the release section above.
-- The testbench's twelve runs take 48 s together in the sign-off, over
-  the 40 s that the command advises; the gate-level and mutant checks
-  are slower for it but pass.
+- Mutants: 22 of 30 caught in R14 against 85%, after four attempts
+  (R05, R09, R11 and R13); see the release 1.0 section above. Metal
+  revision 1 has the same draw and survivors.
+- The testbench's twelve runs take 48 s together in release 1.0's
+  sign-off and 84 s in metal revision 1's, over the 40 s that the
+  command advises; the gate-level and mutant checks are slower for it
+  but pass.
 - The three-lane build is taken through the testbench and synthesis
   only, not through layout.
 
