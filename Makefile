@@ -521,13 +521,15 @@ signoff-eco:
 # A run that signoff/pending lists as a bench miss must fail here as
 # well, and is reported as a miss.
 BENCH3      := build/bench-lanes3
-BENCH_RUNS  := $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+# Each run is named as sign-off names it, its plusargs joined by commas
+# (test=bist,stuck_walk=3), and the macros take the models of sign-off.
+BENCH_RUNS  := $(shell python3 -c "import json; print(' '.join(','.join(a.lstrip('+') for a in p.split()) for p in json.load(open('design.json'))['bench']['plusargs']))")
 BENCH_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                 $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
                 $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-                $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v)
+                $(foreach macro,$(MACROS),tb/sram_models/$(macro).sv)
 
 .PHONY: bench-lanes3
 bench-lanes3:
@@ -540,8 +542,8 @@ bench-lanes3:
 	    $(BENCH_MODELS) $(TB_FILES) > $(BENCH3)/build.log 2>&1 \
 	    || { tail -30 $(BENCH3)/build.log; exit 1; }
 	for run in $(BENCH_RUNS); do \
-	    $(BENCH3)/obj/Varosa_tb +test=$$run +period_ns=8.695 > $(BENCH3)/$$run.log 2>&1; \
-	    listed=0; grep -q '^$(DESIGN):bench:run/test='"$$run"' ' signoff/pending && listed=1; \
+	    $(BENCH3)/obj/Varosa_tb +$${run//,/ +} +period_ns=8.695 > $(BENCH3)/$$run.log 2>&1; \
+	    listed=0; grep -q '^$(DESIGN):bench:run/'"$$run"' ' signoff/pending && listed=1; \
 	    if grep -qx 'BENCH PASS' $(BENCH3)/$$run.log && ! grep -qE 'BENCH FAIL|%Error' $(BENCH3)/$$run.log; then \
 	        if [ $$listed = 1 ]; then echo "FAIL $$run passes, but signoff/pending lists it as a miss"; fail=1; \
 	        else echo "pass $$run"; fi; \

@@ -69,7 +69,7 @@
       "+test=reset_sweep",
       "+test=capture_reset",
       "+test=datapath_reset",
-      "+test=bist",
+      "+test=bist +stuck_walk=3",
       "+test=packets",
       "+test=drops",
       "+test=smp_stall",

@@ -63,10 +63,11 @@ The findings and their cover are listed below.
        capture is held in reset. BIST_CLK is the macro's own clock.
        Afterwards the datapath is reset and the ring is empty
        (interface specification, section 7).
-     - ``tb/arosa_tb.sv +test=bist`` (BIST from idle, and a start in
-       mid-block that is refused), and ``make bist-sim`` on the final
-       netlist, with good macros and with a stuck cell in sample bank 2
-       and in the tap bank of lane 1.
+     - ``tb/arosa_tb.sv +test=bist +stuck_walk=3`` (BIST from idle, a
+       start in mid-block that is refused, and a stuck cell in each
+       macro in turn, named at the pins, run R19), and ``make bist-sim``
+       on the final netlist, with good macros and with a stuck cell in
+       sample bank 2 and in the tap bank of lane 1.
    * - R4
      - Resetting only the ``smp_clk`` side of the capture FIFO lets
        stale frames into the ring and misaligns every later block.

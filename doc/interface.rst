@@ -452,6 +452,22 @@ ring is empty with the write slot at 0 and history invalid, and capture
 starts again at the next frame. The BIST destroys the contents of every
 macro. ``bist_done`` stays high until the next start or ``rst_n``.
 
+A BIST that finds a fault ends in the same way, with the datapath reset
+and the ring empty, and the chip processes blocks as before. Its result
+is held until the next start or ``rst_n`` clears it. The table below
+gives the result after the BIST has ended.
+
+====================  ======================  ===========================
+Result                No macro failed         Macros failed
+====================  ======================  ===========================
+``bist_done``         1                       1
+``bist_fail``         0                       1
+``bist_bank``         0                       lowest failing index
+STATUS[3:2]           BISTFAIL 0, BISTDONE 1  BISTFAIL 1, BISTDONE 1
+BIST register         0x0000                  [7:0] one bit per failing
+                                              macro, [10:8] lowest index
+====================  ======================  ===========================
+
 8 Ordering on shared resources
 ==============================
 

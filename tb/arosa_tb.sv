@@ -1745,10 +1745,23 @@ module arosa_tb;
       end
     end
 
-  task automatic run_bist();
+  int bist_sessions = 0;
+
+  function automatic string macro_name(input int index);
+    if (index < 4)
+      return $sformatf("sample bank %0d", index);
+    if (index < 4 + arosa_pkg::LANES)
+      return $sformatf("tap bank of lane %0d", index - 4);
+    return "LLR bank";
+  endfunction
+
+  // A BIST from idle. With failing at 0 or above, macro failing holds a
+  // stuck cell and must be the one reported.
+  task automatic run_bist(input int failing = -1);
     longint latency;
-    int     status;
+    int     status, result;
     close_epoch();
+    bist_sessions++;
     command_byte = host.bytes_sent + host.send_queue.size() + 4;
     bist_start_status(status);
     if ((status & (ST_BISTRUN | ST_BISTDONE)) != ST_BISTRUN)
@@ -1769,11 +1782,75 @@ module arosa_tb;
       fail($sformatf("bist_done rose %0d core cycles after the command, expected %0d or %0d",
                      latency, BIST_LATENCY, BIST_LATENCY + 1));
     @(negedge core_clk);
-    if (bist_fail !== 1'b0 || bist_bank !== 3'd0)
-      fail($sformatf("bist_fail %b bist_bank %0d on a good chip", bist_fail, bist_bank));
+    if (failing < 0) begin
+      if (bist_fail !== 1'b0 || bist_bank !== 3'd0)
+        fail($sformatf("bist_fail %b bist_bank %0d on a good chip", bist_fail, bist_bank));
+      model.datapath_reset();
+      check_reg(REG_STATUS, ST_BISTDONE);
+      check_reg(REG_BIST, 0);
+      return;
+    end
+
+    if (bist_fail !== 1'b1 || bist_bank !== 3'(failing))
+      fail($sformatf("bist_fail %b bist_bank %0d with a stuck cell in the %s, expected 1 and %0d",
+                     bist_fail, bist_bank, macro_name(failing), failing));
     model.datapath_reset();
-    check_reg(REG_STATUS, ST_BISTDONE);
-    check_reg(REG_BIST, 0);
+    read_reg(REG_STATUS, status);
+    if (status != (ST_BISTDONE | ST_BISTFAIL))
+      fail($sformatf("STATUS %04h with a stuck cell in the %s, expected %04h",
+                     status, macro_name(failing), ST_BISTDONE | ST_BISTFAIL));
+    read_reg(REG_BIST, result);
+    if (result != ((failing << 8) | (1 << failing)))
+      fail($sformatf("BIST %04h with a stuck cell in the %s, expected %04h",
+                     result, macro_name(failing), (failing << 8) | (1 << failing)));
+  endtask
+
+  // The memory models hold a stuck cell in one macro per BIST session
+  // from session +stuck_walk on, in this order: the sample banks, the LLR
+  // bank, then the tap banks by lane.
+  function automatic int walk_index(input int place);
+    if (place < 4)
+      return place;
+    if (place == 4)
+      return 4 + arosa_pkg::LANES;
+    return place - 1;
+  endfunction
+
+  task automatic bist_walk();
+    int first, tag;
+    if (!$value$plusargs("stuck_walk=%d", first))
+      fail("no +stuck_walk for the stuck cell walk of the memory models");
+    if (first != bist_sessions + 1)
+      fail($sformatf("+stuck_walk=%0d, but the walk starts at BIST session %0d", first, bist_sessions + 1));
+
+    for (int place = 0; place < 5 + arosa_pkg::LANES; place++) begin
+      run_bist(walk_index(place));
+
+      // rst_n clears a failing result
+      if (place == 0) begin
+        chip_reset(330.0);
+        wait_ready();
+        if (bist_done !== 1'b0 || bist_fail !== 1'b0 || bist_bank !== 3'd0)
+          fail($sformatf("BIST pins %b %b %0d after rst_n behind a failing BIST", bist_done, bist_fail, bist_bank));
+        check_reg(REG_BIST, 0);
+        check_reg(REG_STATUS, 0);
+      end
+    end
+
+    // first block after a failing BIST, without history
+    configure_signal();
+    write_reg(REG_CTRL, ctrl_value(3, 1));
+    #(1000.0);
+    declare_epoch(frames.size(), EPOCH_BIST);
+    tag = tag_next & 255;
+    void'(push_frames(128));
+    wait_blocks(blocks_done + 1);
+    wait_quiet(2000.0);
+    check_block_reg(tag, 1, 0);
+    check_reg(REG_STATUS, ST_BISTDONE | ST_BISTFAIL);
+
+    // a passing BIST clears the result
+    run_bist();
   endtask
 
   task automatic test_bist();
@@ -1828,6 +1905,8 @@ module arosa_tb;
       fail("bist_done high after rst_n");
     check_reg(REG_BIST, 0);
     check_reg(REG_STATUS, 0);
+
+    bist_walk();
   endtask
 
   // --------------------------------------------------------------------
