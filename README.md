@@ -18,7 +18,8 @@ only.
 
 The chip is **not signed off**: the mutant score is open in both
 configurations, release 1.0 (`signoff/arosa.toml`) and its metal
-revision 1 (`signoff/arosa_eco1.toml`, release 1.1).
+revision 1 (`signoff/arosa_eco1.toml`, release 1.1). Both include the
+chip's setup from `signoff/arosa_setup.toml`.
 
 Release 1.0 was built from commit 8ca8385 (run R14,
 runs/r14_release.rst) with a clean clone and an empty HOME by `make
@@ -27,9 +28,19 @@ arosa (not signed off): 31 passed; failed: mutants; not applicable:
 frozen, levels`. With `--release` nothing may stay open, so the pending
 mutant score (22 of 30, 73.3%, bar 85%) is its one failure, and every
 project check passed. Release 1.1 is given in its own section below.
+
+After the release runs, the testbench's bist run gained a stuck cell in
+each macro in turn, which catches the tap bank left out of the march
+(run R19): the mutant score is now 23 of 30 in both configurations,
+still under the bar of 26. The command's proofs of the survivors were
+examined in run R17, and the kit's extra DRC rules, which release runs
+leave out, were run on both GDS with no marker in run R18. No recording
+or release run has been made since this change, so the verdicts above
+are still those of R14 and R16.
+
 The table gives release 1.0's figures from R14 and release 1.1's from
-R15, which R16 repeated exactly, unless a row names another run. This README was last brought up to
-date at commit 9f1eed6.
+R15, which R16 repeated exactly, unless a row names another run. This
+README was last brought up to date at commit babd846.
 
 | Target | Limit | Release 1.0 | Release 1.1 |
 |---|---|---|---|
@@ -43,35 +54,41 @@ date at commit 9f1eed6.
 | Partial-load core power (`make power`) | <= 60% of full load | 51.9% | 51.9% |
 | Full-load power, slow corner | -- | 47.3 mW (`make power`), 47.9 mW (sign-off) | 47.3 mW (`make power`), 47.9 mW (sign-off) |
 | Static IR drop | <= 2% at 1.25 times full load | 0.34% (3.7 mV) worst rail | 0.34% (3.7 mV) worst rail |
-| Coverage | 90% lines and branches | 96.9% lines, 95.4% branches | 96.9% lines, 95.6% branches |
+| Coverage | 90% lines and branches | 97.4% lines, 96.0% branches (R19) | 97.4% lines, 96.2% branches (R19) |
 | Global route overflow | none | 0 | 0 |
 | Utilization | 52% at the floorplan | 52.0%; 57.2% placed | unchanged |
 | Scan, BIST on the routed netlist | pass | pass without delays and with the SDF of the slow and fast corner | the same, on the revision's netlist and SDF |
-| Mutants caught | 85% (all), 70% (control) | 22 of 30 (open); control 17 of 20 | 22 of 30 (open); control 17 of 20 |
-| DRC, LVS | clean | clean | clean |
+| Mutants caught | 85% (all), 70% (control) | 23 of 30 (open, R19); control 17 of 20 | 23 of 30 (open, R19); control 17 of 20 |
+| DRC, LVS | clean | clean; the kit's extra rules clean (R18) | clean; the kit's extra rules clean (R18) |
 | Cells added, removed, resized, moved | 0 (metal change) | -- | 0, 0, 0, 0; 86 nets rerouted |
 
 ## Release 1.0
 
 Release 1.0 is commit 8ca8385 with the layout of commit d38de4a, and
 its release run is R14 (R13 built the same layout before the record was
-renewed). The one open item is the mutant score. Each survivor, by
-module and signal, and how it was judged not to reach the pins:
+renewed). The one open item is the mutant score, 23 of 30 since run
+R19. Each survivor by module and signal is listed below, with the
+outcome of the command's proof run by hand without its 20 s limit (run
+R17) and how it was judged.
 
-| Mutant | Change | Reason | Judged by |
+| Mutant | Change | Proof by hand (R17) | Judged by reading the RTL |
 |---|---|---|---|
-| 0 | arosa_sequencer token_pipe never reset | flushed by the clock edges of every reset, with every root gate open | reading the RTL |
-| 25 | arosa_sequencer sweep_d never reset | loaded from a reset register at the first edge of the reset | reading the RTL |
-| 21 | arosa_sync u_rx_fifo.u_wr_gray_sync.meta never reset | loaded from the reset write pointer in the reset | reading the RTL |
-| 31 | arosa_sequencer sweep_cycle never reset | set at every sweep start before it is read | reading the RTL |
-| 10 | arosa_clocking in_reset, rst_core_n stuck at 0 | root gates stay closed during reset, power only | reading the RTL |
-| 11 | arosa_packet_builder open_words[2] stuck at 0 in active | a wake term whose branch other terms keep clocked | reading the RTL |
-| 26 | arosa_ring queued[1] stuck at 0 in wake | a wake term whose branch other terms keep clocked | reading the RTL |
-| 15 | arosa_sram_tap bist_addr[8] stuck at 1 in bist_in_range | the tap bank of lane 1 is left out of the march | run: made by hand, `make bist-fault-sim` fails (R13) |
+| 0 | arosa_sequencer token_pipe never reset | undecided | flushed by the clock edges of every reset, with every root gate open |
+| 25 | arosa_sequencer sweep_d never reset | undecided | loaded from a reset register at the first edge of the reset |
+| 21 | arosa_sync u_rx_fifo.u_wr_gray_sync.meta never reset | undecided | loaded from the reset write pointer in the reset |
+| 11 | arosa_packet_builder open_words[2] stuck at 0 in active | undecided | a wake term whose branch other terms keep clocked |
+| 10 | arosa_clocking in_reset, rst_core_n stuck at 0 | counterexample in frame 1, not traced | every root gate stays open, which costs power; not shown at the pins |
+| 26 | arosa_ring queued[1] stuck at 0 in wake | equal | a wake term whose branch other terms keep clocked |
+| 31 | arosa_sequencer sweep_cycle never reset | equal | set at every sweep start before it is read |
 
-Control survivors 92 (inputs_moved), 106 (parser active) and 109
-(step_load never reset) were not traced to the pins; the control bar is
-met. Nothing here was proved by the command, whose proofs did not end.
+Mutants 26 and 31 are equal to the design, but the command stops each
+proof after 20 s of CPU time, and its `patience` setting does not raise
+that limit (R17), so they stay survivors. This is listed in
+`signoff/pending` as a fault of the command. Mutant 15, the tap bank of
+lane 1 left out of the march, is caught by the testbench since R19.
+Control survivors 92 (inputs_moved, a counterexample in frame 1), 106
+(parser active) and 109 (step_load never reset) were not traced to the
+pins; the control bar is met.
 
 Hand-off (`make handoff`, into `build/arosa/handoff/`): the GDS with
 seal ring and fill, the scan-inserted routed netlist, SPEF and Liberty
@@ -122,11 +139,12 @@ In both the pending mutant score is the only failure, since nothing may
 stay open with `--release`; both record checks passed, and every
 project check passed on both databases.
 
-The open item of release 1.1 is its mutant score, 22 of 30 with the
-draw and the survivors of release 1.0, since the patch leaves the drawn
-expressions as they are (`signoff/pending`, arosa_eco1:mutants:all). The
-testbench's twelve runs take 84 s against the 40 s advised, because the
-new walk of the clear across a drop waits for two passes a step.
+The open item of release 1.1 is its mutant score, 23 of 30 since run
+R19, with the draw and the survivors of release 1.0, since the patch
+leaves the drawn expressions as they are (`signoff/pending`,
+arosa_eco1:mutants:all). The testbench's twelve runs took 49 to 57 s in
+R19 against the 40 s advised, because the walk of the clear across a
+drop waits for two passes a step.
 
 Hand-off of release 1.1 (`make eco-handoff`, into
 `build/arosa_eco1/handoff/`): the GDS with seal ring and fill made
@@ -154,15 +172,24 @@ configuration and views (R15), and the floorplan check on a routed
 database, whose chain trace now passes the inverter pairs that timing
 repair puts on the scan outputs.
 
+Closed after release 1.1: the kit's extra DRC rules on both GDS (R18),
+the testbench's faulty-macro BIST walk, which catches mutant 15 (R19),
+and one file of the chip's setup shared by both configurations.
+
 Still open:
 
-- Mutants: 22 of 30 caught in R14 against 85%, after four attempts
-  (R05, R09, R11 and R13); see the release 1.0 section above. Metal
-  revision 1 has the same draw and survivors.
-- The testbench's twelve runs take 48 s together in release 1.0's
-  sign-off and 84 s in metal revision 1's, over the 40 s that the
-  command advises; the gate-level and mutant checks are slower for it
-  but pass.
+- Mutants: 23 of 30 caught in R19 against 85%, after five attempts
+  (R05, R09, R11, R13 and R19); see the release 1.0 section above.
+  Metal revision 1 has the same draw and survivors. Two survivors are
+  equal to the design but outlast the command's fixed 20 s proof limit
+  (R17).
+- No recording run and no release run have been made since R16, so
+  the verdicts of R14 and R16 stand, with the earlier score of 22 of
+  30, and the record in `runs/signoff.csv` is R14's and R15's.
+- The testbench's twelve runs take 43 to 48 s together in release 1.0's
+  sign-off and 49 to 57 s in metal revision 1's (R19, on a loaded
+  machine), over the 40 s that the command advises; the gate-level and
+  mutant checks are slower for it but pass.
 - The three-lane build is taken through the testbench and synthesis
   only, not through layout.
 
@@ -183,14 +210,14 @@ R11).
 |---|---|
 | `doc/` | Design plan (`spec.rst`), interface specification (`interface.rst`), integration notes, review table |
 | `rtl/` | SystemVerilog RTL, one module per file; `arosa_chip` holds the pads and `arosa_core` |
-| `tb/` | Reference model (`arosa_model_pkg.sv`) and the self-checking testbench |
+| `tb/` | Reference model (`arosa_model_pkg.sv`), the self-checking testbench and the macros' top models with a stuck cell for the BIST walk (`sram_models/`) |
 | `constraints/` | SDC for the modes func, shift and bist, arranged by clock and interface |
 | `flow/` | Layout stages in Tcl: floorplan, scan, power grid, placement, checks, clock tree, routing, ECO, finish, picture |
 | `tools/` | Everything that names the synthesis, layout, equivalence and simulation tools; see `tools/README.rst` |
 | `scripts/` | The project's own checks: floorplan and scan targets, clock tree, scan chain trace, power ratios, timing models against the routed chip, pad table |
 | `tests/cases/` | Testbenches of the netlist simulations (scan shift, four-state reset, BIST, power activity) |
 | `eco/` | Metal revision 1: patches of the RTL and benches, and the change on spare cells that `flow/metal_eco.tcl` makes |
-| `signoff/` | Sign-off configurations of release 1.0 (`arosa.toml`) and metal revision 1 (`arosa_eco1.toml`), locked limits and pending items |
+| `signoff/` | Sign-off configurations of release 1.0 (`arosa.toml`) and metal revision 1 (`arosa_eco1.toml`), the chip's setup that both include (`arosa_setup.toml`), locked limits and pending items |
 | `views/` | Hand-off views that integration reads: LEF abstract, Liberty of each corner, SDC of each mode (see `doc/integration.rst`); those of metal revision 1 in `views/arosa_eco1/` |
 | `runs/` | Table of runs and a record of each run that decided something |
 
