@@ -40,7 +40,7 @@ are still those of R14 and R16.
 
 The table gives release 1.0's figures from R14 and release 1.1's from
 R15, which R16 repeated exactly, unless a row names another run. This
-README was last brought up to date at commit babd846.
+README was last brought up to date after run R19 (commit ba43459).
 
 | Target | Limit | Release 1.0 | Release 1.1 |
 |---|---|---|---|
