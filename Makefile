@@ -566,7 +566,9 @@ POWER_NETLIST   ?= $(BUILD)/final/final.v
 POWER_SPEF      ?= $(BUILD)/reports/eco/eco.spef
 POWER_WINDOW_NS ?=
 POWER_CELL_LIBS := $(filter-out $(foreach macro,$(MACROS),%/$(macro)_slow_1p08V_125C.lib),$(KIT_SLOW_LIBS))
-POWER_BENCH     := $(TB_FILES) tests/cases/arosa_power_tb.sv
+# The testbench reads LANES from the RTL package, which the flat netlist
+# does not hold.
+POWER_BENCH     := $(RTL_PACKAGE) $(TB_FILES) tests/cases/arosa_power_tb.sv
 POWER_MODELS    := tests/cases/sg13g2_slgcp_1.v \
                    $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                    $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
