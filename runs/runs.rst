@@ -34,4 +34,5 @@ R16  da1737e  release run 1.1  +0.952    0         +0.134     0         0    1.6
 R17  fe3459c  mutant proofs    --        --        --         --        --   --
 R18  fe3459c  extra DRC rules  --        --        --         --        0    --
 R19  ba43459  function checks  --        --        --         --        --   --
+R20  31a8f4e  recording runs   +0.952    0         +0.134     0         0    1.644
 ===  =======  ===============  ========  ========  =========  ========  ===  ===========
