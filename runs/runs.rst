@@ -35,4 +35,5 @@ R17  fe3459c  mutant proofs    --        --        --         --        --   --
 R18  fe3459c  extra DRC rules  --        --        --         --        0    --
 R19  ba43459  function checks  --        --        --         --        --   --
 R20  31a8f4e  recording runs   +0.952    0         +0.134     0         0    1.644
+R21  f0e97b4  release run      +0.952    0         +0.134     0         0    1.644
 ===  =======  ===============  ========  ========  =========  ========  ===  ===========
