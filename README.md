@@ -21,26 +21,31 @@ configurations, release 1.0 (`signoff/arosa.toml`) and its metal
 revision 1 (`signoff/arosa_eco1.toml`, release 1.1). Both include the
 chip's setup from `signoff/arosa_setup.toml`.
 
-Release 1.0 was built from commit 8ca8385 (run R14,
-runs/r14_release.rst) with a clean clone and an empty HOME by `make
-signoff THREADS=8 SIGNOFF_FLAGS=--release`. It printed `SIGNOFF FAIL
-arosa (not signed off): 31 passed; failed: mutants; not applicable:
-frozen, levels`. With `--release` nothing may stay open, so the pending
-mutant score (22 of 30, 73.3%, bar 85%) is its one failure, and every
-project check passed. Release 1.1 is given in its own section below.
+The last release run is R21 (runs/r21_release.rst): a clean clone of
+commit f0e97b4 with an empty HOME, built and signed off by `make signoff
+THREADS=8 SIGNOFF_FLAGS=--release`, which builds release 1.0 from
+synthesis and then metal revision 1 on its database. It printed:
 
-After the release runs, the testbench's bist run gained a stuck cell in
-each macro in turn, which catches the tap bank left out of the march
-(run R19): the mutant score is now 23 of 30 in both configurations,
-still under the bar of 26. The command's proofs of the survivors were
-examined in run R17, and the kit's extra DRC rules, which release runs
-leave out, were run on both GDS with no marker in run R18. No recording
-or release run has been made since this change, so the verdicts above
-are still those of R14 and R16.
+    SIGNOFF FAIL arosa (not signed off): 31 passed; failed: mutants; not applicable: frozen, levels
+    SIGNOFF FAIL arosa_eco1 (not signed off): 32 passed; failed: mutants; not applicable: levels
 
-The table gives release 1.0's figures from R14 and release 1.1's from
-R15, which R16 repeated exactly, unless a row names another run. This
-README was last brought up to date after run R19 (commit ba43459).
+With `--release` nothing may stay open, so the pending mutant score (23
+of 30, 76.7%, bar 85%) is the one failure of each. Both record checks
+passed, and every project check passed on both databases. The
+recording runs before it (R20) wrote every figure of
+`runs/signoff.csv` back unchanged.
+
+Since the release runs R14 and R16, the testbench's bist run gained a
+stuck cell in each macro in turn, which catches the tap bank left out
+of the march (run R19) and raised the score from 22 to 23 of 30. The
+command's proofs of the survivors were examined in run R17, and the
+kit's extra DRC rules, which release runs leave out, were run on both
+GDS with no marker in run R18.
+
+The table gives release 1.0's and release 1.1's figures from R21, which
+repeated those of R14 and R15 exactly, unless a row names another run.
+This README was last brought up to date after run R21 (commit
+f0e97b4).
 
 | Target | Limit | Release 1.0 | Release 1.1 |
 |---|---|---|---|
@@ -54,20 +59,20 @@ README was last brought up to date after run R19 (commit ba43459).
 | Partial-load core power (`make power`) | <= 60% of full load | 51.9% | 51.9% |
 | Full-load power, slow corner | -- | 47.3 mW (`make power`), 47.9 mW (sign-off) | 47.3 mW (`make power`), 47.9 mW (sign-off) |
 | Static IR drop | <= 2% at 1.25 times full load | 0.34% (3.7 mV) worst rail | 0.34% (3.7 mV) worst rail |
-| Coverage | 90% lines and branches | 97.4% lines, 96.0% branches (R19) | 97.4% lines, 96.2% branches (R19) |
+| Coverage | 90% lines and branches | 97.4% lines, 96.0% branches | 97.4% lines, 96.2% branches |
 | Global route overflow | none | 0 | 0 |
 | Utilization | 52% at the floorplan | 52.0%; 57.2% placed | unchanged |
 | Scan, BIST on the routed netlist | pass | pass without delays and with the SDF of the slow and fast corner | the same, on the revision's netlist and SDF |
-| Mutants caught | 85% (all), 70% (control) | 23 of 30 (open, R19); control 17 of 20 | 23 of 30 (open, R19); control 17 of 20 |
+| Mutants caught | 85% (all), 70% (control) | 23 of 30 (open, R21); control 17 of 20 | 23 of 30 (open, R21); control 17 of 20 |
 | DRC, LVS | clean | clean; the kit's extra rules clean (R18) | clean; the kit's extra rules clean (R18) |
 | Cells added, removed, resized, moved | 0 (metal change) | -- | 0, 0, 0, 0; 86 nets rerouted |
 
 ## Release 1.0
 
-Release 1.0 is commit 8ca8385 with the layout of commit d38de4a, and
-its release run is R14 (R13 built the same layout before the record was
-renewed). The one open item is the mutant score, 23 of 30 since run
-R19. Each survivor by module and signal is listed below, with the
+Release 1.0 is commit 8ca8385 with the layout of commit d38de4a. Its
+release runs are R14 and, with the later testbench, R21 (R13 built the
+same layout before the record was renewed). The one open item is the
+mutant score, 23 of 30 since run R19. Each survivor by module and signal is listed below, with the
 outcome of the command's proof run by hand without its 20 s limit (run
 R17) and how it was judged.
 
@@ -98,8 +103,8 @@ the power of the three workloads by part (`make power`) and the IR drop
 `bist-sim`, `xcheck` and the timed `scan-sim-sdf-*` and `bist-sim-sdf-*`
 runs (R12). The layout holds 49 spare cell groups
 (doc/spec.rst section 8.1, places in doc/integration.rst section 8).
-The testbench's twelve runs take 48 s against the command's advice of
-40 s.
+The testbench's twelve runs take 43 to 61 s (R19, R21, depending on the
+machine's load) against the command's advice of 40 s.
 
 ## Release 1.1
 
@@ -137,14 +142,15 @@ THREADS=8 SIGNOFF_FLAGS=--release`, which builds and signs off release
 
 In both the pending mutant score is the only failure, since nothing may
 stay open with `--release`; both record checks passed, and every
-project check passed on both databases.
+project check passed on both databases. R21 repeated this release run
+at commit f0e97b4 with the same outcome and 23 of 30 mutants caught.
 
 The open item of release 1.1 is its mutant score, 23 of 30 since run
 R19, with the draw and the survivors of release 1.0, since the patch
 leaves the drawn expressions as they are (`signoff/pending`,
-arosa_eco1:mutants:all). The testbench's twelve runs took 49 to 57 s in
-R19 against the 40 s advised, because the walk of the clear across a
-drop waits for two passes a step.
+arosa_eco1:mutants:all). The testbench's twelve runs took 49 to 68 s in
+R19 to R21 against the 40 s advised, because the walk of the clear
+across a drop waits for two passes a step.
 
 Hand-off of release 1.1 (`make eco-handoff`, into
 `build/arosa_eco1/handoff/`): the GDS with seal ring and fill made
@@ -174,7 +180,10 @@ repair puts on the scan outputs.
 
 Closed after release 1.1: the kit's extra DRC rules on both GDS (R18),
 the testbench's faulty-macro BIST walk, which catches mutant 15 (R19),
-and one file of the chip's setup shared by both configurations.
+one file of the chip's setup shared by both configurations, which moved
+no recorded figure (R20), the power bench's compile, which the walk had
+broken until commit f0e97b4 (R20), and the recording runs and release
+run of both configurations at that commit (R20, R21).
 
 Still open:
 
@@ -183,13 +192,13 @@ Still open:
   Metal revision 1 has the same draw and survivors. Two survivors are
   equal to the design but outlast the command's fixed 20 s proof limit
   (R17).
-- No recording run and no release run have been made since R16, so
-  the verdicts of R14 and R16 stand, with the earlier score of 22 of
-  30, and the record in `runs/signoff.csv` is R14's and R15's.
-- The testbench's twelve runs take 43 to 48 s together in release 1.0's
-  sign-off and 49 to 57 s in metal revision 1's (R19, on a loaded
-  machine), over the 40 s that the command advises; the gate-level and
-  mutant checks are slower for it but pass.
+- The testbench's twelve runs take 43 to 61 s together in release 1.0's
+  sign-off and 49 to 68 s in metal revision 1's (R19 to R21, on a
+  loaded machine), over the 40 s that the command advises; the
+  gate-level and mutant checks are slower for it but pass. The drops
+  run alone needs 256 blocks to take the 8-bit block tag once round,
+  42.7 ms at the specified sample clock, so the runs were not made
+  shorter without dropping that check (R20).
 - The three-lane build is taken through the testbench and synthesis
   only, not through layout.
 
