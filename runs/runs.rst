@@ -36,4 +36,5 @@ R18  fe3459c  extra DRC rules  --        --        --         --        0    --
 R19  ba43459  function checks  --        --        --         --        --   --
 R20  31a8f4e  recording runs   +0.952    0         +0.134     0         0    1.644
 R21  f0e97b4  release run      +0.952    0         +0.134     0         0    1.644
+R22  1d27c03  mutant proofs    --        --        --         --        --   --
 ===  =======  ===============  ========  ========  =========  ========  ===  ===========

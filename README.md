@@ -44,8 +44,9 @@ GDS with no marker in run R18.
 
 The table gives release 1.0's and release 1.1's figures from R21, which
 repeated those of R14 and R15 exactly, unless a row names another run.
-This README was last brought up to date after run R21 (commit
-f0e97b4).
+This README was last brought up to date after run R22 (commit
+1d27c03), which ran the mutants check again under signoff 1.6d and moved
+no figure.
 
 | Target | Limit | Release 1.0 | Release 1.1 |
 |---|---|---|---|
@@ -88,7 +89,8 @@ R17) and how it was judged.
 
 Mutants 26 and 31 are equal to the design, but the command stops each
 proof after 20 s of CPU time, and its `patience` setting does not raise
-that limit (R17), so they stay survivors. This is listed in
+that limit (R17, and again under signoff 1.6d in R22), so they stay
+survivors. This is listed in
 `signoff/pending` as a fault of the command. Mutant 15, the tap bank of
 lane 1 left out of the march, is caught by the testbench since R19.
 Control survivors 92 (inputs_moved, a counterexample in frame 1), 106
@@ -191,7 +193,7 @@ Still open:
   (R05, R09, R11, R13 and R19); see the release 1.0 section above.
   Metal revision 1 has the same draw and survivors. Two survivors are
   equal to the design but outlast the command's fixed 20 s proof limit
-  (R17).
+  (R17), which signoff 1.6d keeps at patience 1 and 10 (R22).
 - The testbench's twelve runs take 43 to 61 s together in release 1.0's
   sign-off and 49 to 68 s in metal revision 1's (R19 to R21, on a
   loaded machine), over the 40 s that the command advises; the
