@@ -49,8 +49,8 @@ record checks passed against ``runs/signoff.csv``.
 
 Both lock checks passed.
 
-The make target ended with ``release 1.0: exit 2, metal revision 1: exit 2``, and each half listed ``signoff
-run`` as its only failed step. The testbench's twelve runs took 61 s
+The make target ended with ``release 1.0: exit 2, metal revision 1:
+exit 2``, and each half listed ``signoff run`` as its only failed step. The testbench's twelve runs took 61 s
 (release 1.0) and 59 s (metal revision 1) with the power runs beside
 them.
 
@@ -74,16 +74,17 @@ Survivors                    8 and 3      7 and 3
 
 Mutant 15 (lane 1's tap bank left out of the march) is now caught by
 the bist run. The seven survivors of the main draw are listed below
-with the outcome of their proofs run by hand without the command's
-limit (R17).
+with the outcome of their proofs run by hand under a 1,800 s limit in
+place of the command's 20 s (R17). The undecided ones were stopped by
+the prover's own limit per step, at the CPU times given.
 
 =========  ======================================================  ==================================
 Mutant     Module and signal                                       Proof by hand (R17)
 =========  ======================================================  ==================================
-0          arosa_sequencer token_pipe never reset                  undecided after 1,800 s
-25         arosa_sequencer sweep_d never reset                     undecided after 1,800 s
-21         arosa_sync u_rx_fifo.u_wr_gray_sync.meta never reset    undecided after 1,800 s
-11         arosa_packet_builder open_words[2] stuck at 0 (active)  undecided after 1,800 s
+0          arosa_sequencer token_pipe never reset                  undecided, stopped after 1,618 s
+25         arosa_sequencer sweep_d never reset                     undecided, stopped after 919 s
+21         arosa_sync u_rx_fifo.u_wr_gray_sync.meta never reset    undecided, stopped after 1,688 s
+11         arosa_packet_builder open_words[2] stuck at 0 (active)  undecided, stopped after 96 s
 10         arosa_clocking in_reset, rst_core_n stuck at 0          counterexample in frame 1
 26         arosa_ring queued[1] stuck at 0 (wake)                  equal, in 204 s
 31         arosa_sequencer sweep_cycle never reset                 equal, in 299 s

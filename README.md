@@ -44,9 +44,10 @@ GDS with no marker in run R18.
 
 The table gives release 1.0's and release 1.1's figures from R21, which
 repeated those of R14 and R15 exactly, unless a row names another run.
-This README was last brought up to date after run R22 (commit
-1d27c03), which ran the mutants check again under signoff 1.6d and moved
-no figure.
+This README was last brought up to date at commit 8580e5d, which
+recorded run R22: the mutants check run again at commit 1d27c03 under
+signoff 1.6d, which moved no figure. Later commits change documents
+only.
 
 | Target | Limit | Release 1.0 | Release 1.1 |
 |---|---|---|---|
@@ -73,9 +74,9 @@ no figure.
 Release 1.0 is commit 8ca8385 with the layout of commit d38de4a. Its
 release runs are R14 and, with the later testbench, R21 (R13 built the
 same layout before the record was renewed). The one open item is the
-mutant score, 23 of 30 since run R19. Each survivor by module and signal is listed below, with the
-outcome of the command's proof run by hand without its 20 s limit (run
-R17) and how it was judged.
+mutant score, 23 of 30 since run R19. Each survivor by module and
+signal is listed below, with the outcome of the command's proof run by
+hand without its 20 s limit (run R17) and how it was judged.
 
 | Mutant | Change | Proof by hand (R17) | Judged by reading the RTL |
 |---|---|---|---|
@@ -90,8 +91,8 @@ R17) and how it was judged.
 Mutants 26 and 31 are equal to the design, but the command stops each
 proof after 20 s of CPU time, and its `patience` setting does not raise
 that limit (R17, and again under signoff 1.6d in R22), so they stay
-survivors. This is listed in
-`signoff/pending` as a fault of the command. Mutant 15, the tap bank of
+survivors. This is listed in `signoff/pending` as a fault of the
+command. Mutant 15, the tap bank of
 lane 1 left out of the march, is caught by the testbench since R19.
 Control survivors 92 (inputs_moved, a counterexample in frame 1), 106
 (parser active) and 109 (step_load never reset) were not traced to the
