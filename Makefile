@@ -41,15 +41,20 @@ export PLATFORM_DIR KIT_SLOW_LIBS KIT_FAST_LIBS KIT_LEFS
 
 # ================================================================ sources
 # LANES=3 builds from a copy of the package with that lane count, in a
-# folder of its own.
+# folder of its own. GRADE=130 builds the 130 MHz speed grade into
+# build/arosa_130, from copies of the constraints and the flow that only
+# that folder reads (see the speed grade section below).
 LANES ?=
-BUILD := build/$(DESIGN)$(if $(LANES),-lanes$(LANES))
+GRADE ?=
+BUILD := build/$(DESIGN)$(if $(GRADE),_$(GRADE))$(if $(LANES),-lanes$(LANES))
 
 RTL_PACKAGE := $(if $(LANES),$(BUILD)/arosa_pkg.sv,rtl/arosa_pkg.sv)
 RTL_FILES   ?= $(RTL_PACKAGE) $(filter-out rtl/arosa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC_FILES   := $(sort $(wildcard constraints/*.sdc))
-FLOW_SDC    := constraints/arosa_func.sdc
-FLOW_COMMON := flow/load.tcl flow/settings.tcl
+SDC_DIR     := $(if $(GRADE),$(BUILD)/constraints,constraints)
+SDC_FILES   := $(patsubst constraints/%,$(SDC_DIR)/%,$(sort $(wildcard constraints/*.sdc)))
+FLOW_SDC    := $(SDC_DIR)/arosa_func.sdc
+FLOW_DIR    := $(if $(GRADE),$(BUILD)/flow,flow)
+FLOW_COMMON := $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.tcl
 
 # Units whose cells are counted apart in the count by unit
 UNITS := arosa_capture arosa_lane arosa_adder_tree arosa_canceller \
@@ -98,34 +103,34 @@ synth-units: $(BUILD)/units/units.txt
 # of the one before it, and the kit's views count among its inputs
 KIT_VIEWS := $(KIT_LEFS) $(KIT_SLOW_LIBS) $(KIT_FAST_LIBS)
 
-$(BUILD)/floorplan.inputs: $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+$(BUILD)/floorplan.inputs: $(SYNTH_NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
 	$(call inputs,$(KIT_VIEWS))
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
-	$(call layout,flow/floorplan.tcl,$(SYNTH_NETLIST),$@,$(BUILD)/reports/floorplan)
+	$(call layout,$(FLOW_DIR)/floorplan.tcl,$(SYNTH_NETLIST),$@,$(BUILD)/reports/floorplan)
 
-$(BUILD)/scan.inputs: $(BUILD)/floorplan.odb flow/scan.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/scan.inputs: $(BUILD)/floorplan.odb $(FLOW_DIR)/scan.tcl $(FLOW_COMMON) FORCE
 	$(call inputs,$(KIT_VIEWS))
 $(BUILD)/scan.odb: $(BUILD)/scan.inputs
-	$(call layout,flow/scan.tcl,$(BUILD)/floorplan.odb,$@,$(BUILD)/reports/scan)
+	$(call layout,$(FLOW_DIR)/scan.tcl,$(BUILD)/floorplan.odb,$@,$(BUILD)/reports/scan)
 
-$(BUILD)/pdn.inputs: $(BUILD)/scan.odb flow/pdn.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/pdn.inputs: $(BUILD)/scan.odb $(FLOW_DIR)/pdn.tcl $(FLOW_COMMON) FORCE
 	$(call inputs,$(KIT_VIEWS))
 $(BUILD)/pdn.odb: $(BUILD)/pdn.inputs
-	$(call layout,flow/pdn.tcl,$(BUILD)/scan.odb,$@,$(BUILD)/reports/pdn)
+	$(call layout,$(FLOW_DIR)/pdn.tcl,$(BUILD)/scan.odb,$@,$(BUILD)/reports/pdn)
 
-$(BUILD)/place.inputs: $(BUILD)/pdn.odb flow/place.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+$(BUILD)/place.inputs: $(BUILD)/pdn.odb $(FLOW_DIR)/place.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
 	$(call inputs,$(KIT_VIEWS))
 $(BUILD)/place.odb: $(BUILD)/place.inputs
-	$(call layout,flow/place.tcl,$(BUILD)/pdn.odb,$@,$(BUILD)/reports/place)
+	$(call layout,$(FLOW_DIR)/place.tcl,$(BUILD)/pdn.odb,$@,$(BUILD)/reports/place)
 
 # Fails on an unconstrained endpoint, a constraint that matches nothing,
 # an illegal macro or an unconnected supply pin, in each mode
 MODES := func bist shift
 
-$(BUILD)/checks.inputs: $(BUILD)/place.odb flow/checks.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+$(BUILD)/checks.inputs: $(BUILD)/place.odb $(FLOW_DIR)/checks.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
 	$(call inputs,$(MODES) $(KIT_VIEWS))
 $(BUILD)/checks-%.txt: $(BUILD)/checks.inputs
-	$(call layout,flow/checks.tcl,$(BUILD)/place.odb,$@,$(BUILD)/reports/checks-$*,constraints/arosa_$*.sdc)
+	$(call layout,$(FLOW_DIR)/checks.tcl,$(BUILD)/place.odb,$@,$(BUILD)/reports/checks-$*,$(SDC_DIR)/arosa_$*.sdc)
 $(BUILD)/checks.txt: $(foreach mode,$(MODES),$(BUILD)/checks-$(mode).txt)
 	cat $^ > $@
 	cat $@
@@ -143,6 +148,18 @@ $(BUILD)/image-final.inputs: $(BUILD)/final/final.odb flow/image.tcl FORCE
 $(BUILD)/final.png: $(BUILD)/image-final.inputs
 	$(call picture,flow/image.tcl,$(BUILD)/final/final.def,$@)
 
+# Worst setup path of each datapath group on GROUP_DB, which is timed
+# with propagated clocks from the clock tree on and with GROUP_SPEF where
+# one is given
+GROUP_DB   ?= $(BUILD)/place.odb
+GROUP_SPEF ?=
+
+.PHONY: group-paths
+group-paths: $(FLOW_COMMON) $(FLOW_DIR)/group_paths.tcl $(SDC_FILES)
+	GROUP_CLOCKS_BUILT=$(if $(filter %/place.odb,$(GROUP_DB)),0,1) GROUP_SPEF=$(GROUP_SPEF) \
+	    $(call layout,$(FLOW_DIR)/group_paths.tcl,$(GROUP_DB),,$(BUILD)/reports/group_paths/$(basename $(notdir $(GROUP_DB))))
+	cat $(BUILD)/reports/group_paths/$(basename $(notdir $(GROUP_DB)))/group_paths.txt
+
 .PHONY: floorplan scan pdn place checks image
 floorplan: $(BUILD)/floorplan.odb
 scan:      $(BUILD)/scan.odb
@@ -154,29 +171,29 @@ image:     $(BUILD)/$(IMAGE).png
 # ================================================================ clock tree and routing
 # Clock trees and repair, routing, the ECO and the filled final database.
 # The options of the tree builder count among the inputs of the tree.
-$(BUILD)/cts.inputs: $(BUILD)/place.odb flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+$(BUILD)/cts.inputs: $(BUILD)/place.odb $(FLOW_DIR)/cts.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
 	$(call inputs,$(KIT_VIEWS) $(LAYOUT_TREE_OPTIONS))
 $(BUILD)/cts.odb: $(BUILD)/cts.inputs
-	$(call layout,flow/cts.tcl,$(BUILD)/place.odb,$@,$(BUILD)/reports/cts)
+	$(call layout,$(FLOW_DIR)/cts.tcl,$(BUILD)/place.odb,$@,$(BUILD)/reports/cts)
 
-$(BUILD)/route.inputs: $(BUILD)/cts.odb flow/route.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+$(BUILD)/route.inputs: $(BUILD)/cts.odb $(FLOW_DIR)/route.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
 	$(call inputs,$(KIT_VIEWS))
 $(BUILD)/route.odb: $(BUILD)/route.inputs
-	$(call layout,flow/route.tcl,$(BUILD)/cts.odb,$@,$(BUILD)/reports/route)
+	$(call layout,$(FLOW_DIR)/route.tcl,$(BUILD)/cts.odb,$@,$(BUILD)/reports/route)
 
 # The ECO repairs what misses in any mode on the extracted wires of the
 # routed chip. A chip that meets every target only gets its fill cells.
-$(BUILD)/eco.inputs: $(BUILD)/route.odb flow/eco.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+$(BUILD)/eco.inputs: $(BUILD)/route.odb $(FLOW_DIR)/eco.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
 	$(call inputs,$(KIT_VIEWS) $(MODES))
-$(BUILD)/eco.odb: export FLOW_MODES = $(foreach mode,$(MODES),$(mode) constraints/$(DESIGN)_$(mode).sdc)
+$(BUILD)/eco.odb: export FLOW_MODES = $(foreach mode,$(MODES),$(mode) $(SDC_DIR)/$(DESIGN)_$(mode).sdc)
 $(BUILD)/eco.odb: export FLOW_SPEF = $(BUILD)/reports/route/route.spef
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs
-	$(call layout,flow/eco.tcl,$(BUILD)/route.odb,$@,$(BUILD)/reports/eco)
+	$(call layout,$(FLOW_DIR)/eco.tcl,$(BUILD)/route.odb,$@,$(BUILD)/reports/eco)
 
-$(BUILD)/finish.inputs: $(BUILD)/eco.odb flow/finish.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+$(BUILD)/finish.inputs: $(BUILD)/eco.odb $(FLOW_DIR)/finish.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
 	$(call inputs,$(KIT_VIEWS))
 $(BUILD)/final/final.odb: $(BUILD)/finish.inputs
-	$(call layout,flow/finish.tcl,$(BUILD)/eco.odb,$@,$(BUILD)/reports/finish)
+	$(call layout,$(FLOW_DIR)/finish.tcl,$(BUILD)/eco.odb,$@,$(BUILD)/reports/finish)
 
 # Sign-off reads the final DEF through a database of the open tools, which
 # holds the pad and bond pad views that it leaves out of a DEF.
@@ -314,10 +331,10 @@ xcheck-rtl: $(RTL_FILES)
 	$(call simulate_verdict,xcheck_tb,$(SIM_MODELS) $(RTL_FILES) tests/cases/host_port.sv tests/cases/xcheck_tb.sv,$(DFT)/xcheck_rtl.log,XCHECK)
 
 bist-sim: $(GATE_BUILD) $(foreach macro,$(BIST_STUCK_MACROS),bist-sim-stuck-$(macro))
-	$(call simulate_verdict,bist_netlist_tb,$(GATE_MODELS) $(GATE_NETLIST) tests/cases/host_port.sv tests/cases/bist_netlist_tb.sv,$(DFT)/bist.log,BIST SIM)
+	$(call simulate_verdict,bist_netlist_tb,$(GATE_MODELS) $(GATE_NETLIST) tests/cases/host_port.sv tests/cases/bist_netlist_tb.sv,$(DFT)/bist.log,BIST SIM,$(BIST_TIMED_ARGS))
 
 $(foreach macro,$(BIST_STUCK_MACROS),bist-sim-stuck-$(macro)): bist-sim-stuck-%: $(GATE_BUILD)
-	$(call simulate_verdict,bist_netlist_tb,$(GATE_MODELS) $(GATE_NETLIST) tests/cases/host_port.sv tests/cases/bist_netlist_tb.sv,$(DFT)/bist_stuck_$*.log,BIST SIM,+stuck_macro=$*)
+	$(call simulate_verdict,bist_netlist_tb,$(GATE_MODELS) $(GATE_NETLIST) tests/cases/host_port.sv tests/cases/bist_netlist_tb.sv,$(DFT)/bist_stuck_$*.log,BIST SIM,+stuck_macro=$* $(BIST_TIMED_ARGS))
 
 # ---------------------------------------------------------------- timed runs
 # The scan flush and the memory BIST again, with the delays of the slow
@@ -413,8 +430,9 @@ PROJECT_CHECKS := clock-check check-floorplan scan-sim xcheck bist-sim $(SCAN_TI
 signoff:
 	$(MAKE) signoff-release; release=$$?; \
 	$(MAKE) signoff-eco; revision=$$?; \
-	echo "release 1.0: exit $$release, metal revision 1: exit $$revision"; \
-	[ $$release = 0 ] && [ $$revision = 0 ]
+	$(MAKE) signoff-grade; grade=$$?; \
+	echo "release 1.0: exit $$release, metal revision 1: exit $$revision, speed grade 130 MHz: exit $$grade"; \
+	[ $$release = 0 ] && [ $$revision = 0 ] && [ $$grade = 0 ]
 
 signoff-release:
 	$(if $(filter build/$(DESIGN),$(BUILD)),,$(error the sign-off configuration reads build/$(DESIGN), not $(BUILD)))
@@ -515,6 +533,83 @@ signoff-eco:
 	for check in $(ECO_CHECKS); do $(MAKE) $$check || echo $$check >> $(ECO_FAILED); done
 	if [ -s $(ECO_FAILED) ]; then echo "failed:"; cat $(ECO_FAILED); exit 1; fi
 
+# ================================================================ speed grade 130 MHz
+# GRADE=130 lays out release 1.0's RTL anew with core_clk at the grade's
+# period, into build/arosa_130. Its constraints are copies of
+# constraints/ with that period, and its flow is a copy of flow/ whose
+# settings source flow/settings_130.tcl after the chip's own. Release 1.0
+# and metal revision 1 keep their scripts, constraints and settings, so
+# none of their stages is redone for the grade.
+GRADE_SETTINGS := $(if $(GRADE),flow/settings_$(GRADE).tcl)
+GRADE_PERIOD   := $(if $(GRADE),$(shell sed -n 's/^set grade(core_period) *//p' $(GRADE_SETTINGS)))
+GRADE_CONFIG   := signoff/$(DESIGN)_130.toml
+GRADE_BUILD    := build/$(DESIGN)_130
+GRADE_MAKE      = $(MAKE) GRADE=130
+GRADE_FAILED   := $(GRADE_BUILD)/signoff.failed
+
+ifneq ($(GRADE),)
+$(if $(GRADE_PERIOD),,$(error $(GRADE_SETTINGS) gives no core_clk period))
+
+# The release's constraints, with the core_clk period as their only change
+$(SDC_DIR)/%.sdc: constraints/%.sdc $(GRADE_SETTINGS)
+	mkdir -p $(@D)
+	sed -E 's/^set core_period +[0-9.]+$$/set core_period $(GRADE_PERIOD)/' $< > $@
+	test $$(diff $< $@ | grep -c '^[<>]') -eq $(if $(filter clocks.sdc,$(notdir $@)),2,0)
+
+# The release's stage scripts, and its settings followed by the grade's
+$(FLOW_DIR)/settings.tcl: flow/settings.tcl $(GRADE_SETTINGS)
+	mkdir -p $(@D)
+	{ cat $<; printf '\n# Speed grade\nsource %s\n' $(GRADE_SETTINGS); } > $@
+$(FLOW_DIR)/%.tcl: flow/%.tcl
+	mkdir -p $(@D)
+	cp $< $@
+
+# The design description for sign-off, with the grade's core_clk period
+# and target and its constraints
+$(BUILD)/design.json: design.json $(GRADE_SETTINGS)
+	mkdir -p $(@D)
+	python3 -c "import json; d = json.load(open('$<')); \
+	    clock = next(c for c in d['clocks'] if c['port'] == 'core_clk'); \
+	    clock['period_ns'] = clock['target_ns'] = $(GRADE_PERIOD); \
+	    d['flow']['sdc'] = ['$(FLOW_SDC)']; \
+	    json.dump(d, open('$@', 'w'), indent=2)"
+
+# The start from X at the grade's period. The BIST and power runs take
+# it as a plusarg.
+XCHECK_TB        := $(BUILD)/cases/xcheck_tb.sv
+BIST_CORE_PERIOD := $(GRADE_PERIOD)
+POWER_PERIOD_ARG := +period_ns=$(GRADE_PERIOD)
+
+$(XCHECK_TB): tests/cases/xcheck_tb.sv $(GRADE_SETTINGS)
+	mkdir -p $(@D)
+	sed -E 's/(localparam real CORE_PERIOD += )[0-9.]+;/\1$(GRADE_PERIOD);/' $< > $@
+	test $$(diff $< $@ | grep -c '^[<>]') -eq 2
+xcheck: $(XCHECK_TB)
+
+.PHONY: grade-sources
+grade-sources: $(BUILD)/design.json $(SDC_FILES) $(XCHECK_TB)
+endif
+
+# The grade's lock, design and bench, as CI runs them, and its whole
+# sign-off with the project's checks, as for release 1.0
+GRADE_CHECKS ?= lock,design,bench
+
+.PHONY: grade-function signoff-grade
+grade-function:
+	$(GRADE_MAKE) grade-sources
+	signoff run $(GRADE_CONFIG) --only $(GRADE_CHECKS) -j $(THREADS) --out build/signoff-$(DESIGN)_130-function
+
+signoff-grade:
+	$(GRADE_MAKE) grade-sources gds handoff
+	rm -f $(GRADE_FAILED)
+	{ $(GRADE_MAKE) power > $(GRADE_BUILD)/power.log 2>&1 || echo power >> $(GRADE_FAILED); } & \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+	    signoff run $(GRADE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_130 || echo "signoff run" >> $(GRADE_FAILED); \
+	wait
+	tail -n 20 $(GRADE_BUILD)/power.log
+	for check in $(PROJECT_CHECKS); do $(GRADE_MAKE) $$check || echo $$check >> $(GRADE_FAILED); done
+	if [ -s $(GRADE_FAILED) ]; then echo "failed:"; cat $(GRADE_FAILED); exit 1; fi
+
 # ================================================================ testbench at three lanes
 # The bench in Verilator on a copy of the package with LANES = 3; every
 # run must pass there too, since the results do not depend on the lanes.
@@ -599,9 +694,9 @@ $(POWER)/sim/arosa_power_tb: $(POWER)/sim.inputs
 .SECONDARY: $(foreach run,$(POWER_RUNS),$(POWER)/$(run).saif)
 
 $(POWER)/run.inputs: $(POWER)/sim/arosa_power_tb FORCE
-	$(call inputs,$(POWER_WINDOW_NS))
+	$(call inputs,$(POWER_WINDOW_NS)$(POWER_PERIOD_ARG))
 $(POWER)/%.saif: $(POWER)/run.inputs
-	$(POWER)/sim/arosa_power_tb +verilator+rand+reset+2 +verilator+seed+1 +test=$* +saif=$@ \
+	$(POWER)/sim/arosa_power_tb +verilator+rand+reset+2 +verilator+seed+1 +test=$* +saif=$@ $(POWER_PERIOD_ARG) \
 	    $(if $(POWER_WINDOW_NS),+window_limit_ns=$(POWER_WINDOW_NS)) > $(POWER)/$*.log 2>&1 \
 	    || { tail -20 $(POWER)/$*.log; exit 1; }
 

@@ -55,21 +55,21 @@ $(HANDOFF)/$(TOP).v: $(HANDOFF_DB)
 	mkdir -p $(@D)
 	cp $(BUILD)/final/final.v $@
 
-$(HANDOFF_WORK)/lef.inputs: $(HANDOFF_DB) flow/handoff_lef.tcl flow/stamp.tcl $(FLOW_COMMON) FORCE
+$(HANDOFF_WORK)/lef.inputs: $(HANDOFF_DB) $(FLOW_DIR)/handoff_lef.tcl $(FLOW_DIR)/stamp.tcl $(FLOW_COMMON) FORCE
 	$(call inputs,$(KIT_LEFS))
 $(HANDOFF)/$(TOP).lef: $(HANDOFF_WORK)/lef.inputs
 	mkdir -p $(@D)
-	$(call layout,flow/handoff_lef.tcl,$(HANDOFF_DB),$@,$(HANDOFF_WORK)/lef)
+	$(call layout,$(FLOW_DIR)/handoff_lef.tcl,$(HANDOFF_DB),$@,$(HANDOFF_WORK)/lef)
 
 # ================================================================ constraints
 # Each mode's SDC as the timer reads it, in one file with clocks
 # propagated
-$(HANDOFF_WORK)/sdc-%.inputs: $(HANDOFF_DB) $(SDC_FILES) flow/handoff_sdc.tcl flow/stamp.tcl $(FLOW_COMMON) FORCE
+$(HANDOFF_WORK)/sdc-%.inputs: $(HANDOFF_DB) $(SDC_FILES) $(FLOW_DIR)/handoff_sdc.tcl $(FLOW_DIR)/stamp.tcl $(FLOW_COMMON) FORCE
 	$(call inputs,$* $(KIT_SLOW_LIBS))
 $(HANDOFF)/$(TOP)_%.sdc: export HANDOFF_MODE = $*
 $(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF_WORK)/sdc-%.inputs
 	mkdir -p $(@D)
-	$(call layout,flow/handoff_sdc.tcl,$(HANDOFF_DB),$@,$(HANDOFF_WORK)/sdc-$*,constraints/$(DESIGN)_$*.sdc)
+	$(call layout,$(FLOW_DIR)/handoff_sdc.tcl,$(HANDOFF_DB),$@,$(HANDOFF_WORK)/sdc-$*,$(SDC_DIR)/$(DESIGN)_$*.sdc)
 
 # The timing models are written without the board's drivers, which would
 # count into every arc, and without the derates and clock uncertainty,
@@ -85,10 +85,10 @@ $(HANDOFF_MODEL_SDC): $(HANDOFF)/$(TOP)_func.sdc
 # ================================================================ parasitics
 # One extraction at the nominal rules, scaled for each corner in the
 # capacitance unit of its SPEF header
-$(HANDOFF_WORK)/spef.inputs: $(HANDOFF_DB) flow/handoff_spef.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(FLOW_COMMON) FORCE
+$(HANDOFF_WORK)/spef.inputs: $(HANDOFF_DB) $(FLOW_DIR)/handoff_spef.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(FLOW_COMMON) FORCE
 	$(call inputs,$(KIT_LEFS))
 $(HANDOFF_WORK)/nominal.spef: $(HANDOFF_WORK)/spef.inputs
-	$(call layout,flow/handoff_spef.tcl,$(HANDOFF_DB),$@,$(HANDOFF_WORK)/spef)
+	$(call layout,$(FLOW_DIR)/handoff_spef.tcl,$(HANDOFF_DB),$@,$(HANDOFF_WORK)/spef)
 
 $(HANDOFF_WORK)/spef-%.inputs: $(HANDOFF_WORK)/nominal.spef FORCE
 	$(call inputs,$(HANDOFF_CAP_$*))
@@ -101,14 +101,14 @@ $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_WORK)/spef-%.inputs
 # ================================================================ timing models
 # Each corner in a session of its own
 $(HANDOFF_WORK)/lib-%.inputs: $(HANDOFF_DB) $(HANDOFF_MODEL_SDC) $(HANDOFF)/$(TOP)_%.spef \
-                              flow/handoff_lib.tcl flow/stamp.tcl $(FLOW_COMMON) FORCE
+                              $(FLOW_DIR)/handoff_lib.tcl $(FLOW_DIR)/stamp.tcl $(FLOW_COMMON) FORCE
 	$(call inputs,$* $(HANDOFF_LIBS_$*))
 $(HANDOFF)/$(TOP)_%.lib: export HANDOFF_CORNER = $*
 $(HANDOFF)/$(TOP)_%.lib: export HANDOFF_LIBS = $(HANDOFF_LIBS_$*)
 $(HANDOFF)/$(TOP)_%.lib: export HANDOFF_SPEF = $(HANDOFF)/$(TOP)_$*.spef
 $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF_WORK)/lib-%.inputs
 	$(if $(HANDOFF_LIBS_$*),,$(error no libraries are given for corner $*))
-	$(call layout,flow/handoff_lib.tcl,$(HANDOFF_DB),$@,$(HANDOFF_WORK)/lib-$*,$(HANDOFF_MODEL_SDC))
+	$(call layout,$(FLOW_DIR)/handoff_lib.tcl,$(HANDOFF_DB),$@,$(HANDOFF_WORK)/lib-$*,$(HANDOFF_MODEL_SDC))
 
 # ================================================================ delays
 # Each corner in a session of its own, with the functional constraints,
@@ -116,13 +116,13 @@ $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF_WORK)/lib-%.inputs
 HANDOFF_SDF_SDC := $(HANDOFF)/$(TOP)_func.sdc
 
 $(HANDOFF_WORK)/sdf-%.inputs: $(HANDOFF_DB) $(HANDOFF_SDF_SDC) $(HANDOFF)/$(TOP)_%.spef \
-                              flow/handoff_sdf.tcl $(FLOW_COMMON) FORCE
+                              $(FLOW_DIR)/handoff_sdf.tcl $(FLOW_COMMON) FORCE
 	$(call inputs,$* $(HANDOFF_LIBS_$*) $(LAYOUT_SDF_OPTIONS))
 $(HANDOFF)/$(TOP)_%.sdf: export HANDOFF_LIBS = $(HANDOFF_LIBS_$*)
 $(HANDOFF)/$(TOP)_%.sdf: export HANDOFF_SPEF = $(HANDOFF)/$(TOP)_$*.spef
 $(HANDOFF)/$(TOP)_%.sdf: $(HANDOFF_WORK)/sdf-%.inputs
 	$(if $(HANDOFF_LIBS_$*),,$(error no libraries are given for corner $*))
-	$(call layout,flow/handoff_sdf.tcl,$(HANDOFF_DB),$@,$(HANDOFF_WORK)/sdf-$*,$(HANDOFF_SDF_SDC))
+	$(call layout,$(FLOW_DIR)/handoff_sdf.tcl,$(HANDOFF_DB),$@,$(HANDOFF_WORK)/sdf-$*,$(HANDOFF_SDF_SDC))
 	grep '^SRAM read rows copied' $(HANDOFF_WORK)/sdf-$*/handoff_sdf.log
 
 .PHONY: handoff

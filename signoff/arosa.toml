@@ -6,6 +6,10 @@
 include = ["signoff/arosa.limits.toml", "signoff/arosa_setup.toml"]
 design  = "design.json"
 
+# The constraints of each mode, which the chip's setup names by this folder
+[vars]
+constraints = "constraints"
+
 # The database is the open tools' copy of the final DEF. Read from the DEF
 # alone, the layout lacks the views of the pads and bond pads.
 [files]

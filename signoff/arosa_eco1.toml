@@ -6,6 +6,10 @@
 include = ["signoff/arosa_eco1.limits.toml", "signoff/arosa_setup.toml"]
 design  = "build/arosa_eco1/design.json"
 
+# The constraints of each mode, which the chip's setup names by this folder
+[vars]
+constraints = "constraints"
+
 # The revised RTL and testbench are the patched copies in
 # build/arosa_eco1/src. Equivalence compares the changed database with the
 # synthesis of the revised RTL. The database is the open tools' copy of the

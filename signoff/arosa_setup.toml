@@ -51,15 +51,15 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
-sdc  = ["constraints/arosa_func.sdc"]
+sdc  = ["$constraints/arosa_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/arosa_shift.sdc"]
+sdc  = ["$constraints/arosa_shift.sdc"]
 
 [[mode]]
 name = "bist"
-sdc  = ["constraints/arosa_bist.sdc"]
+sdc  = ["$constraints/arosa_bist.sdc"]
 
 # ---------------------------------------------------------------- ports
 # The budgets of the host link and sample port stand in the limits. The
