@@ -155,9 +155,10 @@ GROUP_DB   ?= $(BUILD)/place.odb
 GROUP_SPEF ?=
 
 .PHONY: group-paths
+group-paths: export GROUP_CLOCKS_BUILT = $(if $(filter %/place.odb,$(GROUP_DB)),0,1)
+group-paths: export GROUP_SPEF := $(GROUP_SPEF)
 group-paths: $(FLOW_COMMON) $(FLOW_DIR)/group_paths.tcl $(SDC_FILES)
-	GROUP_CLOCKS_BUILT=$(if $(filter %/place.odb,$(GROUP_DB)),0,1) GROUP_SPEF=$(GROUP_SPEF) \
-	    $(call layout,$(FLOW_DIR)/group_paths.tcl,$(GROUP_DB),,$(BUILD)/reports/group_paths/$(basename $(notdir $(GROUP_DB))))
+	$(call layout,$(FLOW_DIR)/group_paths.tcl,$(GROUP_DB),,$(BUILD)/reports/group_paths/$(basename $(notdir $(GROUP_DB))))
 	cat $(BUILD)/reports/group_paths/$(basename $(notdir $(GROUP_DB)))/group_paths.txt
 
 .PHONY: floorplan scan pdn place checks image
@@ -176,10 +177,13 @@ $(BUILD)/cts.inputs: $(BUILD)/place.odb $(FLOW_DIR)/cts.tcl $(FLOW_COMMON) $(SDC
 $(BUILD)/cts.odb: $(BUILD)/cts.inputs
 	$(call layout,$(FLOW_DIR)/cts.tcl,$(BUILD)/place.odb,$@,$(BUILD)/reports/cts)
 
-$(BUILD)/route.inputs: $(BUILD)/cts.odb $(FLOW_DIR)/route.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+# The speed grade routes the database of its clock offsets stage
+ROUTE_IN := $(if $(GRADE),$(BUILD)/offsets.odb,$(BUILD)/cts.odb)
+
+$(BUILD)/route.inputs: $(ROUTE_IN) $(FLOW_DIR)/route.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
 	$(call inputs,$(KIT_VIEWS))
 $(BUILD)/route.odb: $(BUILD)/route.inputs
-	$(call layout,$(FLOW_DIR)/route.tcl,$(BUILD)/cts.odb,$@,$(BUILD)/reports/route)
+	$(call layout,$(FLOW_DIR)/route.tcl,$(ROUTE_IN),$@,$(BUILD)/reports/route)
 
 # The ECO repairs what misses in any mode on the extracted wires of the
 # routed chip. A chip that meets every target only gets its fill cells.
@@ -563,6 +567,16 @@ $(FLOW_DIR)/settings.tcl: flow/settings.tcl $(GRADE_SETTINGS)
 $(FLOW_DIR)/%.tcl: flow/%.tcl
 	mkdir -p $(@D)
 	cp $< $@
+
+# Sink groups of the clock tree clocked late on purpose, as the grade's
+# settings list them, with timing repaired again behind them
+$(BUILD)/offsets.inputs: $(BUILD)/cts.odb $(FLOW_DIR)/offsets.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+	$(call inputs,$(KIT_VIEWS))
+$(BUILD)/offsets.odb: $(BUILD)/offsets.inputs
+	$(call layout,$(FLOW_DIR)/offsets.tcl,$(BUILD)/cts.odb,$@,$(BUILD)/reports/offsets)
+
+.PHONY: offsets
+offsets: $(BUILD)/offsets.odb
 
 # The design description for sign-off, with the grade's core_clk period
 # and target and its constraints

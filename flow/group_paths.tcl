@@ -21,6 +21,7 @@ set groups {
     "sample bank read"      from {*u_sample_bank_*.u_macro}
     "tap bank read"         from {*u_tap_bank.u_macro}
     "LLR bank read"         from {*u_llr_bank.u_macro}
+    "sample bank forward"   from {*u_sample_bank_*.read_q*}
     "lane accumulate"       to   {*u_lane.psum_*}
     "canceller correction"  to   {*u_canceller.correction*}
     "adder tree output"     to   {*u_adder_tree.y_*}
