@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # offsets.tcl
-# Sink groups clocked late on purpose, then repair
+# Clock offsets and macro clock pins behind the tree
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
@@ -18,6 +18,52 @@ foreach {layer adjustment} $routing(adjustment) {
 
 estimate_parasitics -placement
 report_to slack_before.txt {report_worst_slack -max -digits 3}
+
+# ================================================================ macro clock pins
+# Each SRAM wrapper ties a port's BIST clock to its clock, and the kit's
+# models read through either pin. Where the tree builder gave the two pins
+# leaves of their own, the BIST clock joins the clock's leaf, and the
+# buffers that are then left without a load go.
+proc remove_unloaded {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+        }
+        if {$loads > 0 || $driver eq ""} return
+        set input ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+        }
+        puts "removed [$driver getName], which drove only [$net getName]"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net [expr {$input eq "" ? "NULL" : $input}]
+    }
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set joined 0
+foreach inst $macros {
+    foreach port {A B} {
+        set bist_clock [$inst findITerm ${port}_BIST_CLK]
+        if {$bist_clock eq "NULL"} continue
+        set clock_net [[$inst findITerm ${port}_CLK] getNet]
+        set old_net [$bist_clock getNet]
+        if {$old_net eq $clock_net} continue
+        $bist_clock disconnect
+        $bist_clock connect $clock_net
+        remove_unloaded $old_net
+        incr joined
+    }
+}
+set report [open [file join $stage(reports) joined_clock_pins.txt] w]
+puts $report "BIST clock pins joined to their port's clock leaf: $joined"
+close $report
 
 # ================================================================ offsets
 # Each group's clock pins move behind one buffer on every leaf net that
