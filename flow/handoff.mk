@@ -129,15 +129,17 @@ $(HANDOFF)/$(TOP)_%.sdf: $(HANDOFF_WORK)/sdf-%.inputs
 handoff: $(HANDOFF_VIEWS)
 	ls -l $(HANDOFF_VIEWS)
 
-# The text views that integration reads, copied into views/ for a commit
+# The text views that integration reads, copied into views/ for a commit,
+# or into views/arosa_130/ for the speed grade
 COMMITTED_VIEWS := $(HANDOFF)/$(TOP).lef \
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib) \
                    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
+VIEWS_DIR       := views$(if $(GRADE),/$(DESIGN)_$(GRADE))
 
 .PHONY: views
 views: $(COMMITTED_VIEWS)
-	mkdir -p views
-	cp $^ views/
+	mkdir -p $(VIEWS_DIR)
+	cp $^ $(VIEWS_DIR)/
 
 # ================================================================ model check
 # The port timing of each model against a timing run of the routed
