@@ -73,6 +73,9 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# The grade's delay copies name their corner through a second expansion
+.SECONDEXPANSION:
+
 # ================================================================ synthesis
 SYNTH_NETLIST := $(BUILD)/synth/synth.v
 
@@ -599,6 +602,23 @@ $(XCHECK_TB): tests/cases/xcheck_tb.sv $(GRADE_SETTINGS)
 	sed -E 's/(localparam real CORE_PERIOD += )[0-9.]+;/\1$(GRADE_PERIOD);/' $< > $@
 	test $$(diff $< $@ | grep -c '^[<>]') -eq 2
 xcheck: $(XCHECK_TB)
+
+# The grade's fast corner has a few cell arcs whose fastest delay is
+# -0.001 ns, the Liberty tables' extrapolation at light load, which the
+# simulator would clamp and the timed runs then fail as not applied in
+# full. They read a copy with those delays at 0, and any delay further
+# below zero stops the copy.
+SDF_slow := $(DFT_SDF)/slow.sdf
+SDF_fast := $(DFT_SDF)/fast.sdf
+
+$(DFT_SDF)/%.sdf: $(BUILD)/handoff/$(TOP)_$$(SDF_CORNER_$$*).sdf scripts/sdf_floor.py
+	mkdir -p $(@D)
+	python3 scripts/sdf_floor.py $< $@
+
+SDF_CORNER_slow := slow_1p08V_125C
+SDF_CORNER_fast := fast_1p32V_m40C
+$(filter %-sdf-slow bist-sim-sdf-slow-stuck-%,$(TIMED_RUNS)): $(SDF_slow)
+$(filter %-sdf-fast bist-sim-sdf-fast-stuck-%,$(TIMED_RUNS)): $(SDF_fast)
 
 .PHONY: grade-sources
 grade-sources: $(BUILD)/design.json $(SDC_FILES) $(XCHECK_TB)
