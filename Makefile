@@ -407,15 +407,15 @@ clean:
 
 # ================================================================ sign-off
 # Each sign-off run writes to a folder of its own, which it empties first.
-SIGNOFF_CONFIG := signoff/arosa.toml
+SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(GRADE),_$(GRADE)).toml
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: signoff-function early
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/signoff-function
 
-early: $(BUILD)/place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j $(THREADS) --out build/signoff-early
+early: $(BUILD)/place.odb $(if $(GRADE),$(BUILD)/design.json)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j $(THREADS) --out build/signoff-early$(if $(GRADE),-$(GRADE))
 
 # The whole sign-off: every stage from synthesis to GDS and the hand-off
 # views, then the sign-off command and the project's own checks. Every
