@@ -10,12 +10,14 @@ Plan review findings
 The plan was reviewed before design work by readers who had only the
 requirements, the plan and the locked limits. Each finding below is a
 failing case that was worked through the plan. A second reading of the
-plan, also before any run, added the cases S1 to S4. The root clock
+plan, also before any run, added the cases P1 to P4. The root clock
 gates added for the power ratios (commit ef9182d) changed the clock
 architecture and were reviewed the same way from the documents, which
 gave G1 to G4. The change of metal revision 1 (CMD bit 3 clears DROPS,
 ID 0xAE12) was reviewed from the documents before its patch was
-written, which gave E1 to E4. The table gives the
+written, which gave E1 to E4. The 130 MHz speed grade (release 1.2)
+was reviewed from the plan and its limits before its first run, which
+gave S1 to S4. The table gives the
 severity, the fix made (or the reason for none) and the test or run that
 covers it. Test runs are named by file and plusarg, for example
 ``tb/arosa_tb.sv +test=workload``.
@@ -132,7 +134,7 @@ The findings and their cover are listed below.
        from the pad over all ``core_clk`` sinks.
      - ``make clock-check`` on every routed database (run R11:
        insertion 2.35 ns, skew 0.28 ns), also run by ``make signoff``.
-   * - S1
+   * - P1
      - Capture cannot stall. With a slow host or slow passes it
        overwrites the history and then the block in process, and the
        frame rate had no limit.
@@ -142,7 +144,7 @@ The findings and their cover are listed below.
        its history or a queued block) is dropped whole, with
        STATUS.DROP, the DROPS counter and a gap in the tags.
      - ``tb/arosa_tb.sv +test=drops``.
-   * - S2
+   * - P2
      - Nothing initializes the taps or the first block's history, so
        the first LLRs depend on the power-up contents of the macros.
      - medium
@@ -152,7 +154,7 @@ The findings and their cover are listed below.
        BIST reads as zero.
      - ``tb/arosa_tb.sv +test=workload`` (first block after reset) and
        ``+test=datapath_reset``, both against the model.
-   * - S3
+   * - P3
      - The next pass's LLRs could overwrite words that the running pass
        has not read.
      - medium
@@ -160,7 +162,7 @@ The findings and their cover are listed below.
        p has read symbol n; the link stalls until then.
      - ``tb/arosa_tb.sv +test=packets`` (packets sent at the earliest
        moment, with the results against the model).
-   * - S4
+   * - P4
      - After a capture reset the start of the next block was ambiguous.
      - medium
      - The first complete frame after the reset is symbol 0 of the next
@@ -247,3 +249,53 @@ The findings and their cover are listed below.
      - CI runs the revision's lock, design, bench, coverage and mutants
        beside the chip's.
      - ``.ci/run``.
+   * - S1
+     - Lane accumulate, canceller correction, adder tree output and
+       mapper step scale had 0.59 to 0.75 ns of slack at release 1.0's
+       first placement, so at 7.692 ns they would start 0.25 to 0.41 ns
+       short. The accumulate is a loop on one register and the others
+       are neighbouring stages of the cross-stream loop, so clock
+       offsets cannot close them.
+     - medium
+     - The grade is synthesized toward 7.692 ns, and its first placement
+       decides whether it goes on, on each group's worst slack. Where
+       implementation cannot close a group, the register stage that
+       would is named with its cost in the loop, and not made.
+     - Run R23: every group met at the trial placement (+0.341 to
+       +0.603 ns), and runs R24 and R25 after routing.
+   * - S2
+     - An offset or a repair setting of the grade written into the
+       flow's scripts or settings would land in release 1.0's tree when
+       make rebuilds it, move its figures and put metal revision 1's
+       stage on a database that it was not written for.
+     - high
+     - ``make GRADE=130`` builds the grade in ``build/arosa_130`` from
+       copies of ``constraints/`` and ``flow/`` in which only the period
+       and ``flow/settings_130.tcl`` differ. Release 1.0's and 1.1's
+       scripts, constraints and settings are unchanged, and ``make
+       gds`` of release 1.0 reran no stage after the change.
+     - The record checks of releases 1.0 and 1.1 in the release run of
+       all three configurations.
+   * - S3
+     - Had the block rate been held by the sample frames, full-load
+       power would not rise with the clock while the idle clock trunk
+       does, and the idle ratio could pass 15%.
+     - medium
+     - The workloads are the testbench's runs with their windows as it
+       prints them at 7.692 ns, given in core cycles in the
+       specification (section 13), and both ratios are taken again at
+       130 MHz.
+     - ``make GRADE=130 power`` on the grade's routed database (run
+       R25).
+   * - S4
+     - The grade has release 1.0's RTL and testbench, so the open
+       mutant score fails it too, and its netlist simulations and power
+       runs would stay at 115 MHz unless the grade's period reaches
+       them.
+     - high
+     - The grade's mutant score stands in a pending row of its own
+       (``arosa_130:mutants:all``) and its README section says that it
+       is not signed off. Its design description, netlist runs and
+       power runs take 7.692 ns.
+     - The grade's recording and release runs, and its netlist runs at
+       7.692 ns (run R25).
