@@ -19,6 +19,26 @@ arosa,setup_slack_ns,0.952074
 arosa,synth_cells,42727
 arosa,timed_endpoints,34725
 arosa,wire_length_um,2.76767e+06
+arosa_130,bench_bist_cycles,5142
+arosa_130,bench_idle_end_ns,779267
+arosa_130,bench_idle_start_ns,21457
+arosa_130,bench_partial_pass_cycles,19868
+arosa_130,bench_pass_cycles,33978
+arosa_130,bench_workload_end_ns,2.58934e+06
+arosa_130,bench_workload_start_ns,498904
+arosa_130,cell_area_um2,792795
+arosa_130,core_area_um2,2.85566e+06
+arosa_130,die_area_um2,7.29e+06
+arosa_130,excepted_endpoints,1810
+arosa_130,exceptions,21
+arosa_130,hold_slack_ns,0.134821
+arosa_130,max_delays_ns,27.692
+arosa_130,period_ns,7.692
+arosa_130,power_mw,54.0406
+arosa_130,setup_slack_ns,0.118757
+arosa_130,synth_cells,43068
+arosa_130,timed_endpoints,34723
+arosa_130,wire_length_um,2.80059e+06
 arosa_eco1,bench_bist_cycles,5142
 arosa_eco1,bench_idle_end_ns,779267
 arosa_eco1,bench_idle_start_ns,21457
