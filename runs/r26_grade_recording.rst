@@ -9,7 +9,7 @@ R26 Recording run of the speed grade
 
 The grade's whole sign-off ran on the database of run R25 with ``signoff
 run signoff/arosa_130.toml -j 8 --record`` (2,650 s), at commit
-a8f9d34 with ``signoff/pending`` as it stood then. It added the grade's
+fd245ea with ``signoff/pending`` as it stood then. It added the grade's
 20 rows to ``runs/signoff.csv``. It was not a release run, so the kit's
 extra DRC rules ran too.
 

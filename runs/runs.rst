@@ -9,7 +9,8 @@ Runs table
 
 Each run of the flow that decided something is listed below, with the
 stage it reached and its figures at the slow corner (hold at the fast
-corner for sign-off runs). DRC counts the router's markers. Runs with a record
+corner for sign-off runs). Runs R23 to R26 are of the 130 MHz speed
+grade, timed at 7.692 ns. DRC counts the router's markers. Runs with a record
 have an ``.rst`` file of the same number in this folder.
 
 ===  =======  ===============  ========  ========  =========  ========  ===  ===========
@@ -37,4 +38,8 @@ R19  ba43459  function checks  --        --        --         --        --   --
 R20  31a8f4e  recording runs   +0.952    0         +0.134     0         0    1.644
 R21  f0e97b4  release run      +0.952    0         +0.134     0         0    1.644
 R22  1d27c03  mutant proofs    --        --        --         --        --   --
+R23  e41ce11  grade, place     +0.341    0         --         --        --   1.625
+R24  e41ce11  grade, route     +0.017    0         +0.074     0         0    --
+R25  2d8abce  grade, closure   +0.119    0         +0.135     0         0    1.641
+R26  fd245ea  grade, record    +0.119    0         +0.135     0         0    1.641
 ===  =======  ===============  ========  ========  =========  ========  ===  ===========
