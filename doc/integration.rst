@@ -125,6 +125,7 @@ each crosses to the others only through synchronizers.
 Pin         Frequency    Source
 ==========  ===========  =======================================
 core_clk    115 MHz      board oscillator, 25 MHz scan clock in test mode
+            (130 MHz)    (release 1.2, the 130 MHz speed grade)
 smp_clk     12.288 MHz   forwarded by the ADC board with its data
 host_clk    50 MHz       board, shared with the host
 ==========  ===========  =======================================
@@ -250,6 +251,19 @@ Workload       Cells     SRAMs     Pads      Total
 Full load      34.35     12.58     0.51      47.44
 Partial load   19.16     5.19      0.27      24.62
 Idle           1.15      0.02      0.03      1.20
+=============  ========  ========  ========  ========
+
+The 130 MHz speed grade draws more for the same work, since its
+windows are shorter. Its figures, from ``make GRADE=130 power`` and the
+sign-off of runs R25 and R26, are below in mW. Its static IR drop is
+0.43% on VDD and 0.36% on VSS at full load.
+
+=============  ========  ========  ========  ========
+Workload       Cells     SRAMs     Pads      Total
+=============  ========  ========  ========  ========
+Full load      38.56     14.22     0.57      53.35
+Partial load   35.86     10.01     0.50      46.37
+Idle           1.26      0.02      0.03      1.30
 =============  ========  ========  ========  ========
 
 6 Test modes
@@ -380,6 +394,39 @@ equal release 1.0's. A die of the revision reads ID 0xAE12, and software
 tells the revisions apart by ID bits [7:4] (interface specification,
 section 5.1).
 
+7.2 Speed grade 130 MHz
+-----------------------
+
+Release 1.2 is release 1.0's RTL laid out anew and signed off with
+``core_clk`` at 130 MHz (specification, section 13). Its views are its
+own. ``make GRADE=130 handoff`` builds them from the grade's database
+into ``build/arosa_130/handoff/``, and its text views are committed in
+``views/arosa_130/``. The table says which views belong to which part.
+
+==================  ===================  ============================================
+Part                core_clk             Views
+==================  ===================  ============================================
+Release 1.0         115 MHz, 8.695 ns    ``views/``, ``build/arosa/handoff/``
+Release 1.1         115 MHz, 8.695 ns    ``views/arosa_eco1/``, with release 1.0's
+                                         LEF, ``build/arosa_eco1/handoff/``
+Release 1.2         130 MHz, 7.692 ns    ``views/arosa_130/``,
+                                         ``build/arosa_130/handoff/``
+==================  ===================  ============================================
+
+The grade's SDC of func and bist gives ``core_clk`` a period of 7.692
+ns, and its Liberty, SPEF, SDF, netlist and GDS are those of its own
+layout, so no view of release 1.0 or 1.1 may be mixed with it. Its
+abstract equals release 1.0's, since pads, die and pins are the same.
+Every other clock, pin budget and pad is release 1.0's.
+
+The grade has release 1.0's RTL. It reads ID 0xAE02, as release 1.0
+does, and CMD bit 3 does not clear DROPS, which only metal revision 1
+(ID 0xAE12) does. Software cannot tell a release 1.2 die from a release
+1.0 die by ID, since both are the same logic. The speed grade is a
+property of the part, which the system must take from its marking or
+its order code and never from a register. Only a 130 MHz part may be
+clocked above 115 MHz.
+
 8 Spare cells
 =============
 
@@ -497,3 +544,7 @@ spare_08_03   6      a21o_1, a21oi_1, 2 nand2_2, 2 nor2_2
   out, so a reader warns about their pins.
 * The fast corner's SRAM views are characterized at -55 C, against
   -40 C for the cells and pads.
+* The speed grade's timed runs read a copy of each corner's SDF in
+  which the three arcs of the fast corner whose fastest delay is -0.001
+  ns, an extrapolation of the cells' Liberty tables at light load, are
+  written as 0. The hand-off SDF keeps them as the timer wrote them.

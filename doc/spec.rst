@@ -565,3 +565,85 @@ centred, sized from a starting utilization of 52% of 0.626 mm2 of
 standard cells and 0.850 mm2 of macros. A later RTL change needs a
 reason from a sign-off report, a review or a failing test, which its
 commit and run record give.
+
+13 Speed grades
+===============
+
+The chip is made in the grades below. Release 1.2 is release 1.0's RTL
+and testbench laid out anew with ``core_clk`` at 130 MHz. Every other
+clock, pin budget, uncertainty, derate and target of sections 5 to 11
+applies to both. The table gives each grade's measured figures at the
+slow corner, hold at the fast corner.
+
+========================  ===================  ===================  ===================
+Figure                    Release 1.0          Release 1.1          Release 1.2
+========================  ===================  ===================  ===================
+``core_clk``              115 MHz              115 MHz              130 MHz
+Period                    8.695 ns             8.695 ns             7.692 ns
+ID                        0xAE02               0xAE12               0xAE02
+Pass over a block         33,972 cycles,       33,972 cycles,       33,978 cycles,
+                          295 us               295 us               261 us
+Setup, every mode         +0.952 ns            +0.952 ns            +0.119 ns
+Hold, every mode          +0.134 ns            +0.134 ns            +0.135 ns
+Insertion delay, skew     2.33 ns, 0.30 ns     2.33 ns, 0.30 ns     2.24 ns, 0.39 ns
+Full-load power           47.3 mW              47.3 mW              53.3 mW
+Idle cells, of full load  3.4%                 3.4%                 3.3%
+Partial core, of full     51.9%                51.9%                51.8%
+Static IR drop, worst     0.34%                0.34%                0.43%
+Runs                      R14, R21             R15, R21             R25, R26
+========================  ===================  ===================  ===================
+
+13.1 Budgets at 7.692 ns
+------------------------
+
+The budgets of section 9 change only on the paths that ``core_clk``
+times from register to register. At the slow corner a sample bank read
+takes 6.775 ns to the read register's pin with the 5% derate, and the
+register, a scan flip-flop, needs 0.323 ns of setup. With 0.26 ns of
+uncertainty that leaves 0.334 ns of the period for the difference
+between the macro's clock arrival and the register's. The tree builder
+puts each macro's clock pin behind a chain of balancing buffers, which
+took all of it in the grade's first routed layout (0.017 ns left, run
+R24). The read registers of the four sample banks are therefore clocked
+one ``sg13g2_buf_1`` (about 0.1 ns) behind their leaves. Their next
+stage, toward the lanes, keeps 2.7 ns, and their hold is the macro's
+clock-to-output. The offset stands in the grade's own layout settings
+with its reason, and the skew over every ``core_clk`` sink stays within
+its target (0.39 ns of 0.6 ns).
+
+===========================  ===========================================  ==========
+Path at 7.692 ns             Budget                                       Routed
+===========================  ===========================================  ==========
+Sample bank read             0.334 ns for the clock arrival difference;   +0.124 ns
+                             read registers one buffer late
+Mapper step scale            logic, no offset                             +0.305 ns
+Adder tree output            logic, no offset                             +0.550 ns
+Canceller correction         logic, no offset                             +0.575 ns
+Lane accumulate              loop on one register, no offset              +0.593 ns
+Tap and LLR bank reads       5.1 to 5.4 ns access                         +1.255 ns
+Root clock gate enable       one flip-flop beside the gate, unchanged     --
+SRAM input hold              delay cells, unchanged                       --
+Host, sample port, scan      unchanged clocks and budgets                 --
+===========================  ===========================================  ==========
+
+The datapath groups close in implementation alone, since synthesis
+toward 7.692 ns builds their adders and multipliers for that period.
+The cross-stream loop keeps its 9 cycles and the pass its length in
+cycles.
+
+13.2 Power windows at 130 MHz
+-----------------------------
+
+The power of the grade is taken over the testbench's runs at 7.692 ns,
+with the windows that the testbench prints. Full load runs four passes
+back to back, so its window shortens with the clock and its power rises
+with it, as does the idle clock trunk.
+
+==============  ==============  ====================================
+Workload        Core cycles     Window at 7.692 ns
+==============  ==============  ====================================
+Full load       271,768         2.090 ms
+Partial load    158,913 busy,   1.222 ms busy, then idle to the
+                112,855 idle    full-load block rate
+Idle            98,519          0.758 ms
+==============  ==============  ====================================
