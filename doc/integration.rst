@@ -255,14 +255,15 @@ Idle           1.15      0.02      0.03      1.20
 
 The 130 MHz speed grade draws more for the same work, since its
 windows are shorter. Its figures, from ``make GRADE=130 power`` and the
-sign-off of runs R25 and R26, are below in mW. Its static IR drop is
+sign-off of runs R25 and R26, are below in mW, partial load at the
+full-load block rate as above. Its static IR drop is
 0.43% on VDD and 0.36% on VSS at full load.
 
 =============  ========  ========  ========  ========
 Workload       Cells     SRAMs     Pads      Total
 =============  ========  ========  ========  ========
 Full load      38.56     14.22     0.57      53.35
-Partial load   35.86     10.01     0.50      46.37
+Partial load   21.49     5.86      0.30      27.65
 Idle           1.26      0.02      0.03      1.30
 =============  ========  ========  ========  ========
 
