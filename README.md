@@ -16,58 +16,56 @@ only.
 
 ## Status
 
-The chip is **not signed off**: the mutant score is open in both
-configurations, release 1.0 (`signoff/arosa.toml`) and its metal
-revision 1 (`signoff/arosa_eco1.toml`, release 1.1). Both include the
-chip's setup from `signoff/arosa_setup.toml`.
+The chip is **not signed off**: the mutant score is open in all three
+configurations, release 1.0 (`signoff/arosa.toml`), its metal revision 1
+(`signoff/arosa_eco1.toml`, release 1.1) and the 130 MHz speed grade
+(`signoff/arosa_130.toml`, release 1.2). All three include the chip's
+setup from `signoff/arosa_setup.toml`.
 
-The last release run is R21 (runs/r21_release.rst): a clean clone of
-commit f0e97b4 with an empty HOME, built and signed off by `make signoff
-THREADS=8 SIGNOFF_FLAGS=--release`, which builds release 1.0 from
-synthesis and then metal revision 1 on its database. It printed:
+The last release run of releases 1.0 and 1.1 is R21 (runs/r21_release.rst):
+a clean clone of commit f0e97b4 with an empty HOME, built and signed off
+by `make signoff THREADS=8 SIGNOFF_FLAGS=--release`, which builds
+release 1.0 from synthesis and then metal revision 1 on its database.
+It printed:
 
     SIGNOFF FAIL arosa (not signed off): 31 passed; failed: mutants; not applicable: frozen, levels
     SIGNOFF FAIL arosa_eco1 (not signed off): 32 passed; failed: mutants; not applicable: levels
 
 With `--release` nothing may stay open, so the pending mutant score (23
 of 30, 76.7%, bar 85%) is the one failure of each. Both record checks
-passed, and every project check passed on both databases. The
-recording runs before it (R20) wrote every figure of
-`runs/signoff.csv` back unchanged.
+passed, and every project check passed on both databases.
 
-Since the release runs R14 and R16, the testbench's bist run gained a
-stuck cell in each macro in turn, which catches the tap bank left out
-of the march (run R19) and raised the score from 22 to 23 of 30. The
-command's proofs of the survivors were examined in run R17, and the
-kit's extra DRC rules, which release runs leave out, were run on both
-GDS with no marker in run R18.
+The speed grade closed timing at 7.692 ns in implementation alone (runs
+R23 to R25), and its recording run R26 printed `SIGNOFF OPEN arosa_130
+(not signed off): 29 passed; open: mutants`. Its mutant score is 22 of
+30, one below release 1.0's with the same locked testbench (see the
+release 1.2 section). The release run of all three configurations is
+recorded in the release 1.2 section.
 
 The table gives release 1.0's and release 1.1's figures from R21, which
-repeated those of R14 and R15 exactly, unless a row names another run.
-This README was last brought up to date at commit 8580e5d, which
-recorded run R22: the mutants check run again at commit 1d27c03 under
-signoff 1.6d, which moved no figure. Later commits change documents
-only.
+repeated those of R14 and R15 exactly, and release 1.2's from R25 and
+R26, unless a row names another run. This README was last brought up to
+date at the commit that recorded runs R23 to R26.
 
-| Target | Limit | Release 1.0 | Release 1.1 |
-|---|---|---|---|
-| Standard cells | planned about 41,000, ceiling 64,000 | 42,727 with buffers, plus 833 spare cells | the same cells, 38 spares in use |
-| Pass over a 128-symbol block | < 40,000 cycles | 33,972 cycles | 33,972 cycles |
-| Setup, every mode and corner | >= 0 | +0.952 ns | +0.952 ns |
-| Hold, every mode and corner | >= 0 | +0.134 ns | +0.134 ns |
-| core_clk insertion delay (`make clock-check`) | <= 3.5 ns | 2.33 ns | 2.33 ns |
-| core_clk skew (`make clock-check`) | <= 0.6 ns | 0.30 ns | 0.30 ns |
-| Idle standard-cell power (`make power`) | <= 15% of full load | 3.4% (1.159 of 34.257 mW) | 3.4% (1.159 of 34.260 mW) |
-| Partial-load core power (`make power`) | <= 60% of full load | 51.9% | 51.9% |
-| Full-load power, slow corner | -- | 47.3 mW (`make power`), 47.9 mW (sign-off) | 47.3 mW (`make power`), 47.9 mW (sign-off) |
-| Static IR drop | <= 2% at 1.25 times full load | 0.34% (3.7 mV) worst rail | 0.34% (3.7 mV) worst rail |
-| Coverage | 90% lines and branches | 97.4% lines, 96.0% branches | 97.4% lines, 96.2% branches |
-| Global route overflow | none | 0 | 0 |
-| Utilization | 52% at the floorplan | 52.0%; 57.2% placed | unchanged |
-| Scan, BIST on the routed netlist | pass | pass without delays and with the SDF of the slow and fast corner | the same, on the revision's netlist and SDF |
-| Mutants caught | 85% (all), 70% (control) | 23 of 30 (open, R21); control 17 of 20 | 23 of 30 (open, R21); control 17 of 20 |
-| DRC, LVS | clean | clean; the kit's extra rules clean (R18) | clean; the kit's extra rules clean (R18) |
-| Cells added, removed, resized, moved | 0 (metal change) | -- | 0, 0, 0, 0; 86 nets rerouted |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 (130 MHz) |
+|---|---|---|---|---|
+| Standard cells | planned about 41,000, ceiling 64,000 | 42,727 with buffers, plus 833 spare cells | the same cells, 38 spares in use | 43,068 of synthesis, plus 833 spare cells |
+| Pass over a 128-symbol block | < 40,000 cycles | 33,972 cycles | 33,972 cycles | 33,978 cycles (261 us) |
+| Setup, every mode and corner | >= 0 | +0.952 ns | +0.952 ns | +0.119 ns at 7.692 ns |
+| Hold, every mode and corner | >= 0 | +0.134 ns | +0.134 ns | +0.135 ns |
+| core_clk insertion delay (`make clock-check`) | <= 3.5 ns | 2.33 ns | 2.33 ns | 2.24 ns |
+| core_clk skew (`make clock-check`) | <= 0.6 ns | 0.30 ns | 0.30 ns | 0.39 ns, with the read registers' offset |
+| Idle standard-cell power (`make power`) | <= 15% of full load | 3.4% (1.159 of 34.257 mW) | 3.4% (1.159 of 34.260 mW) | 3.3% (1.257 of 38.561 mW) |
+| Partial-load core power (`make power`) | <= 60% of full load | 51.9% | 51.9% | 51.8% |
+| Full-load power, slow corner | -- | 47.3 mW (`make power`), 47.9 mW (sign-off) | 47.3 mW (`make power`), 47.9 mW (sign-off) | 53.3 mW (`make power`), 54.0 mW (sign-off) |
+| Static IR drop | <= 2% at 1.25 times full load | 0.34% (3.7 mV) worst rail | 0.34% (3.7 mV) worst rail | 0.43% (4.6 mV) worst rail |
+| Coverage | 90% lines and branches | 97.4% lines, 96.0% branches | 97.4% lines, 96.2% branches | 97.6% lines, 96.2% branches |
+| Global route overflow | none | 0 | 0 | 0 |
+| Utilization | 52% at the floorplan | 52.0%; 57.2% placed | unchanged | 51.9%; 56.9% placed |
+| Scan, BIST on the routed netlist | pass | pass without delays and with the SDF of the slow and fast corner | the same, on the revision's netlist and SDF | pass without delays and with the SDF of the slow and fast corner, at 7.692 ns |
+| Mutants caught | 85% (all), 70% (control) | 23 of 30 (open, R21); control 17 of 20 | 23 of 30 (open, R21); control 17 of 20 | 22 of 30 (open, R26); control 17 of 20 |
+| DRC, LVS | clean | clean; the kit's extra rules clean (R18) | clean; the kit's extra rules clean (R18) | clean; the kit's extra rules clean (R26) |
+| Cells added, removed, resized, moved | 0 (metal change) | -- | 0, 0, 0, 0; 86 nets rerouted | -- |
 
 ## Release 1.0
 
@@ -164,6 +162,57 @@ spares (`build/arosa_eco1/final/spares_used.txt`); the power of the three
 workloads and the project's checks on the revision's database (`make
 eco-check-TARGET`).
 
+## Release 1.2
+
+Release 1.2 is the 130 MHz speed grade: release 1.0's RTL and testbench
+as they stand, laid out anew and signed off with `core_clk` at 7.692 ns
+in func and bist (doc/spec.rst section 13). Its pad ring, die, macros
+and floorplan rule are release 1.0's. It reads ID 0xAE02 and lacks
+metal revision 1's DROPS clear, so software cannot tell it from release
+1.0, and the system must take the grade from the part's marking
+(doc/integration.rst section 7.2).
+
+`make GRADE=130` builds it into `build/arosa_130/`, from copies of
+`constraints/` and `flow/` in which the period and the grade's settings
+(`flow/settings_130.tcl`) are the only change. Release 1.0's and 1.1's
+scripts, constraints and settings keep their content, and `make gds`
+of release 1.0 reran no stage after the grade was added. The grade's
+design description (`build/arosa_130/design.json`), netlist runs and
+power runs take 7.692 ns.
+
+Runs: R23 is the trial placement, at which every datapath group met
+(sample bank read +0.341 ns, adder tree +0.417, mapper +0.475,
+accumulate +0.528, canceller +0.603), so no RTL change was needed. R24
+routed it with release 1.0's flow: the sample bank read kept 0.017 ns,
+because each macro's clock pin sits behind balancing buffers and lags
+its read registers. R25 clocks the 256 read registers of the sample
+banks one buffer behind their leaves, in a stage of the grade's own
+(`flow/offsets.tcl`), and closes at +0.119 ns setup and +0.135 ns hold,
+with 2.24 ns of insertion delay and 0.39 ns of skew. R26 is the
+recording run, which wrote the grade's rows of `runs/signoff.csv`:
+
+    SIGNOFF OPEN arosa_130 (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
+
+<img src="doc/img/arosa_130_routed.png" width="240" alt="Routed speed grade (run R25)">
+
+The grade is **not signed off**. Its mutant score is 22 of 30
+(`signoff/pending`, arosa_130:mutants:all): the seven survivors of
+release 1.0 and mutant 24 (the ring's `entry_history`), which the
+`capture_reset` run catches at 8.695 ns but not at 7.692 ns. The
+testbench is locked for the grade, so no test was added, and why the
+shorter period misses the case was not traced. The kit's extra DRC
+rules ran once on its GDS, in R26, with no marker.
+
+Hand-off of release 1.2 (`make GRADE=130 handoff`, into
+`build/arosa_130/handoff/`): the GDS with seal ring and fill, the
+scan-inserted routed netlist, SPEF and Liberty at each corner, SDF of
+the slow and fast corner, SDC of each mode with the 7.692 ns period and
+the LEF, which equals release 1.0's; the text views in
+`views/arosa_130/`; the power of the three workloads (`make GRADE=130
+power`) and the project's checks on the grade's database (`make
+GRADE=130 TARGET`). Its timed runs read a copy of each SDF in which
+three fast-corner arcs of -0.001 ns are written as 0 (R25).
+
 ## Closed and open
 
 Closed since run R05: metal coverage in every 800 um window (R06), the
@@ -188,6 +237,10 @@ no recorded figure (R20), the power bench's compile, which the walk had
 broken until commit f0e97b4 (R20), and the recording runs and release
 run of both configurations at that commit (R20, R21).
 
+Closed with release 1.2: the 130 MHz speed grade's configuration,
+build, views and layout, closed at 7.692 ns with every target met but
+the mutant score (R23 to R26).
+
 Still open:
 
 - Mutants: 23 of 30 caught in R19 against 85%, after five attempts
@@ -204,6 +257,9 @@ Still open:
   shorter without dropping that check (R20).
 - The three-lane build is taken through the testbench and synthesis
   only, not through layout.
+- The speed grade's mutant score is 22 of 30, one below release 1.0's,
+  since the locked testbench's `capture_reset` run no longer catches
+  mutant 24 at 7.692 ns (R26).
 
 ## RTL freeze
 
@@ -224,13 +280,13 @@ R11).
 | `rtl/` | SystemVerilog RTL, one module per file; `arosa_chip` holds the pads and `arosa_core` |
 | `tb/` | Reference model (`arosa_model_pkg.sv`), the self-checking testbench and the macros' top models with a stuck cell for the BIST walk (`sram_models/`) |
 | `constraints/` | SDC for the modes func, shift and bist, arranged by clock and interface |
-| `flow/` | Layout stages in Tcl: floorplan, scan, power grid, placement, checks, clock tree, routing, ECO, finish, picture |
+| `flow/` | Layout stages in Tcl: floorplan, scan, power grid, placement, checks, clock tree, routing, ECO, finish, picture; the speed grade's settings (`settings_130.tcl`), its clock offsets stage and the report of each datapath group's worst path |
 | `tools/` | Everything that names the synthesis, layout, equivalence and simulation tools; see `tools/README.rst` |
 | `scripts/` | The project's own checks: floorplan and scan targets, clock tree, scan chain trace, power ratios, timing models against the routed chip, pad table |
 | `tests/cases/` | Testbenches of the netlist simulations (scan shift, four-state reset, BIST, power activity) |
 | `eco/` | Metal revision 1: patches of the RTL and benches, and the change on spare cells that `flow/metal_eco.tcl` makes |
-| `signoff/` | Sign-off configurations of release 1.0 (`arosa.toml`) and metal revision 1 (`arosa_eco1.toml`), the chip's setup that both include (`arosa_setup.toml`), locked limits and pending items |
-| `views/` | Hand-off views that integration reads: LEF abstract, Liberty of each corner, SDC of each mode (see `doc/integration.rst`); those of metal revision 1 in `views/arosa_eco1/` |
+| `signoff/` | Sign-off configurations of release 1.0 (`arosa.toml`), metal revision 1 (`arosa_eco1.toml`) and the 130 MHz speed grade (`arosa_130.toml`), the chip's setup that all three include (`arosa_setup.toml`), locked limits and pending items |
+| `views/` | Hand-off views that integration reads: LEF abstract, Liberty of each corner, SDC of each mode (see `doc/integration.rst`); those of metal revision 1 in `views/arosa_eco1/` and of the speed grade in `views/arosa_130/` |
 | `runs/` | Table of runs and a record of each run that decided something |
 
 ## Building and testing
@@ -246,7 +302,9 @@ lanes, the flow through global placement with its checks, equivalence of
 the placed netlist with the RTL, the early sign-off run on the placed
 layout, and the floorplan and scan check. Beside these it applies the
 patches of metal revision 1 and runs that configuration's lock, design,
-bench, coverage and mutants. It prints `N passed, N failed`.
+bench, coverage and mutants. After the chip's steps it runs the
+speed grade's lock, design and bench at 7.692 ns, its placement, early
+sign-off run and floorplan check. It prints `N passed, N failed`.
 
 Single stages are Makefile targets: `make synth`, `make synth-units`,
 `make floorplan`, `make scan`, `make pdn`, `make place`, `make checks`,
@@ -260,6 +318,9 @@ eco-handoff`, `make eco-function` and `make eco-check-TARGET`, which
 runs a project check of the release on the revision's database. `make
 signoff` builds everything from synthesis to the hand-off views, runs
 the whole sign-off and then the project's own checks for release 1.0,
-then does the same for metal revision 1 on the release's database, and
-fails if any of them fails. A stage is redone when the content of its inputs changes.
+then does the same for metal revision 1 on the release's database and
+for the speed grade from synthesis, and fails if any of them fails. `GRADE=130` runs any stage or check of release 1.0 on the
+speed grade in `build/arosa_130/`, and the grade adds `make GRADE=130
+grade-sources`, `offsets` and `group-paths` and `make grade-function`.
+A stage is redone when the content of its inputs changes.
 `LANES=3` builds the three-lane variant in a folder of its own.
