@@ -54,7 +54,7 @@ SDC_DIR     := $(if $(GRADE),$(BUILD)/constraints,constraints)
 SDC_FILES   := $(patsubst constraints/%,$(SDC_DIR)/%,$(sort $(wildcard constraints/*.sdc)))
 FLOW_SDC    := $(SDC_DIR)/arosa_func.sdc
 FLOW_DIR    := $(if $(GRADE),$(BUILD)/flow,flow)
-FLOW_COMMON := $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.tcl
+FLOW_COMMON := $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.tcl $(if $(GRADE),flow/settings_$(GRADE).tcl)
 
 # Units whose cells are counted apart in the count by unit
 UNITS := arosa_capture arosa_lane arosa_adder_tree arosa_canceller \

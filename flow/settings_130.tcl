@@ -18,7 +18,7 @@ set grade(core_period) 7.692
 #
 # Sample bank read. The macro's read takes 6.4 to 6.7 ns of the period and
 # the read registers stand at its pins with nothing between, so the tree
-# left the read 0.02 ns at global route. One buffer (about 0.15 ns) gives
+# left the read 0.02 ns after routing. One buffer (about 0.1 ns) gives
 # it margin. The registers' next stage, the sample path to the lanes, has
 # 2.9 ns to spare, and their hold from the macro's clock-to-output is far
 # from binding at the fast corner.
