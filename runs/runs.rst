@@ -42,4 +42,5 @@ R23  e41ce11  grade, place     +0.341    0         --         --        --   1.6
 R24  e41ce11  grade, route     +0.017    0         +0.074     0         0    --
 R25  2d8abce  grade, closure   +0.119    0         +0.135     0         0    1.641
 R26  fd245ea  grade, record    +0.119    0         +0.135     0         0    1.641
+R27  c9e9931  release run 1.2  +0.119    0         +0.135     0         0    1.641
 ===  =======  ===============  ========  ========  =========  ========  ===  ===========

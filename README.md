@@ -39,13 +39,27 @@ The speed grade closed timing at 7.692 ns in implementation alone (runs
 R23 to R25), and its recording run R26 printed `SIGNOFF OPEN arosa_130
 (not signed off): 29 passed; open: mutants`. Its mutant score is 22 of
 30, one below release 1.0's with the same locked testbench (see the
-release 1.2 section). The release run of all three configurations is
-recorded in the release 1.2 section.
+release 1.2 section).
+
+The last release run of all three configurations is R27
+(runs/r27_release_1_2.rst): a clean clone of commit c9e9931 with an
+empty HOME, `make signoff THREADS=8 SIGNOFF_FLAGS=--release`, 8,461 s.
+It printed:
+
+    SIGNOFF FAIL arosa (not signed off): 31 passed; failed: mutants; not applicable: frozen, levels
+    SIGNOFF FAIL arosa_eco1 (not signed off): 32 passed; failed: mutants; not applicable: levels
+    SIGNOFF FAIL arosa_130 (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+
+The mutant score is again the one failure of each. All three record
+checks passed, those of releases 1.0 and 1.1 with their figures
+unchanged, and every project check passed on all three databases.
 
 The table gives release 1.0's and release 1.1's figures from R21, which
-repeated those of R14 and R15 exactly, and release 1.2's from R25 and
-R26, unless a row names another run. This README was last brought up to
-date at the commit that recorded runs R23 to R26.
+R27 repeated, and release 1.2's from R25 and R26, which R27 repeated,
+unless a row names another run. This README was last brought up to
+date at the commit that recorded run R27; its figures come from commit
+c9e9931 and, for releases 1.0 and 1.1, from the unchanged layouts of
+R21.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 (130 MHz) |
 |---|---|---|---|---|
@@ -239,7 +253,8 @@ run of both configurations at that commit (R20, R21).
 
 Closed with release 1.2: the 130 MHz speed grade's configuration,
 build, views and layout, closed at 7.692 ns with every target met but
-the mutant score (R23 to R26).
+the mutant score (R23 to R26), and the release run of all three
+configurations (R27).
 
 Still open:
 
