@@ -61,7 +61,6 @@ Models against layout      within 1%             within 1%             within 1%
 
 Release runs leave out the kit's extra DRC rules. They ran on the
 grade's GDS in its recording run R26, and on the GDS of releases 1.0
-and 1.1 in R18, with no marker. The continuous integration steps were
-run on a clean clone of commit 5a2c695 (11 passed, 0 failed, 31.5 min,
-part of it beside this run), whose later commits change the grade's
-stage inputs and documents only.
+and 1.1 in R18, with no marker. The continuous integration steps ran on
+a clean clone of commit 8aacb04, which records this run, with an empty
+HOME: 11 passed, 0 failed, in 29.3 min.
