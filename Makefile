@@ -54,7 +54,8 @@ SDC_DIR     := $(if $(GRADE),$(BUILD)/constraints,constraints)
 SDC_FILES   := $(patsubst constraints/%,$(SDC_DIR)/%,$(sort $(wildcard constraints/*.sdc)))
 FLOW_SDC    := $(SDC_DIR)/arosa_func.sdc
 FLOW_DIR    := $(if $(GRADE),$(BUILD)/flow,flow)
-FLOW_COMMON := $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.tcl $(if $(GRADE),flow/settings_$(GRADE).tcl)
+GRADE_SETTINGS := $(if $(GRADE),flow/settings_$(GRADE).tcl)
+FLOW_COMMON := $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.tcl $(GRADE_SETTINGS)
 
 # Units whose cells are counted apart in the count by unit
 UNITS := arosa_capture arosa_lane arosa_adder_tree arosa_canceller \
@@ -547,7 +548,6 @@ signoff-eco:
 # settings source flow/settings_130.tcl after the chip's own. Release 1.0
 # and metal revision 1 keep their scripts, constraints and settings, so
 # none of their stages is redone for the grade.
-GRADE_SETTINGS := $(if $(GRADE),flow/settings_$(GRADE).tcl)
 GRADE_PERIOD   := $(if $(GRADE),$(shell sed -n 's/^set grade(core_period) *//p' $(GRADE_SETTINGS)))
 GRADE_CONFIG   := signoff/$(DESIGN)_130.toml
 GRADE_BUILD    := build/$(DESIGN)_130
