@@ -54,12 +54,13 @@ The mutant score is again the one failure of each. All three record
 checks passed, those of releases 1.0 and 1.1 with their figures
 unchanged, and every project check passed on all three databases.
 
-The table gives release 1.0's and release 1.1's figures from R21, which
-R27 repeated, and release 1.2's from R25 and R26, which R27 repeated,
-unless a row names another run. This README was last brought up to
-date at the commit that recorded run R27; its figures come from commit
-c9e9931 and, for releases 1.0 and 1.1, from the unchanged layouts of
-R21.
+The table gives release 1.0's and release 1.1's figures from R21 and
+release 1.2's from R25 and R26, unless a row names another run, and
+R27's record checks held all three to them. This README was last brought up to date at commit 8aacb04, which
+recorded run R27. Its figures come from the layout of commit c9e9931
+and, for releases 1.0 and 1.1, from the unchanged layouts of R21. Later
+commits change run records, the README and one Makefile variable name
+only.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 (130 MHz) |
 |---|---|---|---|---|
