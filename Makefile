@@ -40,22 +40,45 @@ KIT_LEFS      := $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 export PLATFORM_DIR KIT_SLOW_LIBS KIT_FAST_LIBS KIT_LEFS
 
 # ================================================================ sources
-# LANES=3 builds from a copy of the package with that lane count, in a
-# folder of its own. GRADE=130 builds the 130 MHz speed grade into
-# build/arosa_130, from copies of the constraints and the flow that only
-# that folder reads (see the speed grade section below).
+# LANES=3 builds the three-lane derivative into build/arosa_lanes3, from
+# copies of the sources with metal revision 1's change, the lane count and
+# the derivative's ID applied (see the three-lane derivative section
+# below). GRADE=130 builds the 130 MHz speed grade into build/arosa_130,
+# from copies of the constraints and the flow that only that folder reads
+# (see the speed grade section below).
 LANES ?=
 GRADE ?=
-BUILD := build/$(DESIGN)$(if $(GRADE),_$(GRADE))$(if $(LANES),-lanes$(LANES))
+$(if $(filter-out 3,$(LANES)),$(error LANES takes 3, the derivative, or nothing))
+$(if $(and $(LANES),$(GRADE)),$(error the derivative is built at release 1.0's period, without GRADE))
+BUILD := build/$(DESIGN)$(if $(GRADE),_$(GRADE))$(if $(LANES),_lanes$(LANES))
 
-RTL_PACKAGE := $(if $(LANES),$(BUILD)/arosa_pkg.sv,rtl/arosa_pkg.sv)
-RTL_FILES   ?= $(RTL_PACKAGE) $(filter-out rtl/arosa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The derivative's RTL, testbench and netlist benches are copies in
+# $(BUILD)/src
+SOURCE_ROOT := $(if $(LANES),$(BUILD)/src/)
+RTL_PACKAGE := $(SOURCE_ROOT)rtl/arosa_pkg.sv
+RTL_FILES   ?= $(RTL_PACKAGE) $(addprefix $(SOURCE_ROOT),$(filter-out rtl/arosa_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 SDC_DIR     := $(if $(GRADE),$(BUILD)/constraints,constraints)
 SDC_FILES   := $(patsubst constraints/%,$(SDC_DIR)/%,$(sort $(wildcard constraints/*.sdc)))
 FLOW_SDC    := $(SDC_DIR)/arosa_func.sdc
-FLOW_DIR    := $(if $(GRADE),$(BUILD)/flow,flow)
+FLOW_DIR    := $(if $(or $(GRADE),$(LANES)),$(BUILD)/flow,flow)
 GRADE_SETTINGS := $(if $(GRADE),flow/settings_$(GRADE).tcl)
-FLOW_COMMON := $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.tcl $(GRADE_SETTINGS)
+LANES_SETTINGS := $(if $(LANES),flow/settings_lanes$(LANES).tcl)
+FLOW_COMMON := $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.tcl $(GRADE_SETTINGS) $(LANES_SETTINGS)
+
+# The project's layout checks read the settings beside them, so the
+# derivative runs copies next to its flow
+SCRIPTS_DIR := $(if $(LANES),$(BUILD)/scripts,scripts)
+
+# The derivative's floorplan runs the release's with additions of its own
+FLOORPLAN_EXTRA := $(if $(LANES),flow/floorplan_lanes$(LANES).tcl)
+
+# The derivative's netlist benches expect its ID and its eight macros, and
+# its BIST walk puts a stuck cell in each macro in turn
+ifneq ($(LANES),)
+XCHECK_TB         := $(BUILD)/src/tests/cases/xcheck_tb.sv
+BIST_TB           := $(BUILD)/src/tests/cases/bist_netlist_tb.sv
+BIST_STUCK_MACROS := 0 1 2 3 4 5 6 7
+endif
 
 # Units whose cells are counted apart in the count by unit
 UNITS := arosa_capture arosa_lane arosa_adder_tree arosa_canceller \
@@ -80,11 +103,6 @@ FORCE:
 # ================================================================ synthesis
 SYNTH_NETLIST := $(BUILD)/synth/synth.v
 
-$(BUILD)/arosa_pkg.sv: rtl/arosa_pkg.sv
-	mkdir -p $(@D)
-	sed -E 's/(localparam int LANES *= *)[0-9]+;/\1$(LANES);/' $< > $@
-	grep -q 'LANES *= *$(LANES);' $@
-
 $(BUILD)/synth.inputs: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
 	$(call inputs,$(TOP) $(THREADS) $(KIT_SLOW_LIBS) $(KIT_LEFS))
 
@@ -107,7 +125,7 @@ synth-units: $(BUILD)/units/units.txt
 # of the one before it, and the kit's views count among its inputs
 KIT_VIEWS := $(KIT_LEFS) $(KIT_SLOW_LIBS) $(KIT_FAST_LIBS)
 
-$(BUILD)/floorplan.inputs: $(SYNTH_NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+$(BUILD)/floorplan.inputs: $(SYNTH_NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_COMMON) $(FLOORPLAN_EXTRA) $(SDC_FILES) FORCE
 	$(call inputs,$(KIT_VIEWS))
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
 	$(call layout,$(FLOW_DIR)/floorplan.tcl,$(SYNTH_NETLIST),$@,$(BUILD)/reports/floorplan)
@@ -249,7 +267,7 @@ CLOCK_DB ?= $(BUILD)/final/final.odb
 
 .PHONY: clock-check
 clock-check: $(if $(filter $(BUILD)/final/final.odb,$(CLOCK_DB)),$(BUILD)/final/final.odb)
-	$(call layout,scripts/clock_tree.tcl,$(CLOCK_DB),,$(BUILD)/reports/clock_tree)
+	$(call layout,$(SCRIPTS_DIR)/clock_tree.tcl,$(CLOCK_DB),,$(BUILD)/reports/clock_tree)
 	cat $(BUILD)/reports/clock_tree/clock_tree.txt
 
 # ================================================================ project checks
@@ -262,7 +280,7 @@ export FLOW_SPARES_USED
 
 .PHONY: check-floorplan
 check-floorplan: $(if $(filter $(BUILD)/place.odb,$(CHECK_DB)),$(BUILD)/place.odb)
-	$(call layout,scripts/check_floorplan.tcl,$(CHECK_DB),,$(BUILD)/reports/check_floorplan)
+	$(call layout,$(SCRIPTS_DIR)/check_floorplan.tcl,$(CHECK_DB),,$(BUILD)/reports/check_floorplan)
 	cat $(BUILD)/reports/check_floorplan/check_floorplan.txt
 
 # ================================================================ equivalence
@@ -281,7 +299,7 @@ SIM_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
               $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
               $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v)
-TB_FILES   ?= tb/arosa_model_pkg.sv $(filter-out tb/arosa_model_pkg.sv tb/arosa_tb.sv,$(sort $(wildcard tb/*.sv))) tb/arosa_tb.sv
+TB_FILES   ?= $(addprefix $(SOURCE_ROOT),tb/arosa_model_pkg.sv $(filter-out tb/arosa_model_pkg.sv tb/arosa_tb.sv,$(sort $(wildcard tb/*.sv))) tb/arosa_tb.sv)
 SIM_TOP    ?= arosa_tb
 SEED       ?= 1
 
@@ -326,6 +344,7 @@ SCAN_SPARE_ARGS   = $(if $(SCAN_SPARES_USED),--spares-used $(SCAN_SPARES_USED))
 # XCHECK_TB points the start from X at a revision's copy of its bench,
 # which expects that revision's ID.
 XCHECK_TB ?= tests/cases/xcheck_tb.sv
+BIST_TB   ?= tests/cases/bist_netlist_tb.sv
 .PHONY: scan-sim xcheck xcheck-rtl bist-sim $(foreach macro,$(BIST_STUCK_MACROS),bist-sim-stuck-$(macro))
 scan-sim: $(GATE_BUILD)
 	mkdir -p $(DFT)
@@ -339,10 +358,10 @@ xcheck-rtl: $(RTL_FILES)
 	$(call simulate_verdict,xcheck_tb,$(SIM_MODELS) $(RTL_FILES) tests/cases/host_port.sv tests/cases/xcheck_tb.sv,$(DFT)/xcheck_rtl.log,XCHECK)
 
 bist-sim: $(GATE_BUILD) $(foreach macro,$(BIST_STUCK_MACROS),bist-sim-stuck-$(macro))
-	$(call simulate_verdict,bist_netlist_tb,$(GATE_MODELS) $(GATE_NETLIST) tests/cases/host_port.sv tests/cases/bist_netlist_tb.sv,$(DFT)/bist.log,BIST SIM,$(BIST_TIMED_ARGS))
+	$(call simulate_verdict,bist_netlist_tb,$(GATE_MODELS) $(GATE_NETLIST) tests/cases/host_port.sv $(BIST_TB),$(DFT)/bist.log,BIST SIM,$(BIST_TIMED_ARGS))
 
 $(foreach macro,$(BIST_STUCK_MACROS),bist-sim-stuck-$(macro)): bist-sim-stuck-%: $(GATE_BUILD)
-	$(call simulate_verdict,bist_netlist_tb,$(GATE_MODELS) $(GATE_NETLIST) tests/cases/host_port.sv tests/cases/bist_netlist_tb.sv,$(DFT)/bist_stuck_$*.log,BIST SIM,+stuck_macro=$* $(BIST_TIMED_ARGS))
+	$(call simulate_verdict,bist_netlist_tb,$(GATE_MODELS) $(GATE_NETLIST) tests/cases/host_port.sv $(BIST_TB),$(DFT)/bist_stuck_$*.log,BIST SIM,+stuck_macro=$* $(BIST_TIMED_ARGS))
 
 # ---------------------------------------------------------------- timed runs
 # The scan flush and the memory BIST again, with the delays of the slow
@@ -375,7 +394,7 @@ TIMED_CORNERS    := slow fast
 SCAN_TIMED       := $(foreach corner,$(TIMED_CORNERS),scan-sim-sdf-$(corner))
 BIST_TIMED       := $(foreach corner,$(TIMED_CORNERS),bist-sim-sdf-$(corner))
 BIST_TIMED_STUCK := $(foreach corner,$(TIMED_CORNERS),$(foreach macro,$(BIST_STUCK_MACROS),bist-sim-sdf-$(corner)-stuck-$(macro)))
-BIST_TIMED_FILES := $(GATE_MODELS) $(GATE_NETLIST) tests/cases/host_port.sv tests/cases/bist_netlist_tb.sv
+BIST_TIMED_FILES := $(GATE_MODELS) $(GATE_NETLIST) tests/cases/host_port.sv $(BIST_TB)
 BIST_TIMED_ARGS   = $(if $(BIST_CORE_PERIOD),+core_period_ns=$(BIST_CORE_PERIOD))
 
 # slow-stuck-2 names the corner and the macro of a faulty-macro run
@@ -408,15 +427,15 @@ clean:
 
 # ================================================================ sign-off
 # Each sign-off run writes to a folder of its own, which it empties first.
-SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(GRADE),_$(GRADE)).toml
+SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(GRADE),_$(GRADE))$(if $(LANES),_lanes$(LANES)).toml
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: signoff-function early
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/signoff-function
 
-early: $(BUILD)/place.odb $(if $(GRADE),$(BUILD)/design.json)
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j $(THREADS) --out build/signoff-early$(if $(GRADE),-$(GRADE))
+early: $(BUILD)/place.odb $(if $(or $(GRADE),$(LANES)),$(BUILD)/design.json)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j $(THREADS) --out build/signoff-early$(if $(GRADE),-$(GRADE))$(if $(LANES),-lanes$(LANES))
 
 # The whole sign-off: every stage from synthesis to GDS and the hand-off
 # views, then the sign-off command and the project's own checks. Every
@@ -439,8 +458,9 @@ signoff:
 	$(MAKE) signoff-release; release=$$?; \
 	$(MAKE) signoff-eco; revision=$$?; \
 	$(MAKE) signoff-grade; grade=$$?; \
-	echo "release 1.0: exit $$release, metal revision 1: exit $$revision, speed grade 130 MHz: exit $$grade"; \
-	[ $$release = 0 ] && [ $$revision = 0 ] && [ $$grade = 0 ]
+	$(MAKE) signoff-lanes3; derivative=$$?; \
+	echo "release 1.0: exit $$release, metal revision 1: exit $$revision, speed grade 130 MHz: exit $$grade, three-lane derivative: exit $$derivative"; \
+	[ $$release = 0 ] && [ $$revision = 0 ] && [ $$grade = 0 ] && [ $$derivative = 0 ]
 
 signoff-release:
 	$(if $(filter build/$(DESIGN),$(BUILD)),,$(error the sign-off configuration reads build/$(DESIGN), not $(BUILD)))
@@ -644,41 +664,91 @@ signoff-grade:
 	for check in $(PROJECT_CHECKS); do $(GRADE_MAKE) $$check || echo $$check >> $(GRADE_FAILED); done
 	if [ -s $(GRADE_FAILED) ]; then echo "failed:"; cat $(GRADE_FAILED); exit 1; fi
 
-# ================================================================ testbench at three lanes
-# The bench in Verilator on a copy of the package with LANES = 3; every
-# run must pass there too, since the results do not depend on the lanes.
-# A run that signoff/pending lists as a bench miss must fail here as
-# well, and is reported as a miss.
-BENCH3      := build/bench-lanes3
-# Each run is named as sign-off names it, its plusargs joined by commas
-# (test=bist,stuck_walk=3), and the macros take the models of sign-off.
-BENCH_RUNS  := $(shell python3 -c "import json; print(' '.join(','.join(a.lstrip('+') for a in p.split()) for p in json.load(open('design.json'))['bench']['plusargs']))")
-BENCH_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-                $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-                $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
-                $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-                $(foreach macro,$(MACROS),tb/sram_models/$(macro).sv)
+# ================================================================ three-lane derivative
+# LANES=3 lays out release 2.0, the three-lane derivative, into
+# build/arosa_lanes3. Its RTL, testbench and netlist benches are copies
+# of the release's with metal revision 1's patches applied, then the lane
+# count, its ID and its netlist benches' lane count set. Its flow is a
+# copy of flow/ whose settings source flow/settings_lanes3.tcl after the
+# chip's own, and its layout checks are copies of scripts/ beside that
+# flow. Releases 1.0, 1.1 and 1.2 keep their sources, scripts and
+# settings, so none of their stages is redone for the derivative.
+LANES3_CONFIG  := signoff/$(DESIGN)_lanes3.toml
+LANES3_BUILD   := build/$(DESIGN)_lanes3
+LANES3_MAKE     = $(MAKE) LANES=3
+LANES3_FAILED  := $(LANES3_BUILD)/signoff.failed
+LANES3_PATCHES := eco/arosa_eco1_rtl.patch eco/arosa_eco1_tb.patch eco/arosa_eco1_cases.patch
+LANES3_ID      := AE03
 
-.PHONY: bench-lanes3
-bench-lanes3:
-	mkdir -p $(BENCH3)
-	sed -E 's/(localparam int LANES *= *)[0-9]+;/\13;/' rtl/arosa_pkg.sv > $(BENCH3)/arosa_pkg.sv
-	grep -q 'LANES *= *3;' $(BENCH3)/arosa_pkg.sv
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
-	    --top-module arosa_tb -Mdir $(BENCH3)/obj \
-	    $(BENCH3)/arosa_pkg.sv $(filter-out rtl/arosa_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
-	    $(BENCH_MODELS) $(TB_FILES) > $(BENCH3)/build.log 2>&1 \
-	    || { tail -30 $(BENCH3)/build.log; exit 1; }
-	for run in $(BENCH_RUNS); do \
-	    $(BENCH3)/obj/Varosa_tb +$${run//,/ +} +period_ns=8.695 > $(BENCH3)/$$run.log 2>&1; \
-	    listed=0; grep -q '^$(DESIGN):bench:run/'"$$run"' ' signoff/pending && listed=1; \
-	    if grep -qx 'BENCH PASS' $(BENCH3)/$$run.log && ! grep -qE 'BENCH FAIL|%Error' $(BENCH3)/$$run.log; then \
-	        if [ $$listed = 1 ]; then echo "FAIL $$run passes, but signoff/pending lists it as a miss"; fail=1; \
-	        else echo "pass $$run"; fi; \
-	    elif [ $$listed = 1 ]; then echo "miss $$run, listed in signoff/pending"; tail -5 $(BENCH3)/$$run.log; \
-	    else echo "FAIL $$run"; tail -5 $(BENCH3)/$$run.log; fail=1; fi; \
-	done; exit $${fail:-0}
+ifneq ($(LANES),)
+# Patched copies, each change checked where it lands, and a design
+# description that names them
+$(BUILD)/src.inputs: $(wildcard rtl/*.sv tb/*.sv tb/sram_models/* tests/cases/*) design.json $(LANES3_PATCHES) FORCE
+	$(call inputs,$(LANES) $(LANES3_ID))
+$(BUILD)/design.json: $(BUILD)/src.inputs
+	rm -rf $(BUILD)/src
+	mkdir -p $(BUILD)/src/tests
+	cp -r rtl tb $(BUILD)/src/
+	cp -r tests/cases $(BUILD)/src/tests/
+	for patch in $(LANES3_PATCHES); do patch -d $(BUILD)/src -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; done
+	sed -i -E 's/(localparam int LANES *= *)2;/\1$(LANES);/' $(BUILD)/src/rtl/arosa_pkg.sv
+	sed -i -E "s/(CHIP_ID *= 16'h)AE12;/\1$(LANES3_ID);/" $(BUILD)/src/rtl/arosa_host_link.sv
+	sed -i -E "s/(8'hAE, 8'h)12\}/\1$(patsubst AE%,%,$(LANES3_ID))}/" $(BUILD)/src/tests/cases/xcheck_tb.sv
+	sed -i -E 's/(localparam int +LANES += )2;/\1$(LANES);/' $(BUILD)/src/tests/cases/bist_netlist_tb.sv
+	grep -q 'localparam int LANES *= *$(LANES);' $(BUILD)/src/rtl/arosa_pkg.sv
+	grep -q "CHIP_ID *= 16'h$(LANES3_ID);" $(BUILD)/src/rtl/arosa_host_link.sv
+	grep -q "8'hAE, 8'h$(patsubst AE%,%,$(LANES3_ID))}" $(BUILD)/src/tests/cases/xcheck_tb.sv
+	grep -qE 'localparam int +LANES += $(LANES);' $(BUILD)/src/tests/cases/bist_netlist_tb.sv
+	sed -E 's#"(rtl|tb)/#"$(BUILD)/src/\1/#' design.json > $@.new
+	python3 -c "import json; d = json.load(open('$@.new')); \
+	    assert all(f.startswith('$(BUILD)/src/') for f in d['files'] + d['bench']['files']); \
+	    json.dump(d, open('$@', 'w'), indent=2)"
+	rm $@.new
+
+$(RTL_FILES) $(TB_FILES) $(XCHECK_TB) $(BIST_TB): $(BUILD)/design.json ;
+xcheck: $(XCHECK_TB)
+bist-sim $(foreach macro,$(BIST_STUCK_MACROS),bist-sim-stuck-$(macro)) $(BIST_TIMED) $(BIST_TIMED_STUCK): $(BIST_TB)
+
+# The release's stage scripts and layout checks, and its settings
+# followed by the derivative's
+$(FLOW_DIR)/settings.tcl: flow/settings.tcl $(LANES_SETTINGS)
+	mkdir -p $(@D)
+	{ cat $<; printf '\n# Three-lane derivative\nsource %s\n' $(LANES_SETTINGS); } > $@
+$(FLOW_DIR)/%.tcl: flow/%.tcl
+	mkdir -p $(@D)
+	cp $< $@
+$(FLOW_DIR)/floorplan.tcl: flow/floorplan.tcl flow/floorplan_lanes3.tcl
+	mkdir -p $(@D)
+	sed '/^cut_rows /i source flow/floorplan_lanes3.tcl' $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 1
+$(SCRIPTS_DIR)/%.tcl: scripts/%.tcl
+	mkdir -p $(@D)
+	cp $< $@
+clock-check check-floorplan: $(FLOW_DIR)/settings.tcl $(patsubst scripts/%,$(SCRIPTS_DIR)/%,$(wildcard scripts/*.tcl))
+
+.PHONY: lanes3-sources
+lanes3-sources: $(BUILD)/design.json $(FLOW_COMMON)
+endif
+
+# The derivative's lock, design and bench, as CI runs them, and its whole
+# sign-off with the project's checks, as for release 1.0
+LANES3_CHECKS ?= lock,design,bench
+
+.PHONY: lanes3-function signoff-lanes3
+lanes3-function:
+	$(LANES3_MAKE) lanes3-sources
+	signoff run $(LANES3_CONFIG) --only $(LANES3_CHECKS) -j $(THREADS) --out build/signoff-$(DESIGN)_lanes3-function
+
+signoff-lanes3:
+	$(LANES3_MAKE) lanes3-sources gds handoff
+	rm -f $(LANES3_FAILED)
+	{ $(LANES3_MAKE) power > $(LANES3_BUILD)/power.log 2>&1 || echo power >> $(LANES3_FAILED); } & \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+	    signoff run $(LANES3_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_lanes3 || echo "signoff run" >> $(LANES3_FAILED); \
+	wait
+	tail -n 20 $(LANES3_BUILD)/power.log
+	for check in $(PROJECT_CHECKS); do $(LANES3_MAKE) $$check || echo $$check >> $(LANES3_FAILED); done
+	if [ -s $(LANES3_FAILED) ]; then echo "failed:"; cat $(LANES3_FAILED); exit 1; fi
 
 # ================================================================ power
 # Power of the routed chip at the slow corner in the full-load, partial

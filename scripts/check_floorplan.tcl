@@ -97,7 +97,8 @@ if {$property eq "NULL"} {
 # ================================================================ macros
 # Upright or mirrored only, with the pins toward the logic they serve:
 # sample banks toward the channel of their pair, tap banks toward the
-# middle of the core, the LLR bank down.
+# middle of the core or, in the middle band, toward their lane, the LLR
+# bank down.
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 foreach inst $macros {
     set name   [$inst getName]
@@ -117,7 +118,13 @@ foreach inst $macros {
             set want_down [expr {$partner_centre < $centre}]
         } \
         $design(tap_macro) {
-            set want_down [expr {$centre > $middle}]
+            if {abs($centre - $middle) < [$box dy]} {
+                # A tap bank in the middle band faces its lane, which the
+                # settings name
+                set want_down [expr {[info exists floorplan(middle_tap_pins)] && $floorplan(middle_tap_pins) eq "down"}]
+            } else {
+                set want_down [expr {$centre > $middle}]
+            }
         } \
         default {
             set want_down 1

@@ -11,6 +11,9 @@ module bist_netlist_tb;
   localparam real SMP_PERIOD  = 81.38;
   localparam real HOST_PERIOD = 20.0;
 
+  localparam int  LANES       = 2;
+  localparam int  LLR_MACRO   = 4 + LANES;
+
   localparam real RESET_NS    = 330.0;
   localparam int  BIST_LIMIT  = 8000;
 
@@ -92,9 +95,9 @@ module bist_netlist_tb;
   // Faulty memory
   // ====================================================================
 
-  // +stuck_macro=N holds one cell of macro N (0 to 3 the sample banks, 4
-  // and 5 the tap banks, 6 the LLR bank) at 1. The cell is written back
-  // after every rising edge, so each read of it returns 1.
+  // +stuck_macro=N holds one cell of macro N (0 to 3 the sample banks,
+  // 4 to 3 + LANES the tap banks, then the LLR bank) at 1. The cell is
+  // written back after every rising edge, so each read of it returns 1.
   int stuck_macro = -1;
 
   always @(negedge core_clk)
@@ -105,9 +108,16 @@ module bist_netlist_tb;
       3: dut.\u_core.u_sample_bank_3.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
       4: dut.\u_core.g_lane[0].u_lane.u_tap_bank.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
       5: dut.\u_core.g_lane[1].u_lane.u_tap_bank.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
-      6: dut.\u_core.u_llr_bank.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
+      LLR_MACRO: dut.\u_core.u_llr_bank.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
       default: ;
     endcase
+
+  // The third tap bank exists only in the three-lane netlist
+  if (LANES == 3) begin : g_third_lane
+    always @(negedge core_clk)
+      if (stuck_macro == 6)
+        dut.\u_core.g_lane[2].u_lane.u_tap_bank.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr[FAULT_ADDRESS][FAULT_BIT] = 1'b1;
+  end
 
   // ====================================================================
   // Test
