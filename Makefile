@@ -170,6 +170,16 @@ $(BUILD)/image-final.inputs: $(BUILD)/final/final.odb flow/image.tcl FORCE
 $(BUILD)/final.png: $(BUILD)/image-final.inputs
 	$(call picture,flow/image.tcl,$(BUILD)/final/final.def,$@)
 
+# Global-route congestion of the database behind the clock tree, drawn
+# with the flow's layers and adjustments
+$(BUILD)/congestion.inputs: $(BUILD)/cts.odb $(FLOW_DIR)/congestion.tcl $(FLOW_COMMON) FORCE
+	$(call inputs,$(KIT_VIEWS))
+$(BUILD)/congestion.png: $(BUILD)/congestion.inputs
+	$(call picture,$(FLOW_DIR)/congestion.tcl,$(BUILD)/cts.def,$@)
+
+.PHONY: congestion
+congestion: $(BUILD)/congestion.png
+
 # Worst setup path of each datapath group on GROUP_DB, which is timed
 # with propagated clocks from the clock tree on and with GROUP_SPEF where
 # one is given
@@ -623,10 +633,15 @@ $(XCHECK_TB): tests/cases/xcheck_tb.sv $(GRADE_SETTINGS)
 	test $$(diff $< $@ | grep -c '^[<>]') -eq 2
 xcheck: $(XCHECK_TB)
 
-# The grade's fast corner has a few cell arcs whose fastest delay is
-# -0.001 ns, the Liberty tables' extrapolation at light load, which the
-# simulator would clamp and the timed runs then fail as not applied in
-# full. They read a copy with those delays at 0, and any delay further
+.PHONY: grade-sources
+grade-sources: $(BUILD)/design.json $(SDC_FILES) $(XCHECK_TB)
+endif
+
+ifneq ($(or $(GRADE),$(LANES)),)
+# The fast corner of the grade and of the derivative has a few cell arcs
+# whose fastest delay is -0.001 ns, the Liberty tables' extrapolation at
+# light load, which the simulator would clamp and the timed runs then
+# fail as not applied in full. They read a copy with those delays at 0, and any delay further
 # below zero stops the copy.
 SDF_slow := $(DFT_SDF)/slow.sdf
 SDF_fast := $(DFT_SDF)/fast.sdf
@@ -639,9 +654,6 @@ SDF_CORNER_slow := slow_1p08V_125C
 SDF_CORNER_fast := fast_1p32V_m40C
 $(filter %-sdf-slow bist-sim-sdf-slow-stuck-%,$(TIMED_RUNS)): $(SDF_slow)
 $(filter %-sdf-fast bist-sim-sdf-fast-stuck-%,$(TIMED_RUNS)): $(SDF_fast)
-
-.PHONY: grade-sources
-grade-sources: $(BUILD)/design.json $(SDC_FILES) $(XCHECK_TB)
 endif
 
 # The grade's lock, design and bench, as CI runs them, and its whole
