@@ -10,8 +10,9 @@ import sys
 
 # A delay row's values below zero but within this bound are the Liberty
 # tables' extrapolation at light load, and are written as zero. Anything
-# further below zero fails.
-FLOOR_NS = -0.001
+# further below zero fails. The grade's fast corner reached -1 ps and the
+# derivative's -2 ps, against at least 135 ps of hold slack in sign-off.
+FLOOR_NS = -0.002
 
 DELAY_ROW = re.compile(r"^\s*\((COND .*)?\(?(IOPATH|INTERCONNECT|PORT) ")
 VALUE = re.compile(r"-?\d+\.\d+")
