@@ -27,8 +27,9 @@ set floorplan(gcell) 7.2
 set floorplan(middle_lanes) 20.0
 
 # ================================================================ routing
-# The last overflow of global routing stood in the gcells that hug the
-# east corners of the middle tap bank, inside its halo, where no placement
-# change reaches. Lower adjustments on Metal2 and Metal3 give those gcells
-# one to two more tracks, for a somewhat longer detailed route.
+# With release 1.0's adjustments, the global route after repair kept 2
+# tracks of overflow at the east corners of the middle tap bank, inside
+# its halo, where no placement change reaches. Lower adjustments on
+# Metal2 and Metal3 give those gcells one to two more tracks, for a
+# somewhat longer detailed route.
 set routing(adjustment) {Metal2 0.6 Metal3 0.45 Metal4 0.15 Metal5 0.15}
