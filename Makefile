@@ -502,18 +502,23 @@ ECO_SPEF     := $(ECO_BUILD)/reports/metal_eco/metal_eco.spef
 ECO_RTL      := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(filter rtl/%,$(RTL_FILES)))
 ECO_TB       := $(patsubst tb/%,$(ECO_SRC)/tb/%,$(TB_FILES))
 ECO_MAKE      = $(MAKE) BUILD=$(ECO_BUILD) -o $(ECO_FINAL)
+ECO_ID       := AE12
 
 # Patched copies, and a design description that names them
 $(ECO_BUILD)/src.inputs: $(wildcard rtl/*.sv tb/*.sv tests/cases/*) design.json $(ECO_PATCHES) FORCE
-	$(call inputs,)
+	$(call inputs,$(ECO_ID))
 $(ECO_BUILD)/design.json: $(ECO_BUILD)/src.inputs
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb $(ECO_SRC)/
 	cp -r tests/cases $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; done
-	sed -E 's#"(rtl|tb)/#"$(ECO_SRC)/\1/#' design.json > $@
-	python3 -c "import json; d = json.load(open('$@')); assert all(f.startswith('$(ECO_SRC)/') for f in d['files'] + d['bench']['files'])"
+	sed -E 's#"(rtl|tb)/#"$(ECO_SRC)/\1/#' design.json > $@.new
+	python3 -c "import json; d = json.load(open('$@.new')); \
+	    assert all(f.startswith('$(ECO_SRC)/') for f in d['files'] + d['bench']['files']); \
+	    d['bench']['defines'] = {'AROSA_CHIP_ID': \"16'h$(ECO_ID)\"}; \
+	    json.dump(d, open('$@', 'w'), indent=2)"
+	rm $@.new
 
 .PHONY: eco-sources eco-function
 eco-sources: $(ECO_BUILD)/design.json
@@ -714,6 +719,7 @@ $(BUILD)/design.json: $(BUILD)/src.inputs
 	sed -E 's#"(rtl|tb)/#"$(BUILD)/src/\1/#' design.json > $@.new
 	python3 -c "import json; d = json.load(open('$@.new')); \
 	    assert all(f.startswith('$(BUILD)/src/') for f in d['files'] + d['bench']['files']); \
+	    d['bench']['defines'] = {'AROSA_CHIP_ID': \"16'h$(LANES3_ID)\"}; \
 	    json.dump(d, open('$@', 'w'), indent=2)"
 	rm $@.new
 

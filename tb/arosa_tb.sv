@@ -54,6 +54,12 @@ module arosa_tb;
   localparam int ST_LLRREJ      = 'h1000;
   localparam int ST_BISTREF     = 'h2000;
 
+  // Expected ID, which the configuration under test gives as a define
+`ifndef AROSA_CHIP_ID
+  `define AROSA_CHIP_ID 16'hAE02
+`endif
+  localparam int CHIP_ID        = `AROSA_CHIP_ID;
+
   localparam int HDR_WRITE      = 'h10;
   localparam int HDR_READ       = 'h20;
   localparam int HDR_APRIORI    = 'h30;
@@ -439,7 +445,7 @@ module arosa_tb;
 
   function automatic int reset_value(input int address);
     case (address)
-      REG_ID:       return 'hAE02;
+      REG_ID:       return CHIP_ID;
       REG_CTRL:     return 'h001E;
       REG_MU:       return 'h1000;
       REG_DELTA:    return 'h0100;
@@ -1447,7 +1453,7 @@ module arosa_tb;
       send_bytes('{HDR_READ, REG_ID});
       wait_sent();
       sweep_reset(k * 12.7);
-      check_reg(REG_ID, 'hAE02);
+      check_reg(REG_ID, CHIP_ID);
       check_reg(REG_STATUS, 0);
     end
 
@@ -1923,7 +1929,7 @@ module arosa_tb;
     bad = '{'h00, 'h55, 'hFF, HDR_REPLY, HDR_EXTRINSIC};
     foreach (bad[i]) begin
       send_bytes('{bad[i]});
-      check_reg(REG_ID, 'hAE02);
+      check_reg(REG_ID, CHIP_ID);
       check_reg(REG_STATUS, ST_PKTERR);
       command(CMD_CLEAR);
       check_reg(REG_STATUS, 0);
@@ -2156,7 +2162,7 @@ module arosa_tb;
       end
     join_any
     disable fork;
-    check_reg(REG_ID, 'hAE02);
+    check_reg(REG_ID, CHIP_ID);
     configure_signal();
     write_reg(REG_CTRL, ctrl_value(3, 1));
 
