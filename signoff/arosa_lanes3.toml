@@ -49,3 +49,22 @@ built     = "build/arosa_lanes3/handoff/arosa_chip_shift.sdc"
 [[rebuilt]]
 committed = "views/arosa_lanes3/arosa_chip_bist.sdc"
 built     = "build/arosa_lanes3/handoff/arosa_chip_bist.sdc"
+
+# ---------------------------------------------------------------- faults
+# The derivative's own layout and BIST: lane 1's tap bank mirrored away
+# from its lane must fail the floorplan check, and an open data pin on
+# the fail flag of the third tap bank's collar the BIST run that puts a
+# stuck cell in that bank.
+[[fault]]
+name    = "flipped_tap_bank"
+build   = "make -f Makefile -f tests/faults/faults.mk fault-flipped-tap-bank LANES=3 THREADS=4"
+command = "make LANES=3 check-floorplan THREADS=4 --assume-old=build/arosa_lanes3/place.odb"
+says    = "FAIL macro"
+needs   = ["build/arosa_lanes3/place.odb"]
+
+[[fault]]
+name    = "open_third_collar"
+build   = "make -f Makefile -f tests/faults/faults.mk fault-open-third-collar LANES=3"
+command = "make LANES=3 bist-sim-stuck-6 THREADS=4 --assume-old=build/arosa_lanes3/final/final.odb"
+says    = "BIST SIM FAIL"
+needs   = ["build/arosa_lanes3/final/final.odb", "build/arosa_lanes3/final/final.v"]

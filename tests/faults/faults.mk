@@ -15,7 +15,7 @@ fault-guard:
 FAULT_REPORTS = $(BUILD)/reports/faults
 
 # ================================================================ databases
-.PHONY: fault-clock-detour fault-turned-macro
+.PHONY: fault-clock-detour fault-turned-macro fault-flipped-tap-bank
 fault-clock-detour: fault-guard
 	$(call layout,tests/faults/clock_detour.tcl,$(CLOCK_DB),$(CLOCK_DB),$(FAULT_REPORTS))
 	tail -n 1 $(FAULT_REPORTS)/clock_detour.log
@@ -24,10 +24,19 @@ fault-turned-macro: fault-guard
 	$(call layout,tests/faults/turned_macro.tcl,$(CHECK_DB),$(CHECK_DB),$(FAULT_REPORTS))
 	tail -n 1 $(FAULT_REPORTS)/turned_macro.log
 
+# The derivative's middle tap bank, with LANES=3
+fault-flipped-tap-bank: fault-guard
+	$(call layout,tests/faults/flipped_tap_bank.tcl,$(CHECK_DB),$(CHECK_DB),$(FAULT_REPORTS))
+	tail -n 1 $(FAULT_REPORTS)/flipped_tap_bank.log
+
 # ================================================================ netlist
-.PHONY: fault-open-scan-link fault-tied-reset
+.PHONY: fault-open-scan-link fault-tied-reset fault-open-third-collar
 fault-open-scan-link: fault-guard
 	python3 tests/faults/rewire_pin.py $(GATE_NETLIST) 'u_core.u_mbist.bist_fail$$' SCD --to open
 
 fault-tied-reset: fault-guard
 	python3 tests/faults/rewire_pin.py $(GATE_NETLIST) 'u_core.u_mbist.bist_done$$' RESET_B --to high
+
+# The fail flag of the derivative's third tap bank collar, with LANES=3
+fault-open-third-collar: fault-guard
+	python3 tests/faults/rewire_pin.py $(GATE_NETLIST) 'u_core.g_lane[2].u_lane.u_tap_bank.bist_fail$$' D --to open
