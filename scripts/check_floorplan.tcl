@@ -118,9 +118,9 @@ foreach inst $macros {
             set want_down [expr {$partner_centre < $centre}]
         } \
         $design(tap_macro) {
-            if {abs($centre - $middle) < [$box dy]} {
-                # A tap bank in the middle band faces its lane, which the
-                # settings name
+            if {[$box yMin] < $middle && [$box yMax] > $middle} {
+                # A tap bank across the middle of the core faces its lane,
+                # which the settings name
                 set want_down [expr {[info exists floorplan(middle_tap_pins)] && $floorplan(middle_tap_pins) eq "down"}]
             } else {
                 set want_down [expr {$centre > $middle}]

@@ -66,5 +66,5 @@ needs   = ["build/arosa_lanes3/place.odb"]
 name    = "open_third_collar"
 build   = "make -f Makefile -f tests/faults/faults.mk fault-open-third-collar LANES=3"
 command = "make LANES=3 bist-sim-stuck-6 THREADS=4 --assume-old=build/arosa_lanes3/final/final.odb"
-says    = "BIST SIM FAIL"
+says    = "memory BIST on the netlist failed"
 needs   = ["build/arosa_lanes3/final/final.odb", "build/arosa_lanes3/final/final.v"]

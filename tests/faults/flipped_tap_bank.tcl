@@ -13,10 +13,17 @@ if {$inst eq "NULL"} {
     exit 1
 }
 
-# Fixed macros keep their orientation, so the status is lifted for the flip
+# Fixed macros keep their orientation, so the status is lifted for the
+# flip. The bank is then moved back onto its old box, so that only the
+# side of its pins changes.
 set status [$inst getPlacementStatus]
+set box    [$inst getBBox]
+set x_min  [$box xMin]
+set y_min  [$box yMin]
 $inst setPlacementStatus PLACED
 $inst setOrient $flip(orient)
+lassign [$inst getLocation] x y
+$inst setLocation [expr {$x + $x_min - [$box xMin]}] [expr {$y + $y_min - [$box yMin]}]
 $inst setPlacementStatus $status
 
 puts "$flip(macro) mirrored to $flip(orient)"
