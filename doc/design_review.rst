@@ -17,7 +17,9 @@ gave G1 to G4. The change of metal revision 1 (CMD bit 3 clears DROPS,
 ID 0xAE12) was reviewed from the documents before its patch was
 written, which gave E1 to E4. The 130 MHz speed grade (release 1.2)
 was reviewed from the plan and its limits before its first run, which
-gave S1 to S4. The table gives the
+gave S1 to S4. The three-lane derivative (release 2.0) was reviewed in
+the same way before its first run, which gave L1 to L5. The table gives
+the
 severity, the fix made (or the reason for none) and the test or run that
 covers it. Test runs are named by file and plusarg, for example
 ``tb/arosa_tb.sv +test=workload``.
@@ -299,3 +301,66 @@ The findings and their cover are listed below.
        power runs take 7.692 ns.
      - The grade's recording and release runs, and its netlist runs at
        7.692 ns (run R25).
+   * - L1
+     - The derivative runs release 1.0's RTL at three lanes on the same
+       testbench, which catches 23 of 30 mutants in the released
+       configurations, so its mutant check fails too, while the plan
+       called it signed off and gave it no pending row.
+     - high
+     - The derivative's score stands in a pending row of its own
+       (``arosa_lanes3:mutants:all``) with its survivors, and the
+       README says that it is not signed off while the row stays. The
+       testbench's better reset runs are recorded again in every
+       configuration that they move.
+     - The derivative's recording run and the release run of all four
+       configurations, and the pending rows.
+   * - L2
+     - The plan's memory section shared bank 2 between lanes 1 and 2,
+       while the specification splits the hydrophones 3, 3 and 2, under
+       which only bank 1 is shared. Under the first map lane 1 would get
+       32 cycles of bank 2 for 64 taps, each stream sweep would grow by
+       32 cycles and the pass would come to about 33,972 cycles, 27%
+       over the goal.
+     - medium
+     - Only bank 1 is shared, by lanes 0 and 1, in different thirds of
+       each stream sweep (specification, section 3, and interface
+       specification, section 9). The north channel serves lanes 0 and
+       1, the south channel lanes 1 and 2 through banks 2 and 3.
+     - The derivative's bench (``make lanes3-function``): its pass
+       figure against the goal, and every run's outputs against the
+       model, which a read of bank 1 by both lanes in one cycle would
+       corrupt.
+   * - L3
+     - The busiest lane sweeps 96 of 128 taps a stream, so the pass is
+       about 25,800 cycles, 0.76 of release 1.0's, not two thirds. The
+       goal of 26,667 leaves about 870 cycles, and each cycle added to a
+       stream's sweep costs 256 cycles a pass.
+     - low
+     - The sweep is not lengthened to close timing. The goal stays, as
+       derived from the rate of about 600/LANES cycles a symbol.
+     - ``FIGURE pass_cycles`` of the derivative's full-load run against
+       the goal in sign-off. No RTL change was needed to close timing
+       (runs R28 to R30).
+   * - L4
+     - With 320 um of pad and bond-pad offset a side, the 65 um core
+       ring stops fitting at a core of about 1,930 um, only 6% over the
+       area estimate, and the plan's fallback of a larger die changes
+       the package and fails the outline goal.
+     - low
+     - The fallback is a smaller ring offset, down to about 20 um,
+       before the die grows. The first synthesis gave a core of 1,834
+       um, which leaves 48 um beside the ring, so the offset stays at
+       40 um.
+     - Run R28 (core and gap) and the outline goal in sign-off.
+   * - L5
+     - A host driver written for release 1.1 clears DROPS with CMD bit
+       3. On a derivative with release 1.0's RTL, DROPS keeps its value,
+       and the driver counts old drops again.
+     - low
+     - The derivative's RTL takes metal revision 1's patch and its
+       testbench takes the revision's test change. The interface
+       specification gives the behaviour of 0xAE03 beside 0xAE02 and
+       0xAE12 (section 5.1).
+     - The derivative's bench, whose drops run clears DROPS, and
+       ``make LANES=3 xcheck``, which reads ID 0xAE03 from the routed
+       netlist.

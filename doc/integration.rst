@@ -267,6 +267,20 @@ Partial load   21.49     5.86      0.30      27.65
 Idle           1.26      0.02      0.03      1.30
 =============  ========  ========  ========  ========
 
+The three-lane derivative runs three lanes at once and the whole
+datapath more often, so it draws more at full load. Its figures, from
+``make LANES=3 power`` on its routed database (run R31), are below in mW,
+partial load at the full-load block rate as above. Its static IR drop at
+full load is 0.41% on the worst rail, from sign-off.
+
+=============  ========  ========  ========  ========
+Workload       Cells     SRAMs     Pads      Total
+=============  ========  ========  ========  ========
+Full load      45.80     18.01     0.66      64.47
+Partial load   25.75     7.09      0.34      33.19
+Idle           1.16      0.02      0.03      1.20
+=============  ========  ========  ========  ========
+
 6 Test modes
 ============
 
@@ -427,6 +441,41 @@ does, and CMD bit 3 does not clear DROPS, which only metal revision 1
 property of the part, which the system must take from its marking or
 its order code and never from a register. Only a 130 MHz part may be
 clocked above 115 MHz.
+
+7.3 Three-lane derivative
+-------------------------
+
+Release 2.0 is a three-lane derivative on new base layers, with metal
+revision 1's function (specification, section 14). It has release
+1.0's pads, pad order, die and package, so it drops into a board that
+holds release 1.0 or 1.1, with the same clocks, pin budgets and
+supplies. ``make LANES=3 handoff`` builds its views from its own
+database into ``build/arosa_lanes3/handoff/``, and its text views are
+committed in ``views/arosa_lanes3/``. The table gives every part with
+its views and its ID.
+
+==================  =====  ======  ===================  ============================================
+Part                Lanes  ID      core_clk             Views
+==================  =====  ======  ===================  ============================================
+Release 1.0         2      0xAE02  115 MHz, 8.695 ns    ``views/``, ``build/arosa/handoff/``
+Release 1.1         2      0xAE12  115 MHz, 8.695 ns    ``views/arosa_eco1/``, with release 1.0's
+                                                        LEF, ``build/arosa_eco1/handoff/``
+Release 1.2         2      0xAE02  130 MHz, 7.692 ns    ``views/arosa_130/``,
+                                                        ``build/arosa_130/handoff/``
+Release 2.0         3      0xAE03  115 MHz, 8.695 ns    ``views/arosa_lanes3/``,
+                                                        ``build/arosa_lanes3/handoff/``
+==================  =====  ======  ===================  ============================================
+
+The derivative's netlist, SPEF, SDF, GDS and Liberty are those of its
+own layout, and no view of another part may be mixed with it. Its
+abstract has release 1.0's outline and pins, and its constraints are
+release 1.0's. Software tells it from the other parts by ID bits [3:0],
+the base-layer revision, which reads 3. It behaves as release 1.1 at the
+registers, and a pass over a block takes about three quarters of the
+cycles. Its BIST covers eight macros, so ``bist_bank`` and the BIST
+register's index reach 7 (interface specification, section 7). The
+core draws more power at full load (section 5), which the board's
+supply must allow.
 
 8 Spare cells
 =============

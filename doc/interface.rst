@@ -350,21 +350,26 @@ first block.
 ID holds the chip code 0xAE in bits [15:8], the metal revision in bits
 [7:4] and the base-layer revision in bits [3:0]. Release 1.0 reads
 0xAE02. Metal revision 1 reads 0xAE12 and differs from it only as the
-table below shows.
+table below shows. The three-lane derivative, on base layers of its
+own, reads 0xAE03 and behaves at the registers as metal revision 1
+does. Its lane count shows in its throughput (section 3.2) and in its
+BIST, which covers eight macros (section 7).
 
-==========================  ========================  ===========================
-Behaviour                   0xAE02 (release 1.0)      0xAE12 (metal revision 1)
-==========================  ========================  ===========================
-CMD bit 3                   clears the sticky flags   clears the sticky flags and
-                                                      DROPS
-DROPS returns to 0          on ``rst_n``              on ``rst_n`` and CMD bit 3
-==========================  ========================  ===========================
+==========================  ========================  ===========================  ===========================
+Behaviour                   0xAE02 (release 1.0)      0xAE12 (metal revision 1)    0xAE03 (three lanes)
+==========================  ========================  ===========================  ===========================
+CMD bit 3                   clears the sticky flags   clears the sticky flags and  clears the sticky flags and
+                                                      DROPS                        DROPS
+DROPS returns to 0          on ``rst_n``              on ``rst_n`` and CMD bit 3   on ``rst_n`` and CMD bit 3
+Lanes, macros               2, 7                      2, 7                         3, 8
+==========================  ========================  ===========================  ===========================
 
 The clear takes effect on the ``core_clk`` edge that ends the cycle in
 which the register write is made, on an idle chip as in a block. An
 event in that cycle is kept in its sticky flag. DROPS counts a drop one
 cycle before STATUS.DROP is set, so a clear can meet a drop in two ways,
-and in both DROPS reads 1 after the clear with STATUS.DROP set.
+and in both DROPS reads 1 after the clear with STATUS.DROP set. The
+outcomes below hold for 0xAE12 and 0xAE03.
 
 =====================================  =============================================
 Drop counted                           Outcome of the clear
@@ -446,11 +451,24 @@ BISTREF of a refused start, never neither. ``bist_done`` rises 5,142 or
 byte of the command, the later figure when the receive synchronizer
 resolves a cycle late. At the end ``bist_done`` and STATUS.BISTDONE
 rise, ``bist_fail`` shows whether any macro failed and ``bist_bank``
-gives the lowest failing index (0 to 3 sample banks, 4 and 5 the tap
-banks of lanes 0 and 1, 6 the LLR bank). Then the datapath is reset, the
+gives the lowest failing index, from the table below. Then the datapath is reset, the
 ring is empty with the write slot at 0 and history invalid, and capture
 starts again at the next frame. The BIST destroys the contents of every
 macro. ``bist_done`` stays high until the next start or ``rst_n``.
+
+The macros are indexed as below, in the order of the BIST register's
+bits. At three lanes the third tap bank takes index 6 and the LLR bank
+moves to 7.
+
+=====  ==========================  ======================
+Index  Two lanes (0xAE02, 0xAE12)  Three lanes (0xAE03)
+=====  ==========================  ======================
+0-3    sample banks 0 to 3         sample banks 0 to 3
+4      tap bank of lane 0          tap bank of lane 0
+5      tap bank of lane 1          tap bank of lane 1
+6      LLR bank                    tap bank of lane 2
+7      --                          LLR bank
+=====  ==========================  ======================
 
 A BIST that finds a fault ends in the same way, with the datapath reset
 and the ring empty, and the chip processes blocks as before. Its result
@@ -503,10 +521,30 @@ Two lanes on one sample bank (three      Each lane takes the shared bank in its 
 lanes)                                   the sweep (section 9). They never meet.
 =======================================  ====================================================
 
-9 Sizing option
-===============
+9 Lane count
+============
 
-The lane count is 2. At 3 lanes the hydrophones split 3, 3 and 2, the
-chip has a third tap bank (index 6, the LLR bank becomes 7), bank 1 is read
-by lanes 0 and 1 in different parts of each sweep, and a symbol takes 201
-cycles. The results of section 3 do not depend on the lane count.
+Releases 1.0 to 1.2 have two lanes. The derivative (ID 0xAE03) has
+three, and the hydrophones split 3, 3 and 2 over lanes 0, 1 and 2. The
+chip then has a third tap bank (BIST index 6, the LLR bank becomes 7),
+and a symbol of both streams takes 201 cycles, about 25,800 a pass. The
+results of section 3 do not depend on the lane count.
+
+Each lane sweeps a stream in segments, one for each sample bank that it
+reads: a pair segment of 66 cycles for both hydrophones of a bank, a
+single segment of 34 cycles for one. Bank 1 is the only bank that two
+lanes read. The table gives the order of each stream sweep, in cycles
+from the sweep's start.
+
+====  ===========  ====================================  =====================================
+Lane  Hydrophones  First segment                         Second segment
+====  ===========  ====================================  =====================================
+0     0, 1, 2      bank 0, pair, cycles 0 to 65          bank 1, hydrophone 2, cycles 66 to 99
+1     3, 4, 5      bank 1, hydrophone 3, cycles 0 to 33  bank 2, pair, cycles 34 to 99
+2     6, 7         bank 3, pair, cycles 0 to 65          none, idle from cycle 66
+====  ===========  ====================================  =====================================
+
+Lane 1 reads bank 1 in cycles 0 to 33 and lane 0 in cycles 66 to 99 of
+every stream sweep, so the two never meet on the bank and neither waits.
+The capture write keeps its free cycle at the start of each symbol in
+every bank.

@@ -647,3 +647,138 @@ Partial load    158,913 busy,   1.222 ms busy, then idle to the
                 112,855 idle    full-load block rate
 Idle            98,519          0.758 ms
 ==============  ==============  ====================================
+
+14 Three-lane derivative
+========================
+
+Release 2.0 is a derivative on new base layers with three lanes and
+eight macros. Its RTL is release 1.0's with metal revision 1's change
+(CMD bit 3 clears DROPS) and ``LANES`` = 3, and it reads ID 0xAE03. It
+keeps release 1.0's pads, pad order, die and package, every clock and
+pin budget, the uncertainties, the 5% derate and every target of
+sections 5 to 11, so it drops into a board that holds release 1.0 or
+1.1. ``make LANES=3`` builds it into ``build/arosa_lanes3/`` from
+patched copies of the sources, and its flow reads the chip's settings
+followed by ``flow/settings_lanes3.tcl``. The parts are compared below,
+with measured figures at the slow corner and hold at the fast corner.
+
+========================  ===================  ===================  ===================  ===================
+Figure                    Release 1.0          Release 1.1          Release 1.2          Release 2.0
+========================  ===================  ===================  ===================  ===================
+Lanes, macros             2, 7                 2, 7                 2, 7                 3, 8
+ID                        0xAE02               0xAE12               0xAE02               0xAE03
+``core_clk``              115 MHz              115 MHz              130 MHz              115 MHz
+Pass over a block         33,972 cycles        33,972 cycles        33,978 cycles        25,780 cycles
+Cells of synthesis        42,750               42,750               43,091               55,627
+Setup, every mode         +0.952 ns            +0.952 ns            +0.119 ns            +0.788 ns
+Hold, every mode          +0.134 ns            +0.134 ns            +0.135 ns            +0.124 ns
+Insertion delay, skew     2.33 ns, 0.30 ns     2.33 ns, 0.30 ns     2.24 ns, 0.39 ns     2.17 ns, 0.39 ns
+Full-load power           47.3 mW              47.3 mW              53.3 mW              64.5 mW
+Idle cells, of full load  3.4%                 3.4%                 3.3%                 2.5%
+Partial core, of full     51.9%                51.9%                51.8%                51.5%
+Static IR drop, worst     0.34%                0.34%                0.43%                0.41%
+Runs                      R14, R21             R15, R21             R25, R26             R30, R31
+========================  ===================  ===================  ===================  ===================
+
+14.1 Bank order at three lanes
+------------------------------
+
+The hydrophones split 3, 3 and 2 over lanes 0, 1 and 2, so only bank 1
+is read by two lanes: by lane 1 in cycles 0 to 33 of each stream sweep
+and by lane 0 in cycles 66 to 99 (section 3). Each stream sweep takes
+100 cycles, set by the lanes with 96 taps, and lane 2 is idle for its
+last 34. A symbol of both streams then takes 201 cycles and a pass
+25,780, against the goal of 26,667. Each cycle added to a stream's sweep
+would cost 256 cycles a pass, so no register stage was added to close
+timing. The adder tree sums the three lane results in its two cycles,
+and the cross-stream loop keeps its 9 cycles.
+
+14.2 Outline and floorplan
+--------------------------
+
+The core is sized by release 1.0's rule from the first synthesis:
+0.796 mm2 of standard cells and 0.947 mm2 of macros at 52% give a core
+of 1,833.6 x 1,833.3 um, 0.518 of it filled at the start. Centred on the
+2,700 um die it leaves 113 um to the pads, whose inner edge stands 320
+um inside the die. The core ring takes 65 um of the gap (40 um offset,
+two 10 um rings 5 um apart) and 48 um remain for the pad straps. The
+ring would stop fitting at a core of about 1,930 um, and its offset
+would then come down toward 20 um before the die grew.
+
+The sample pairs and lane 0 with its tap bank keep release 1.0's
+places, and lane 2 with its tap bank takes the south edge that lane 1
+has in release 1.0. The table gives what the derivative adds or moves.
+
+=============================  ==========================================  ==============
+Block                          Place                                       Orientation
+=============================  ==========================================  ==============
+Tap bank of lane 1             mid height, west end at the east end of     R0, pins down
+                               the sample strips (x 785 um), east edge on
+                               a gcell boundary
+Lane 1                         mostly below its tap bank, between the
+                               channel mouths
+Tap bank of lane 2 and lane 2  south edge                                  MX
+LLR bank                       east edge, top at 0.70 of the core height   R0
+Adder tree, canceller, mapper  east of lane 2 and lane 1, placed freely
+Host link                      east edge, below the LLR bank
+=============================  ==========================================  ==============
+
+The north channel serves lanes 0 and 1, the south one lanes 1 and 2.
+All traffic between the north and south halves of the core passes an
+end of lane 1's tap bank, so each end has a hard placement blockage 50
+um wide, as the inner strip ends do, and rows of 20 um above and below
+the bank are kept free of cells beyond its halo for the buses that run
+along it. The LLR bank stands higher than in release 1.0, which leaves
+a channel of about 160 um above lane 1's tap bank. The global router's
+adjustments are 0.6 on Metal2 and 0.45 on Metal3. Run R29 records the
+attempts behind each of these.
+
+14.3 Budgets
+------------
+
+The budgets of section 9 hold unchanged, since the period is release
+1.0's. The table gives the routed figures of each datapath group (run
+R30, ``make LANES=3 group-paths`` on the final database with its
+extraction).
+
+=============================  ==========================================  ==========
+Path                           Budget                                      Routed
+=============================  ==========================================  ==========
+Sample bank read               1.2 ns left of 8.695 ns                     +1.043 ns
+Sample to a lane's input       bank select into the lane input register    +5.217 ns
+Lane input forward             lane input register into the lane           +6.707 ns
+Adder tree output              three lane sums in two cycles               +1.004 ns
+Lane accumulate                loop on one register                        +0.849 ns
+Canceller correction           complex multiply and subtract               +0.972 ns
+Mapper step scale              reciprocal and scale                        +0.988 ns
+Tap bank read                  5.1 to 5.4 ns access                        +2.254 ns
+LLR bank read                  5.1 to 5.4 ns access                        +2.020 ns
+=============================  ==========================================  ==========
+
+Each lane and its tap bank has a root clock gate of its own, three in
+all. The tree reaches every ``core_clk`` sink, the 24 macro clock pins
+included, within 2.17 ns of the pad with 0.39 ns of skew.
+
+14.4 Power windows
+------------------
+
+The power of the derivative is taken over its own bench runs at 8.695
+ns, with the windows that the bench prints (``make LANES=3 power``, run
+R31). Full load runs three lanes at once and passes over a block in
+fewer cycles, so its window is shorter than release 1.0's and its
+power higher.
+
+==============  ==============  ====================================
+Workload        Core cycles     Window at 8.695 ns
+==============  ==============  ====================================
+Full load       206,229         1.793 ms
+Partial load    126,146 busy,   1.097 ms busy, then idle to the
+                80,083 idle     full-load block rate
+Idle            87,155          0.758 ms
+==============  ==============  ====================================
+
+At full load the chip draws 64.5 mW: 45.8 mW in the standard cells,
+18.0 mW in the SRAMs and 0.7 mW in the pads. Idle standard-cell power is
+1.16 mW, 2.5% of full load, and partial-load core power with the SRAMs
+32.8 mW, 51.5% of full load.
+
