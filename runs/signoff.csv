@@ -59,3 +59,23 @@ arosa_eco1,setup_slack_ns,0.952158
 arosa_eco1,synth_cells,42851
 arosa_eco1,timed_endpoints,34725
 arosa_eco1,wire_length_um,2.77583e+06
+arosa_lanes3,bench_bist_cycles,5142
+arosa_lanes3,bench_idle_end_ns,779267
+arosa_lanes3,bench_idle_start_ns,21457
+arosa_lanes3,bench_partial_pass_cycles,15770
+arosa_lanes3,bench_pass_cycles,25780
+arosa_lanes3,bench_workload_end_ns,2.29208e+06
+arosa_lanes3,bench_workload_start_ns,498924
+arosa_lanes3,cell_area_um2,996824
+arosa_lanes3,core_area_um2,3.36154e+06
+arosa_lanes3,die_area_um2,7.29e+06
+arosa_lanes3,excepted_endpoints,1810
+arosa_lanes3,exceptions,21
+arosa_lanes3,hold_slack_ns,0.123823
+arosa_lanes3,max_delays_ns,28.695
+arosa_lanes3,period_ns,8.695
+arosa_lanes3,power_mw,65.3558
+arosa_lanes3,setup_slack_ns,0.788082
+arosa_lanes3,synth_cells,55603
+arosa_lanes3,timed_endpoints,41281
+arosa_lanes3,wire_length_um,3.62656e+06
