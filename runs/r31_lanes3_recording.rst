@@ -35,8 +35,8 @@ Idle            21,457 to 779,267      1.199      1.155      0.018      1.173
     PASS partial  core with SRAMs 51.5% of full load (32.843 of 63.810 mW), limit 60%
 
 The three lanes take 32.7 mW of the cells and 13.1 mW of the SRAMs at
-full load. Lane 2, with two hydrophones, draws about three quarters of
-each of the others. Sign-off's own power run gave 65.4 mW on the same
+full load. Lane 2, with two hydrophones, draws 78% of the cell power of
+each of the others and 45% of their tap bank power. Sign-off's own power run gave 65.4 mW on the same
 workload, and the static IR drop at that power is 4.46 mV, 0.41% of the
 worst rail, against 1.6%.
 
