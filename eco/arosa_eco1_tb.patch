@@ -1,26 +1,8 @@
 diff --git a/tb/arosa_tb.sv b/tb/arosa_tb.sv
-index 04f178c..cae0923 100644
+index d477378..198e02e 100644
 --- a/tb/arosa_tb.sv
 +++ b/tb/arosa_tb.sv
-@@ -54,6 +54,8 @@ module arosa_tb;
-   localparam int ST_LLRREJ      = 'h1000;
-   localparam int ST_BISTREF     = 'h2000;
- 
-+  localparam int CHIP_ID        = 'hAE12;
-+
-   localparam int HDR_WRITE      = 'h10;
-   localparam int HDR_READ       = 'h20;
-   localparam int HDR_APRIORI    = 'h30;
-@@ -439,7 +441,7 @@ module arosa_tb;
- 
-   function automatic int reset_value(input int address);
-     case (address)
--      REG_ID:       return 'hAE02;
-+      REG_ID:       return CHIP_ID;
-       REG_CTRL:     return 'h001E;
-       REG_MU:       return 'h1000;
-       REG_DELTA:    return 'h0100;
-@@ -467,6 +469,15 @@ module arosa_tb;
+@@ -477,6 +477,15 @@ module arosa_tb;
  
    reply_t replies[$];
  
@@ -36,7 +18,7 @@ index 04f178c..cae0923 100644
    function automatic void send_bytes(input int values[$]);
      foreach (values[i])
        host.send(8'(values[i]));
-@@ -476,11 +487,19 @@ module arosa_tb;
+@@ -486,11 +495,19 @@ module arosa_tb;
      send_bytes('{HDR_WRITE, address, (data >> 8) & 255, data & 255});
      if (address != REG_CMD)
        shadow[address] = data & 'hFFFF;
@@ -56,7 +38,7 @@ index 04f178c..cae0923 100644
    endtask
  
    task automatic write_reg(input int address, input int data);
-@@ -984,6 +1003,33 @@ module arosa_tb;
+@@ -994,6 +1011,33 @@ module arosa_tb;
    int audit_trailing_drops = 0;
    int audit_trailing_maybe = 0;
    int audit_known_drops = 0;
@@ -90,7 +72,7 @@ index 04f178c..cae0923 100644
  
    function automatic void audit_drops(input int audit_era, input realtime era_end);
      int write_slot = 0;
-@@ -994,6 +1040,7 @@ module arosa_tb;
+@@ -1004,6 +1048,7 @@ module arosa_tb;
      audit_trailing_drops = 0;
      audit_trailing_maybe = 0;
      audit_known_drops = 0;
@@ -98,7 +80,7 @@ index 04f178c..cae0923 100644
      for (int g = 0; g < groups.size(); g++) begin
        group_t group = groups[g];
        realtime t_low, t_high;
-@@ -1064,16 +1111,21 @@ module arosa_tb;
+@@ -1074,16 +1119,21 @@ module arosa_tb;
                           group.tag, write_slot));
          if (!must)
            audit_unsure++;
@@ -126,7 +108,7 @@ index 04f178c..cae0923 100644
            lost = 1'b1;
          end else
            write_slot = (write_slot + 1) % 4;
-@@ -1086,12 +1138,13 @@ module arosa_tb;
+@@ -1096,12 +1146,13 @@ module arosa_tb;
    // DROPS against the drops that the tags and the audit show
    task automatic check_drops();
      int drops, status;
@@ -144,7 +126,7 @@ index 04f178c..cae0923 100644
      read_reg(REG_STATUS, status);
      if (((status & ST_DROP) != 0) != (drops != 0))
        fail($sformatf("STATUS %04h with DROPS %0d", status, drops));
-@@ -1131,6 +1184,7 @@ module arosa_tb;
+@@ -1141,6 +1192,7 @@ module arosa_tb;
      tag_next = 0;
      close_epoch();
      shadow_reset();
@@ -152,48 +134,7 @@ index 04f178c..cae0923 100644
      model = new();
      block_active = 1'b0;
      block_pass   = 0;
-@@ -1447,7 +1501,7 @@ module arosa_tb;
-       send_bytes('{HDR_READ, REG_ID});
-       wait_sent();
-       sweep_reset(k * 12.7);
--      check_reg(REG_ID, 'hAE02);
-+      check_reg(REG_ID, CHIP_ID);
-       check_reg(REG_STATUS, 0);
-     end
- 
-@@ -1496,9 +1550,10 @@ module arosa_tb;
-   endfunction
- 
-   // First frame start after earliest whose last word is sampled at the
--  // frame phase and, for an offset above 0, offset ns after a falling
--  // edge of host_clk.
--  function automatic realtime frame_slot(input realtime earliest, input real offset);
-+  // given phase of core_clk and, for an offset above 0, offset ns after a
-+  // falling edge of host_clk.
-+  function automatic realtime frame_slot(input realtime earliest, input real offset,
-+                                         input real phase = FRAME_PHASE_NS, input real limit = PHASE_LIMIT_NS);
-     realtime start = smp_fall + smp_period * $ceil((earliest - smp_fall) / smp_period);
-     for (int i = 0; i < 100000; i++) begin
-       realtime finish = start + 15.5 * smp_period;
-@@ -1507,7 +1562,7 @@ module arosa_tb;
-         real steps = (finish - offset - host_fall) / host_period;
-         error = (steps - $floor(steps + 0.5)) * host_period;
-       end
--      if (magnitude(core_phase(finish) - FRAME_PHASE_NS) < PHASE_LIMIT_NS && magnitude(error) < PHASE_LIMIT_NS)
-+      if (magnitude(core_phase(finish) - phase) < limit && magnitude(error) < limit)
-         return start;
-       start += smp_period;
-     end
-@@ -1844,7 +1899,7 @@ module arosa_tb;
-     bad = '{'h00, 'h55, 'hFF, HDR_REPLY, HDR_EXTRINSIC};
-     foreach (bad[i]) begin
-       send_bytes('{bad[i]});
--      check_reg(REG_ID, 'hAE02);
-+      check_reg(REG_ID, CHIP_ID);
-       check_reg(REG_STATUS, ST_PKTERR);
-       command(CMD_CLEAR);
-       check_reg(REG_STATUS, 0);
-@@ -1948,10 +2003,17 @@ module arosa_tb;
+@@ -2037,10 +2089,17 @@ module arosa_tb;
    localparam real BURST_DELAY_NS = 2600.0;
  
    task automatic overrun_at_boundary();
@@ -212,7 +153,7 @@ index 04f178c..cae0923 100644
      write_reg(REG_CTRL, ctrl_value(3, 2));
      tag   = tag_next & 255;
      group = groups.size();
-@@ -1986,7 +2048,7 @@ module arosa_tb;
+@@ -2075,7 +2134,7 @@ module arosa_tb;
      wait_quiet(2000.0);
      check_block_reg(tag + 3, 1, 0);
      check_reg(REG_STATUS, ST_DROP | ST_OVERRUN);
@@ -221,7 +162,7 @@ index 04f178c..cae0923 100644
      check_drops();
    endtask
  
-@@ -2048,6 +2110,194 @@ module arosa_tb;
+@@ -2137,6 +2196,194 @@ module arosa_tb;
      check_reg(REG_STATUS, ST_DROP | ST_OVERRUN);
      check_drops();
      overrun_at_boundary();
@@ -416,12 +357,3 @@ index 04f178c..cae0923 100644
    endtask
  
    // --------------------------------------------------------------------
-@@ -2077,7 +2327,7 @@ module arosa_tb;
-       end
-     join_any
-     disable fork;
--    check_reg(REG_ID, 'hAE02);
-+    check_reg(REG_ID, CHIP_ID);
-     configure_signal();
-     write_reg(REG_CTRL, ctrl_value(3, 1));
- 

@@ -5,6 +5,11 @@
 
 `timescale 1ns/1ps
 
+// Chip ID of the configuration under test
+`ifndef AROSA_CHIP_ID
+`define AROSA_CHIP_ID 16'hAE02
+`endif
+
 module arosa_tb;
 
   import arosa_model_pkg::*;
@@ -54,6 +59,8 @@ module arosa_tb;
   localparam int ST_LLRREJ      = 'h1000;
   localparam int ST_BISTREF     = 'h2000;
 
+  localparam int CHIP_ID        = `AROSA_CHIP_ID;
+
   localparam int HDR_WRITE      = 'h10;
   localparam int HDR_READ       = 'h20;
   localparam int HDR_APRIORI    = 'h30;
@@ -61,7 +68,10 @@ module arosa_tb;
   localparam int HDR_EXTRINSIC  = 'hB0;
 
   localparam int FRAME_SPACING  = 48;
-  localparam int PASS_LIMIT     = 40000;
+
+  // A pass takes under 40,000 cycles at two lanes, and the bound scales
+  // with the rate of about 600 / LANES cycles a symbol.
+  localparam int PASS_LIMIT     = 2 * 40000 / arosa_pkg::LANES;
 
   // decision of a block write, see audit_drops
   localparam real CAPTURE_LATENCY_NS = 5000.0;
@@ -439,7 +449,7 @@ module arosa_tb;
 
   function automatic int reset_value(input int address);
     case (address)
-      REG_ID:       return 'hAE02;
+      REG_ID:       return CHIP_ID;
       REG_CTRL:     return 'h001E;
       REG_MU:       return 'h1000;
       REG_DELTA:    return 'h0100;
@@ -1447,7 +1457,7 @@ module arosa_tb;
       send_bytes('{HDR_READ, REG_ID});
       wait_sent();
       sweep_reset(k * 12.7);
-      check_reg(REG_ID, 'hAE02);
+      check_reg(REG_ID, CHIP_ID);
       check_reg(REG_STATUS, 0);
     end
 
@@ -1748,10 +1758,10 @@ module arosa_tb;
   int bist_sessions = 0;
 
   function automatic string macro_name(input int index);
-    if (index < 4)
+    if (index < arosa_pkg::SAMPLE_BANKS)
       return $sformatf("sample bank %0d", index);
-    if (index < 4 + arosa_pkg::LANES)
-      return $sformatf("tap bank of lane %0d", index - 4);
+    if (index < arosa_pkg::LLR_INDEX)
+      return $sformatf("tap bank of lane %0d", index - arosa_pkg::SAMPLE_BANKS);
     return "LLR bank";
   endfunction
 
@@ -1809,10 +1819,10 @@ module arosa_tb;
   // from session +stuck_walk on, in this order: the sample banks, the LLR
   // bank, then the tap banks by lane.
   function automatic int walk_index(input int place);
-    if (place < 4)
+    if (place < arosa_pkg::SAMPLE_BANKS)
       return place;
-    if (place == 4)
-      return 4 + arosa_pkg::LANES;
+    if (place == arosa_pkg::SAMPLE_BANKS)
+      return arosa_pkg::LLR_INDEX;
     return place - 1;
   endfunction
 
@@ -1823,7 +1833,7 @@ module arosa_tb;
     if (first != bist_sessions + 1)
       fail($sformatf("+stuck_walk=%0d, but the walk starts at BIST session %0d", first, bist_sessions + 1));
 
-    for (int place = 0; place < 5 + arosa_pkg::LANES; place++) begin
+    for (int place = 0; place < arosa_pkg::MACROS; place++) begin
       run_bist(walk_index(place));
 
       // rst_n clears a failing result
@@ -1923,7 +1933,7 @@ module arosa_tb;
     bad = '{'h00, 'h55, 'hFF, HDR_REPLY, HDR_EXTRINSIC};
     foreach (bad[i]) begin
       send_bytes('{bad[i]});
-      check_reg(REG_ID, 'hAE02);
+      check_reg(REG_ID, CHIP_ID);
       check_reg(REG_STATUS, ST_PKTERR);
       command(CMD_CLEAR);
       check_reg(REG_STATUS, 0);
@@ -2156,7 +2166,7 @@ module arosa_tb;
       end
     join_any
     disable fork;
-    check_reg(REG_ID, 'hAE02);
+    check_reg(REG_ID, CHIP_ID);
     configure_signal();
     write_reg(REG_CTRL, ctrl_value(3, 1));
 
