@@ -1,5 +1,5 @@
 diff --git a/tb/arosa_tb.sv b/tb/arosa_tb.sv
-index d477378..198e02e 100644
+index f773bb3..83d520a 100644
 --- a/tb/arosa_tb.sv
 +++ b/tb/arosa_tb.sv
 @@ -477,6 +477,15 @@ module arosa_tb;
@@ -134,7 +134,7 @@ index d477378..198e02e 100644
      model = new();
      block_active = 1'b0;
      block_pass   = 0;
-@@ -2037,10 +2089,17 @@ module arosa_tb;
+@@ -2048,10 +2100,17 @@ module arosa_tb;
    localparam real BURST_DELAY_NS = 2600.0;
  
    task automatic overrun_at_boundary();
@@ -153,7 +153,7 @@ index d477378..198e02e 100644
      write_reg(REG_CTRL, ctrl_value(3, 2));
      tag   = tag_next & 255;
      group = groups.size();
-@@ -2075,7 +2134,7 @@ module arosa_tb;
+@@ -2086,7 +2145,7 @@ module arosa_tb;
      wait_quiet(2000.0);
      check_block_reg(tag + 3, 1, 0);
      check_reg(REG_STATUS, ST_DROP | ST_OVERRUN);
@@ -162,7 +162,7 @@ index d477378..198e02e 100644
      check_drops();
    endtask
  
-@@ -2137,6 +2196,194 @@ module arosa_tb;
+@@ -2148,6 +2207,194 @@ module arosa_tb;
      check_reg(REG_STATUS, ST_DROP | ST_OVERRUN);
      check_drops();
      overrun_at_boundary();

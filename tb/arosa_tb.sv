@@ -1506,10 +1506,15 @@ module arosa_tb;
   endfunction
 
   // First frame start after earliest whose last word is sampled at the
-  // frame phase and, for an offset above 0, offset ns after a falling
-  // edge of host_clk.
-  function automatic realtime frame_slot(input realtime earliest, input real offset);
+  // given phase of core_clk and, for an offset above 0, offset ns after a
+  // falling edge of host_clk. The sample port keeps the spacing of the
+  // frame before, so no start is taken ahead of that.
+  function automatic realtime frame_slot(input realtime earliest, input real offset,
+                                         input real phase = FRAME_PHASE_NS, input real limit = PHASE_LIMIT_NS);
+    realtime open  = smp_fall + smp_period * ((sample.cooldown > 1) ? sample.cooldown : 1);
     realtime start = smp_fall + smp_period * $ceil((earliest - smp_fall) / smp_period);
+    if (start < open)
+      start = open;
     for (int i = 0; i < 100000; i++) begin
       realtime finish = start + 15.5 * smp_period;
       real     error  = 0.0;
@@ -1517,7 +1522,7 @@ module arosa_tb;
         real steps = (finish - offset - host_fall) / host_period;
         error = (steps - $floor(steps + 0.5)) * host_period;
       end
-      if (magnitude(core_phase(finish) - FRAME_PHASE_NS) < PHASE_LIMIT_NS && magnitude(error) < PHASE_LIMIT_NS)
+      if (magnitude(core_phase(finish) - phase) < limit && magnitude(error) < limit)
         return start;
       start += smp_period;
     end
@@ -1526,9 +1531,12 @@ module arosa_tb;
   endfunction
 
   // Sends one frame from a start found by frame_slot, and returns the
-  // time at which its last word is sampled.
+  // time at which its last word is sampled. A frame that the sample port
+  // would hold back fails, since every time placed from it would be off.
   task automatic placed_frame(input realtime start, output realtime finish);
     #(start - 0.5 - $realtime);
+    if (sample.pending.size() > 0 || sample.cooldown > 1)
+      fail($sformatf("frame placed at %0.1f ns waits for the frame spacing", start));
     void'(push_frames(1));
     finish = start + 15.5 * smp_period;
   endtask
@@ -1606,17 +1614,17 @@ module arosa_tb;
   // history, so a flag taken from it shows in the words.
   //
   // The meeting time comes from two block headers, one after the release
-  // of the hold and one after a last frame on an idle chip. Both are known
+  // of the hold and one after a last frame on an idle chip. Each is known
   // to a host_clk period only, so the trials step the frame by one core
-  // cycle from two cycles late to two early, each at the same phase of
-  // core_clk. Late trials come first, because an early frame overwrites
-  // the second entry.
-  localparam int MEET_TRIALS = 5;
-
+  // cycle over that period and one cycle more on either side, each at the
+  // same phase of core_clk. Late trials come first, because an early
+  // frame overwrites the second entry.
   task automatic queue_meet_trials();
     realtime released, finish, start;
     real     idle_start, held_end, offset;
     int      first, tag;
+    int      side   = int'($ceil(host_period / core_period)) + 1;
+    int      trials = 2 * side + 1;
     write_reg(REG_CTRL, ctrl_value(1, 1));
     post_write(REG_CMD, CMD_CAPTURE);
     close_epoch();
@@ -1647,7 +1655,10 @@ module arosa_tb;
     $display("queue meeting expected %0.1f ns after the release (idle start %0.1f ns, held end %0.1f ns)",
              offset, idle_start, held_end);
 
-    for (int trial = 0; trial < MEET_TRIALS; trial++) begin
+    // A late frame waits for the free cycle of the sweep that the take
+    // starts, so each capture reset waits two symbols for the block before.
+    for (int trial = 0; trial < trials; trial++) begin
+      wait_core(600);
       post_write(REG_CMD, CMD_CAPTURE);
       close_epoch();
       wait_sent();
@@ -1655,7 +1666,7 @@ module arosa_tb;
       declare_epoch(frames.size(), EPOCH_CAPTURE_RESET);
       first = push_frames(127);
       wait_frame_finished(first + 126);
-      release_then_frame(offset + (MEET_TRIALS / 2 - trial) * core_period, released, finish);
+      release_then_frame(offset + (side - trial) * core_period, released, finish);
       $display("queue meeting trial %0d: last frame %0.1f ns after the release", trial, finish - released);
       tag = (tag + 1) & 255;
       wait_header(tag, 1);
