@@ -1,8 +1,8 @@
 diff --git a/tb/arosa_tb.sv b/tb/arosa_tb.sv
-index f773bb3..83d520a 100644
+index 7979280..1523448 100644
 --- a/tb/arosa_tb.sv
 +++ b/tb/arosa_tb.sv
-@@ -477,6 +477,15 @@ module arosa_tb;
+@@ -479,6 +479,15 @@ module arosa_tb;
  
    reply_t replies[$];
  
@@ -18,7 +18,7 @@ index f773bb3..83d520a 100644
    function automatic void send_bytes(input int values[$]);
      foreach (values[i])
        host.send(8'(values[i]));
-@@ -486,11 +495,19 @@ module arosa_tb;
+@@ -488,11 +497,19 @@ module arosa_tb;
      send_bytes('{HDR_WRITE, address, (data >> 8) & 255, data & 255});
      if (address != REG_CMD)
        shadow[address] = data & 'hFFFF;
@@ -38,7 +38,7 @@ index f773bb3..83d520a 100644
    endtask
  
    task automatic write_reg(input int address, input int data);
-@@ -994,6 +1011,33 @@ module arosa_tb;
+@@ -1005,6 +1022,33 @@ module arosa_tb;
    int audit_trailing_drops = 0;
    int audit_trailing_maybe = 0;
    int audit_known_drops = 0;
@@ -72,7 +72,7 @@ index f773bb3..83d520a 100644
  
    function automatic void audit_drops(input int audit_era, input realtime era_end);
      int write_slot = 0;
-@@ -1004,6 +1048,7 @@ module arosa_tb;
+@@ -1015,6 +1059,7 @@ module arosa_tb;
      audit_trailing_drops = 0;
      audit_trailing_maybe = 0;
      audit_known_drops = 0;
@@ -80,7 +80,7 @@ index f773bb3..83d520a 100644
      for (int g = 0; g < groups.size(); g++) begin
        group_t group = groups[g];
        realtime t_low, t_high;
-@@ -1074,16 +1119,21 @@ module arosa_tb;
+@@ -1085,16 +1130,21 @@ module arosa_tb;
                           group.tag, write_slot));
          if (!must)
            audit_unsure++;
@@ -108,7 +108,7 @@ index f773bb3..83d520a 100644
            lost = 1'b1;
          end else
            write_slot = (write_slot + 1) % 4;
-@@ -1096,12 +1146,13 @@ module arosa_tb;
+@@ -1107,12 +1157,13 @@ module arosa_tb;
    // DROPS against the drops that the tags and the audit show
    task automatic check_drops();
      int drops, status;
@@ -126,7 +126,7 @@ index f773bb3..83d520a 100644
      read_reg(REG_STATUS, status);
      if (((status & ST_DROP) != 0) != (drops != 0))
        fail($sformatf("STATUS %04h with DROPS %0d", status, drops));
-@@ -1141,6 +1192,7 @@ module arosa_tb;
+@@ -1152,6 +1203,7 @@ module arosa_tb;
      tag_next = 0;
      close_epoch();
      shadow_reset();
@@ -134,7 +134,7 @@ index f773bb3..83d520a 100644
      model = new();
      block_active = 1'b0;
      block_pass   = 0;
-@@ -2048,10 +2100,17 @@ module arosa_tb;
+@@ -2159,10 +2211,17 @@ module arosa_tb;
    localparam real BURST_DELAY_NS = 2600.0;
  
    task automatic overrun_at_boundary();
@@ -153,7 +153,7 @@ index f773bb3..83d520a 100644
      write_reg(REG_CTRL, ctrl_value(3, 2));
      tag   = tag_next & 255;
      group = groups.size();
-@@ -2086,7 +2145,7 @@ module arosa_tb;
+@@ -2197,7 +2256,7 @@ module arosa_tb;
      wait_quiet(2000.0);
      check_block_reg(tag + 3, 1, 0);
      check_reg(REG_STATUS, ST_DROP | ST_OVERRUN);
@@ -162,7 +162,7 @@ index f773bb3..83d520a 100644
      check_drops();
    endtask
  
-@@ -2148,6 +2207,194 @@ module arosa_tb;
+@@ -2259,6 +2318,194 @@ module arosa_tb;
      check_reg(REG_STATUS, ST_DROP | ST_OVERRUN);
      check_drops();
      overrun_at_boundary();

@@ -68,6 +68,8 @@ module arosa_tb;
   localparam int HDR_EXTRINSIC  = 'hB0;
 
   localparam int FRAME_SPACING  = 48;
+  localparam int FULL_RATE      = 16;
+  localparam real RESET_MIN_NS  = 330.0;
 
   // A pass takes under 40,000 cycles at two lanes, and the bound scales
   // with the rate of about 600 / LANES cycles a symbol.
@@ -763,6 +765,10 @@ module arosa_tb;
   bit truncation_allowed = 1'b0;
   bit bist_behind_apriori = 1'b0;
 
+  // words of the packet in process and the time of each
+  int      packet_words = 0;
+  realtime packet_word_time[$];
+
   task automatic parse_extrinsic();
     int      tag, pass, n, s, word, byte_count;
     int      mismatches;
@@ -789,7 +795,9 @@ module arosa_tb;
     end
     if (verbose)
       $display("[%0.0f ns] extrinsic header tag %0d pass %0d", $realtime, tag, pass);
-    block_pass  = pass;
+    block_pass   = pass;
+    packet_words = 0;
+    packet_word_time.delete();
     -> header_event;
 
     if (decode_policy == DECODE_EARLY && pass < block_passes) begin
@@ -821,6 +829,8 @@ module arosa_tb;
       if (observed_q == FLUSH || cut_by_reset)
         break;
       byte_count++;
+      packet_words++;
+      packet_word_time.push_back(last_byte_time);
       word_place(word, n, s);
       le_i_seen[n][s] = signed8(observed_i);
       le_q_seen[n][s] = signed8(observed_q);
@@ -889,8 +899,9 @@ module arosa_tb;
     end
   endtask
 
-  // the chip skipped the first frame after release: one later frame
-  // completes the block, and the next blocks shift with it
+  // The chip skipped the first frame after release: one later frame
+  // completes the block, and the block being captured shifts with it when
+  // it belongs to the same epoch.
   function automatic void shift_group(input int group_index);
     int next = groups[group_index].members[127] + 1;
     for (int i = 0; i < 127; i++)
@@ -902,7 +913,7 @@ module arosa_tb;
     for (int g = group_index + 1; g < groups.size(); g++)
       if (groups[g].epoch == groups[group_index].epoch)
         fail("a second block completed before the first frame question was settled");
-    if (members.size() > 0)
+    if (epoch_open == groups[group_index].epoch && members.size() > 0)
       void'(members.pop_front());
   endfunction
 
@@ -1360,7 +1371,7 @@ module arosa_tb;
     @(negedge smp_clk);
     fall_time    = $realtime;
     release_time = fall_time + 5.0 * smp_period + 5.0;
-    #(release_time - 330.0 - $realtime);
+    #(release_time - RESET_MIN_NS - $realtime);
     audit_drops(era, $realtime);
     rst_n = 1'b0;
     bench_reset_state();
@@ -1389,7 +1400,7 @@ module arosa_tb;
     rst_n = 1'b1;
     #(4.0);
     rst_n = 1'b0;
-    #(330.0);
+    #(RESET_MIN_NS);
     rst_n = 1'b1;
     #(200.0);
     core_running = 1'b1;
@@ -1431,45 +1442,115 @@ module arosa_tb;
   // Reset sweep over transfers between clocks
   // --------------------------------------------------------------------
 
+  // Registers that take random values before a reset, so that every
+  // trial starts from a state of its own
+  int scramble_list[$] = '{REG_CTRL, REG_MU, REG_DELTA, REG_GAMMA, REG_LLR_GAIN,
+                           REG_CANCEL0_RE, REG_CANCEL0_IM, REG_CANCEL1_RE, REG_CANCEL1_IM,
+                           REG_INIT0_RE, REG_INIT0_IM, REG_INIT1_RE, REG_INIT1_IM};
+  int scrambled[$];
+
+  localparam int SCRAMBLE_WRITES = 3;
+
+  // random values in a few registers and, at random, a header that sets
+  // STATUS.PKTERR
+  task automatic scramble();
+    scrambled.delete();
+    repeat (SCRAMBLE_WRITES) begin
+      int address = scramble_list[random_range(0, scramble_list.size() - 1)];
+      post_write(address, int'(next_random() & 'hFFFF));
+      scrambled.push_back(address);
+    end
+    if ((next_random() & 1) != 0)
+      send_bytes('{'h55});
+    wait_sent();
+  endtask
+
+  task automatic check_scrambled();
+    foreach (scrambled[i])
+      check_reg(scrambled[i], reset_value(scrambled[i]));
+    scrambled.delete();
+  endtask
+
+  // rst_n of the minimum length, asserted offset ns from now. A STATUS
+  // read waits on the link, so that it moves in the first cycle of
+  // host_rx_ready, and every scrambled register must read its reset value.
   task automatic sweep_reset(input real offset);
+    int status;
     #(offset);
     rst_n = 1'b0;
     bench_reset_state();
-    #(330.0);
+    send_bytes('{HDR_READ, REG_STATUS});
+    #(RESET_MIN_NS);
     rst_n = 1'b1;
-    wait_ready();
+    read_reply(REG_STATUS, status);
+    if (status != 0)
+      fail($sformatf("STATUS %04h in the first packet after rst_n", status));
+    if (host.first_byte_time - host.ready_rise_time > host_period + 1.0)
+      fail($sformatf("first host byte moved %0.1f ns after host_rx_ready rose",
+                     host.first_byte_time - host.ready_rise_time));
+    check_scrambled();
   endtask
 
+  // Each sweep steps the reset by one core_clk period, so that it lands
+  // once in every core cycle of the transfer and at least once in every
+  // cycle of the slower clock. Writes are queued on a rising edge of
+  // host_clk, so their first byte moves one period later.
   task automatic test_reset_sweep();
+    int      trials, index, data;
+    realtime anchor;
+    real     span;
     startup(-1);
 
-    // host to core: a register write in flight
-    for (int k = 0; k < 16; k++) begin
+    // host to core: a register write, from one host_clk period before its
+    // first byte to ten core cycles after its last
+    trials = int'($ceil((5.0 * host_period + 10.0 * core_period) / core_period));
+    for (int k = 0; k < trials; k++) begin
+      scramble();
+      @(posedge host_free);
       post_write(REG_MU, int'(next_random() & 'hFFFF));
-      @(negedge host_clk);
-      sweep_reset(k * 11.3);
-      check_reg(REG_MU, 'h1000);
-      check_reg(REG_STATUS, 0);
+      scrambled.push_back(REG_MU);
+      sweep_reset(k * core_period + 0.5);
     end
 
-    // core to host: a read reply in flight
-    for (int k = 0; k < 24; k++) begin
+    // core to host: a read reply, over the span of one taken without reset
+    @(posedge host_free);
+    anchor = $realtime;
+    read_reg(REG_ID, data);
+    span = host.received_time[host.received_time.size() - 1] - anchor + host_period;
+    trials = int'($ceil(span / core_period));
+    for (int k = 0; k < trials; k++) begin
+      scramble();
+      @(posedge host_free);
       send_bytes('{HDR_READ, REG_ID});
-      wait_sent();
-      sweep_reset(k * 12.7);
-      check_reg(REG_ID, CHIP_ID);
-      check_reg(REG_STATUS, 0);
+      scrambled.push_back(REG_ID);
+      sweep_reset(k * core_period + 0.5);
     end
 
-    // sample port to core: a frame in flight
-    for (int k = 0; k < 20; k++) begin
-      int index;
+    // Sample port to core: a frame, in each smp_clk cycle of its words,
+    // then in each core cycle from its last word to ten core cycles after
+    // the sample side can have written it into the capture FIFO.
+    trials = 16 + int'($ceil((4.0 * smp_period + 10.0 * core_period) / core_period));
+    for (int k = 0; k < trials; k++) begin
+      scramble();
       sample.restart();
       index = push_frames(1);
       wait_frame_started(index);
-      sweep_reset(k * 77.1);
+      if (k < 16)
+        sweep_reset((k + 1) * smp_period);
+      else
+        sweep_reset(15.5 * smp_period + (k - 15.5) * core_period);
       wait_frame_finished(index);
-      check_reg(REG_STATUS, 0);
+    end
+
+    // Core to sample port and back: rst_n in each core cycle of a capture
+    // reset, from the last byte of its command through the longest
+    // handshake that the specification allows.
+    trials = int'($ceil((8.0 * smp_period + 16.0 * core_period) / core_period));
+    for (int k = 0; k < trials; k++) begin
+      scramble();
+      @(posedge host_free);
+      post_write(REG_CMD, CMD_CAPTURE);
+      sweep_reset(4.0 * host_period + k * core_period + 0.5);
     end
 
     // a block after the last reset
@@ -1539,6 +1620,36 @@ module arosa_tb;
       fail($sformatf("frame placed at %0.1f ns waits for the frame spacing", start));
     void'(push_frames(1));
     finish = start + 15.5 * smp_period;
+  endtask
+
+  // Sends a frame F and a CMD write of bits whose last byte moves position
+  // ns after the last word of F is sampled, to within limit ns. F ends at
+  // phase ns after a rising edge of core_clk, and follow frames come at
+  // the full rate behind it. Returns the time of the last word of F.
+  task automatic placed_command(input int bits, input real position, input real phase, input real limit,
+                                input int follow, output realtime finish);
+    real     host_offset;
+    realtime start, launch, moved;
+    host_offset = 0.5 * host_period - position;
+    host_offset -= host_period * $floor(host_offset / host_period);
+    if (host_offset < limit)
+      host_offset += host_period;
+    start = frame_slot($realtime + 1000.0, host_offset, phase, limit);
+    placed_frame(start, finish);
+    if (follow > 0)
+      void'(push_frames(follow, FULL_RATE));
+
+    // The write is queued just before the falling edge of host_clk that
+    // drives its first byte, so the last byte moves 3.5 periods later.
+    launch = host_fall + host_period * $floor((finish + position - 3.5 * host_period - host_fall) / host_period + 0.5);
+    moved  = launch + 3.5 * host_period;
+    if (launch - 2.0 < $realtime || host.send_queue.size() > 0)
+      fail($sformatf("command %0.1f ns after a frame cannot be placed", position));
+    #(launch - 2.0 - $realtime);
+    post_write(REG_CMD, bits);
+    #(moved + 0.5 * host_period + 1.0 - $realtime);
+    if (host.send_queue.size() > 0)
+      fail($sformatf("command %0.1f ns after a frame did not move at %0.1f ns", position, moved));
   endtask
 
   // Releases the host's hold on a falling edge of host_clk and sends one
@@ -1849,7 +1960,7 @@ module arosa_tb;
 
       // rst_n clears a failing result
       if (place == 0) begin
-        chip_reset(330.0);
+        chip_reset(RESET_MIN_NS);
         wait_ready();
         if (bist_done !== 1'b0 || bist_fail !== 1'b0 || bist_bank !== 3'd0)
           fail($sformatf("BIST pins %b %b %0d after rst_n behind a failing BIST", bist_done, bist_fail, bist_bank));
@@ -1920,7 +2031,7 @@ module arosa_tb;
     check_reg(REG_STATUS, ST_BISTDONE);
 
     // rst_n clears the pins
-    chip_reset(330.0);
+    chip_reset(RESET_MIN_NS);
     wait_ready();
     if (bist_done !== 1'b0)
       fail("bist_done high after rst_n");
@@ -2168,7 +2279,7 @@ module arosa_tb;
     #(500.0);
 
     // rst_n while smp_clk is stopped: the link still comes up
-    chip_reset(330.0);
+    chip_reset(RESET_MIN_NS);
     fork
       wait_ready();
       begin
@@ -2254,28 +2365,111 @@ module arosa_tb;
     check_reg(REG_BLOCK, 0, 'h1800);
   endtask
 
-  // Capture reset whose command word lands offset ns after the start of
-  // frame cut. The next frame starts 48 smp_clk cycles after cut, and is
-  // taken or lost when the reset may still be running then.
-  task automatic capture_reset_at(input int cut, input real offset, input bit late);
-    wait_frame_started(cut);
-    #(offset);
-    post_write(REG_CMD, CMD_CAPTURE);
-    close_epoch();
-    declare_epoch(cut + 1, EPOCH_CAPTURE_RESET, late);
-    wait_sent();
-  endtask
+  // Cuts the block in process with a datapath reset once CUT_WORDS words
+  // have come. The command's last byte moves step core cycles into a
+  // window that opens six host_clk periods before the first byte of the
+  // next word is due, so that the steps of a sweep meet each cycle in
+  // which that word crosses to the host.
+  localparam int CUT_WORDS = 16;
 
-  // rst_n a few core cycles after a datapath reset was written
-  task automatic chip_reset_behind_datapath_reset(input real delay);
+  task automatic cut_block(input int step);
+    realtime last, due, moved, launch;
+    real     word_period;
+    wait (packet_words >= CUT_WORDS);
+    last        = packet_word_time[CUT_WORDS - 1];
+    word_period = (last - packet_word_time[CUT_WORDS / 2 - 1]) / real'(CUT_WORDS / 2);
+    due         = last + word_period - host_period;
+    moved       = due - 6.0 * host_period + step * core_period;
+    launch      = host_fall + host_period * $floor((moved - 3.5 * host_period - host_fall) / host_period + 0.5);
+    if (launch - 2.0 < $realtime || host.send_queue.size() > 0)
+      fail("datapath reset before the next word cannot be placed");
+    #(launch - 2.0 - $realtime);
+    truncation_allowed = 1'b1;
     post_write(REG_CMD, CMD_DATAPATH);
     wait_sent();
-    #(delay);
-    chip_reset(330.0);
+    settle_datapath_reset($realtime);
+  endtask
+
+  // Capture reset over the crossing of a frame F, alone and, in every third
+  // trial, together with a datapath reset that cuts the block in process.
+  // The last byte of the command moves at smp_clk steps over the last words
+  // of F, in each core cycle from ten cycles before the sample side can
+  // write F into the capture FIFO to eight after, and then in each smp_clk
+  // cycle in which the reset can still meet the next frame. The block after
+  // each reset is held against the model for its first words and then cut,
+  // except the last, which runs to its end.
+  localparam real PLACE_LIMIT_NS = 0.5;
+
+  task automatic capture_sweep(output int tag);
+    real     positions[$];
+    bit      lates[$];
+    int      cuts      = 0;
+    int      cut_steps = int'($ceil(7.0 * host_period / core_period));
+    int      count, frame;
+    realtime finish, reset_time;
+    real     phase;
+
+    for (int k = -1; k <= 1; k++) begin
+      positions.push_back(k * smp_period);
+      lates.push_back(1'b0);
+    end
+    for (int i = -10; i < 8; i++) begin
+      positions.push_back(2.0 * smp_period + i * core_period);
+      lates.push_back(1'b0);
+    end
+    for (int d = 9; d >= 1; d--) begin
+      positions.push_back((33 - d) * smp_period);
+      lates.push_back(1'b1);
+    end
+
+    foreach (positions[trial]) begin
+      bit together = (trial % 3 == 2);
+
+      // the block of the last trial, cut after its first words unless this
+      // command cuts it
+      if (trial > 0) begin
+        wait (groups.size() > count);
+        tag = groups[count].tag & 255;
+        wait_header(tag, 1);
+        if (!together)
+          cut_block(cuts++ % cut_steps);
+      end
+
+      // A frame of the block being captured, then F, placed so that the
+      // command moves half a core cycle after a rising edge of core_clk.
+      frame = push_frames(1);
+      wait_frame_started(frame);
+      frame++;
+      phase = 0.5 * core_period - positions[trial];
+      phase -= core_period * $floor(phase / core_period);
+      truncation_allowed = together;
+      placed_command(together ? (CMD_CAPTURE | CMD_DATAPATH) : CMD_CAPTURE, positions[trial], phase,
+                     PLACE_LIMIT_NS, 129, finish);
+      reset_time = $realtime;
+      close_epoch();
+      declare_epoch(frame + 1, EPOCH_CAPTURE_RESET, lates[trial]);
+      count = groups.size();
+      if (together)
+        settle_datapath_reset(reset_time);
+    end
+
+    wait (groups.size() > count);
+    tag = groups[count].tag & 255;
+  endtask
+
+  // Each trial starts from a random state, and rst_n lands offset ns
+  // after the last byte of a datapath reset's command has moved.
+  task automatic chip_reset_behind_datapath_reset(input real offset);
+    scramble();
+    @(posedge host_free);
+    post_write(REG_CMD, CMD_DATAPATH);
+    #(4.0 * host_period + offset);
+    chip_reset(RESET_MIN_NS);
     wait_ready();
     check_reg(REG_STATUS, 0);
     check_reg(REG_BLOCK, 0);
     check_reg(REG_CTRL, reset_value(REG_CTRL));
+    check_scrambled();
   endtask
 
   // Test mode: every domain takes rst_n straight and the soft resets are
@@ -2298,7 +2492,7 @@ module arosa_tb;
     #(20.0);
     swap_clocks(1'b1);
     host.scan_outputs = 1'b1;
-    #(330.0);
+    #(RESET_MIN_NS);
     rst_n = 1'b1;
     wait_ready();
   endtask
@@ -2313,7 +2507,7 @@ module arosa_tb;
     #(20.0);
     test_mode = 1'b0;
     sample.restart();
-    #(330.0);
+    #(RESET_MIN_NS);
     rst_n = 1'b1;
     wait_ready();
   endtask
@@ -2328,7 +2522,7 @@ module arosa_tb;
   endtask
 
   task automatic test_resets();
-    int     first, cut, tag, passes;
+    int     first, tag, passes, trials;
     longint base, seen;
     string  misses;
     startup(-1);
@@ -2338,7 +2532,7 @@ module arosa_tb;
     write_reg(REG_LLR_GAIN, 'h1400);
     write_reg(REG_CTRL, ctrl_value(1, 2));
     declare_epoch(frames.size(), EPOCH_CHIP_RESET);
-    first = push_frames(13 * 128 + 80);
+    first = push_frames(6 * 128);
 
     // Datapath reset at a random symbol of pass 1, at a random symbol of
     // pass 2, at the end of pass 1, and together with a capture reset.
@@ -2360,20 +2554,11 @@ module arosa_tb;
     #(1000.0 * random_range(5, 150));
     datapath_reset_in_block(CMD_DATAPATH | CMD_CAPTURE);
 
-    // Capture reset swept over the crossing of a frame, from its last
-    // words to its pop, then late enough to meet the next frame. Each
-    // block after it starts afresh, with invalid history, against the
-    // model.
-    tag = 4;
-    for (int trial = 0; trial < 8; trial++) begin
-      wait_header(tag, 1);
-      cut = groups[groups.size() - 1].members[127] + 2;
-      if (trial < 5)
-        capture_reset_at(cut, 1000.0 + 61.7 * trial, 1'b0);
-      else
-        capture_reset_at(cut, 3150.0 + 231.3 * (trial - 5), 1'b1);
-      tag++;
-    end
+    // capture reset over a frame crossing, each block after it against the
+    // model
+    sample.flush();
+    wait_frame_finished(sample.last_started);
+    capture_sweep(tag);
     wait_header(tag, 1);
     sample.flush();
     wait_blocks(blocks_done + 1);
@@ -2383,14 +2568,16 @@ module arosa_tb;
     check_reg(REG_STATUS, 0, 'hEFFF);
     check_drops();
 
-    // rst_n while a datapath reset is in flight, over its cycles
-    for (int trial = 0; trial < 8; trial++)
-      chip_reset_behind_datapath_reset(4.1 * trial);
+    // rst_n in each core cycle of a datapath reset, from the last byte of
+    // its command through the crossing and its four cycles
+    trials = int'($ceil(2.0 * host_period / core_period)) + 12;
+    for (int trial = 0; trial < trials; trial++)
+      chip_reset_behind_datapath_reset(trial * core_period + 0.5);
 
     // rst_n in mid-BIST, then a whole BIST
     command(CMD_BIST);
     wait_core(random_range(500, 4500));
-    chip_reset(330.0);
+    chip_reset(RESET_MIN_NS);
     wait_ready();
     if (bist_done !== 1'b0 || bist_fail !== 1'b0 || bist_bank !== 3'd0)
       fail($sformatf("BIST pins %b %b %0d after rst_n in mid-BIST", bist_done, bist_fail, bist_bank));
