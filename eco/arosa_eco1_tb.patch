@@ -1,6 +1,8 @@
+diff --git a/tb/arosa_tb.sv b/tb/arosa_tb.sv
+index 7979280..1523448 100644
 --- a/tb/arosa_tb.sv
 +++ b/tb/arosa_tb.sv
-@@ -473,6 +473,15 @@
+@@ -479,6 +479,15 @@ module arosa_tb;
  
    reply_t replies[$];
  
@@ -16,7 +18,7 @@
    function automatic void send_bytes(input int values[$]);
      foreach (values[i])
        host.send(8'(values[i]));
-@@ -482,11 +491,19 @@
+@@ -488,11 +497,19 @@ module arosa_tb;
      send_bytes('{HDR_WRITE, address, (data >> 8) & 255, data & 255});
      if (address != REG_CMD)
        shadow[address] = data & 'hFFFF;
@@ -36,7 +38,7 @@
    endtask
  
    task automatic write_reg(input int address, input int data);
-@@ -990,6 +1007,33 @@
+@@ -1005,6 +1022,33 @@ module arosa_tb;
    int audit_trailing_drops = 0;
    int audit_trailing_maybe = 0;
    int audit_known_drops = 0;
@@ -70,7 +72,7 @@
  
    function automatic void audit_drops(input int audit_era, input realtime era_end);
      int write_slot = 0;
-@@ -1000,6 +1044,7 @@
+@@ -1015,6 +1059,7 @@ module arosa_tb;
      audit_trailing_drops = 0;
      audit_trailing_maybe = 0;
      audit_known_drops = 0;
@@ -78,7 +80,7 @@
      for (int g = 0; g < groups.size(); g++) begin
        group_t group = groups[g];
        realtime t_low, t_high;
-@@ -1070,16 +1115,21 @@
+@@ -1085,16 +1130,21 @@ module arosa_tb;
                           group.tag, write_slot));
          if (!must)
            audit_unsure++;
@@ -106,7 +108,7 @@
            lost = 1'b1;
          end else
            write_slot = (write_slot + 1) % 4;
-@@ -1092,12 +1142,13 @@
+@@ -1107,12 +1157,13 @@ module arosa_tb;
    // DROPS against the drops that the tags and the audit show
    task automatic check_drops();
      int drops, status;
@@ -124,7 +126,7 @@
      read_reg(REG_STATUS, status);
      if (((status & ST_DROP) != 0) != (drops != 0))
        fail($sformatf("STATUS %04h with DROPS %0d", status, drops));
-@@ -1137,6 +1188,7 @@
+@@ -1152,6 +1203,7 @@ module arosa_tb;
      tag_next = 0;
      close_epoch();
      shadow_reset();
@@ -132,30 +134,7 @@
      model = new();
      block_active = 1'b0;
      block_pass   = 0;
-@@ -1502,9 +1554,10 @@
-   endfunction
- 
-   // First frame start after earliest whose last word is sampled at the
--  // frame phase and, for an offset above 0, offset ns after a falling
--  // edge of host_clk.
--  function automatic realtime frame_slot(input realtime earliest, input real offset);
-+  // given phase of core_clk and, for an offset above 0, offset ns after a
-+  // falling edge of host_clk.
-+  function automatic realtime frame_slot(input realtime earliest, input real offset,
-+                                         input real phase = FRAME_PHASE_NS, input real limit = PHASE_LIMIT_NS);
-     realtime start = smp_fall + smp_period * $ceil((earliest - smp_fall) / smp_period);
-     for (int i = 0; i < 100000; i++) begin
-       realtime finish = start + 15.5 * smp_period;
-@@ -1513,7 +1566,7 @@
-         real steps = (finish - offset - host_fall) / host_period;
-         error = (steps - $floor(steps + 0.5)) * host_period;
-       end
--      if (magnitude(core_phase(finish) - FRAME_PHASE_NS) < PHASE_LIMIT_NS && magnitude(error) < PHASE_LIMIT_NS)
-+      if (magnitude(core_phase(finish) - phase) < limit && magnitude(error) < limit)
-         return start;
-       start += smp_period;
-     end
-@@ -2033,10 +2086,17 @@
+@@ -2159,10 +2211,17 @@ module arosa_tb;
    localparam real BURST_DELAY_NS = 2600.0;
  
    task automatic overrun_at_boundary();
@@ -174,7 +153,7 @@
      write_reg(REG_CTRL, ctrl_value(3, 2));
      tag   = tag_next & 255;
      group = groups.size();
-@@ -2071,7 +2131,7 @@
+@@ -2197,7 +2256,7 @@ module arosa_tb;
      wait_quiet(2000.0);
      check_block_reg(tag + 3, 1, 0);
      check_reg(REG_STATUS, ST_DROP | ST_OVERRUN);
@@ -183,7 +162,7 @@
      check_drops();
    endtask
  
-@@ -2133,6 +2193,194 @@
+@@ -2259,6 +2318,194 @@ module arosa_tb;
      check_reg(REG_STATUS, ST_DROP | ST_OVERRUN);
      check_drops();
      overrun_at_boundary();
