@@ -468,8 +468,8 @@ Release 2.0         3      0xAE03  115 MHz, 8.695 ns    ``views/arosa_lanes3/``,
 
 The derivative's netlist, SPEF, SDF, GDS and Liberty are those of its
 own layout, and no view of another part may be mixed with it. Its
-abstract has release 1.0's outline and pins, and its constraints are
-release 1.0's. Software tells it from the other parts by ID bits [3:0],
+abstract and its constraints of each mode equal release 1.0's, file for
+file, since pads, die, pins and clocks are the same. Software tells it from the other parts by ID bits [3:0],
 the base-layer revision, which reads 3. It behaves as release 1.1 at the
 registers, and a pass over a block takes about three quarters of the
 cycles. Its BIST covers eight macros, so ``bist_bank`` and the BIST
