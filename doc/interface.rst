@@ -296,7 +296,7 @@ The registers are 16 bits wide. Reset values apply after ``rst_n``.
 =======  ===========  ====  =========  ==========================================
 Address  Name         Type  Reset      Fields
 =======  ===========  ====  =========  ==========================================
-0x00     ID           RO    0xAE12     chip and revision (section 5.1)
+0x00     ID           RO    by part    chip and revision, 0xAE02, 0xAE12 or 0xAE03 (section 5.1)
 0x01     CTRL         RW    0x001E     [0] RUN, [1] STREAM0, [2] STREAM1, [4:3] PASSES
 0x02     CMD          WO    --         [0] capture reset, [1] datapath reset, [2] BIST start, [3] clear flags (section 5.1)
 0x03     MU           RW    0x1000     step size, unsigned

@@ -76,5 +76,5 @@ the ring) and 107 (the parser's ``active``). The row
 =========
 
 The testbench's better reset runs came after this run, so its mutant
-figure is that of the earlier testbench. The release run R32 takes the
+figure is that of the earlier testbench. The release run R33 takes the
 later one.

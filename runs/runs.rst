@@ -48,4 +48,5 @@ R28  53ccfc5  lanes 3, place   +1.202    0         --         193 tracks  --   1
 R29  53ccfc5  lanes 3, route   +0.849    0         +0.141     0           0    --
 R30  2a104be  lanes 3, checks  +0.788    0         +0.124     0           0    1.944
 R31  b0622d3  lanes 3, record  +0.788    0         +0.124     0           0    1.944
+R32  88121cb  reset runs       --        --        --         --          --   --
 ===  =======  ===============  ========  ========  =========  ==========  ===  ===========
