@@ -5,6 +5,9 @@ modems: one chip in IHP SG13G2 at 115 MHz, with two MAC lanes, seven SRAM
 macros and a 60-pad ring. It separates two QPSK streams received on eight
 hydrophones in blocks of 128 symbols, with up to four passes per block,
 and exchanges LLRs with a channel decoder on the host over a byte link.
+Release 2.0 is a pin-compatible derivative with three lanes and eight
+macros on the same die, which passes over a block in three quarters of
+the cycles.
 
 <img src="doc/img/arosa_routed.png" width="360" alt="Routed chip (run R13)">
 
@@ -16,10 +19,11 @@ only.
 
 ## Status
 
-The chip is **not signed off**: the mutant score is open in all three
+The chip is **not signed off**: the mutant score is open in all four
 configurations, release 1.0 (`signoff/arosa.toml`), its metal revision 1
-(`signoff/arosa_eco1.toml`, release 1.1) and the 130 MHz speed grade
-(`signoff/arosa_130.toml`, release 1.2). All three include the chip's
+(`signoff/arosa_eco1.toml`, release 1.1), the 130 MHz speed grade
+(`signoff/arosa_130.toml`, release 1.2) and the three-lane derivative
+(`signoff/arosa_lanes3.toml`, release 2.0). All four include the chip's
 setup from `signoff/arosa_setup.toml`.
 
 The last release run of releases 1.0 and 1.1 is R21 (runs/r21_release.rst):
@@ -62,25 +66,25 @@ and, for releases 1.0 and 1.1, from the unchanged layouts of R21. Later
 commits change run records, the README and one Makefile variable name
 only.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 (130 MHz) |
-|---|---|---|---|---|
-| Standard cells | planned about 41,000, ceiling 64,000 | 42,727 with buffers, plus 833 spare cells | the same cells, 38 spares in use | 43,068 of synthesis, plus 833 spare cells |
-| Pass over a 128-symbol block | < 40,000 cycles | 33,972 cycles | 33,972 cycles | 33,978 cycles (261 us) |
-| Setup, every mode and corner | >= 0 | +0.952 ns | +0.952 ns | +0.119 ns at 7.692 ns |
-| Hold, every mode and corner | >= 0 | +0.134 ns | +0.134 ns | +0.135 ns |
-| core_clk insertion delay (`make clock-check`) | <= 3.5 ns | 2.33 ns | 2.33 ns | 2.24 ns |
-| core_clk skew (`make clock-check`) | <= 0.6 ns | 0.30 ns | 0.30 ns | 0.39 ns, with the read registers' offset |
-| Idle standard-cell power (`make power`) | <= 15% of full load | 3.4% (1.159 of 34.257 mW) | 3.4% (1.159 of 34.260 mW) | 3.3% (1.257 of 38.561 mW) |
-| Partial-load core power (`make power`) | <= 60% of full load | 51.9% | 51.9% | 51.8% |
-| Full-load power, slow corner | -- | 47.3 mW (`make power`), 47.9 mW (sign-off) | 47.3 mW (`make power`), 47.9 mW (sign-off) | 53.3 mW (`make power`), 54.0 mW (sign-off) |
-| Static IR drop | <= 2% at 1.25 times full load | 0.34% (3.7 mV) worst rail | 0.34% (3.7 mV) worst rail | 0.43% (4.6 mV) worst rail |
-| Coverage | 90% lines and branches | 97.4% lines, 96.0% branches | 97.4% lines, 96.2% branches | 97.6% lines, 96.2% branches |
-| Global route overflow | none | 0 | 0 | 0 |
-| Utilization | 52% at the floorplan | 52.0%; 57.2% placed | unchanged | 51.9%; 56.9% placed |
-| Scan, BIST on the routed netlist | pass | pass without delays and with the SDF of the slow and fast corner | the same, on the revision's netlist and SDF | pass without delays and with the SDF of the slow and fast corner, at 7.692 ns |
-| Mutants caught | 85% (all), 70% (control) | 23 of 30 (open, R21); control 17 of 20 | 23 of 30 (open, R21); control 17 of 20 | 22 of 30 (open, R26); control 17 of 20 |
-| DRC, LVS | clean | clean; the kit's extra rules clean (R18) | clean; the kit's extra rules clean (R18) | clean; the kit's extra rules clean (R26) |
-| Cells added, removed, resized, moved | 0 (metal change) | -- | 0, 0, 0, 0; 86 nets rerouted | -- |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 (130 MHz) | Release 2.0 (three lanes) |
+|---|---|---|---|---|---|
+| Standard cells | planned about 41,000, ceiling 64,000 | 42,727 with buffers, plus 833 spare cells | the same cells, 38 spares in use | 43,068 of synthesis, plus 833 spare cells | 55,627 of synthesis (ceiling 82,000), plus 54 spare cell groups |
+| Pass over a 128-symbol block | < 40,000 cycles | 33,972 cycles | 33,972 cycles | 33,978 cycles (261 us) | 25,780 cycles (goal 26,667) |
+| Setup, every mode and corner | >= 0 | +0.952 ns | +0.952 ns | +0.119 ns at 7.692 ns | +0.788 ns |
+| Hold, every mode and corner | >= 0 | +0.134 ns | +0.134 ns | +0.135 ns | +0.124 ns |
+| core_clk insertion delay (`make clock-check`) | <= 3.5 ns | 2.33 ns | 2.33 ns | 2.24 ns | 2.17 ns |
+| core_clk skew (`make clock-check`) | <= 0.6 ns | 0.30 ns | 0.30 ns | 0.39 ns, with the read registers' offset | 0.39 ns |
+| Idle standard-cell power (`make power`) | <= 15% of full load | 3.4% (1.159 of 34.257 mW) | 3.4% (1.159 of 34.260 mW) | 3.3% (1.257 of 38.561 mW) | 2.5% (1.155 of 45.801 mW) |
+| Partial-load core power (`make power`) | <= 60% of full load | 51.9% | 51.9% | 51.8% | 51.5% |
+| Full-load power, slow corner | -- | 47.3 mW (`make power`), 47.9 mW (sign-off) | 47.3 mW (`make power`), 47.9 mW (sign-off) | 53.3 mW (`make power`), 54.0 mW (sign-off) | 64.5 mW (`make power`), 65.4 mW (sign-off) |
+| Static IR drop | <= 2% at 1.25 times full load | 0.34% (3.7 mV) worst rail | 0.34% (3.7 mV) worst rail | 0.43% (4.6 mV) worst rail | 0.41% (4.5 mV) worst rail |
+| Coverage | 90% lines and branches | 97.4% lines, 96.0% branches | 97.4% lines, 96.2% branches | 97.6% lines, 96.2% branches | COVERAGE |
+| Global route overflow | none | 0 | 0 | 0 | 0 |
+| Utilization | 52% at the floorplan | 52.0%; 57.2% placed | unchanged | 51.9%; 56.9% placed | 51.8%; 57.1% placed |
+| Scan, BIST on the routed netlist | pass | pass without delays and with the SDF of the slow and fast corner | the same, on the revision's netlist and SDF | pass without delays and with the SDF of the slow and fast corner, at 7.692 ns | pass without delays and with the SDF of the slow and fast corner, BIST walk over all eight macros |
+| Mutants caught | 85% (all), 70% (control) | 23 of 30 (open, R21); control 17 of 20 | 23 of 30 (open, R21); control 17 of 20 | 22 of 30 (open, R26); control 17 of 20 | MUTANTS |
+| DRC, LVS | clean | clean; the kit's extra rules clean (R18) | clean; the kit's extra rules clean (R18) | clean; the kit's extra rules clean (R26) | clean; the kit's extra rules clean (R30) |
+| Cells added, removed, resized, moved | 0 (metal change) | -- | 0, 0, 0, 0; 86 nets rerouted | -- | -- |
 
 ## Release 1.0
 
@@ -97,7 +101,7 @@ hand without its 20 s limit (run R17) and how it was judged.
 | 25 | arosa_sequencer sweep_d never reset | undecided | loaded from a reset register at the first edge of the reset |
 | 21 | arosa_sync u_rx_fifo.u_wr_gray_sync.meta never reset | undecided | loaded from the reset write pointer in the reset |
 | 11 | arosa_packet_builder open_words[2] stuck at 0 in active | undecided | a wake term whose branch other terms keep clocked |
-| 10 | arosa_clocking in_reset, rst_core_n stuck at 0 | counterexample in frame 1, not traced | every root gate stays open, which costs power; not shown at the pins |
+| 10 | arosa_clocking in_reset, rst_core_n stuck at 0 | counterexample in frame 1 | every root gate stays open: the pins show the same values in the same order, 0 to 9 core cycles earlier, which no specified latency bounds (traced in R32); its cost is power |
 | 26 | arosa_ring queued[1] stuck at 0 in wake | equal | a wake term whose branch other terms keep clocked |
 | 31 | arosa_sequencer sweep_cycle never reset | equal | set at every sweep start before it is read |
 
@@ -210,13 +214,15 @@ recording run, which wrote the grade's rows of `runs/signoff.csv`:
 
 <img src="doc/img/arosa_130_routed.png" width="240" alt="Routed speed grade (run R25)">
 
-The grade is **not signed off**. Its mutant score is 22 of 30
-(`signoff/pending`, arosa_130:mutants:all): the seven survivors of
-release 1.0 and mutant 24 (the ring's `entry_history`), which the
-`capture_reset` run catches at 8.695 ns but not at 7.692 ns. The
-testbench is locked for the grade, so no test was added, and why the
-shorter period misses the case was not traced. The kit's extra DRC
-rules ran once on its GDS, in R26, with no marker.
+The grade is **not signed off**. Its mutant score was 22 of 30 with the
+locked testbench of R26: the seven survivors of release 1.0 and mutant
+24 (the ring's `entry_history`), which the `capture_reset` run caught at
+8.695 ns but not at 7.692 ns. The testbench is the project's own again,
+and its reset runs now place the meeting frame where the sample port
+really starts it, so the run catches mutant 24 at 7.692 ns too (R32) and
+the grade stands at 23 of 30 with release 1.0's survivors
+(`signoff/pending`, arosa_130:mutants:all). The kit's extra DRC rules
+ran once on its GDS, in R26, with no marker.
 
 Hand-off of release 1.2 (`make GRADE=130 handoff`, into
 `build/arosa_130/handoff/`): the GDS with seal ring and fill, the
@@ -227,6 +233,60 @@ the LEF, which equals release 1.0's; the text views in
 power`) and the project's checks on the grade's database (`make
 GRADE=130 TARGET`). Its timed runs read a copy of each SDF in which
 three fast-corner arcs of -0.001 ns are written as 0 (R25).
+
+## Release 2.0
+
+Release 2.0 is the three-lane derivative on new base layers: release
+1.0's RTL with metal revision 1's DROPS clear, `LANES` = 3 and ID 0xAE03,
+with eight macros on release 1.0's 2,700 um die and 60-pad ring, so it
+drops into a board that holds release 1.0 or 1.1 (doc/spec.rst section
+14, doc/integration.rst section 7.3). A pass over a block takes 25,780
+cycles against 33,972, under the goal of 26,667.
+
+`make LANES=3` builds it into `build/arosa_lanes3/`, from copies of the
+sources with the revision's patches, the lane count and the ID applied,
+and from a copy of `flow/` that reads the derivative's settings
+(`flow/settings_lanes3.tcl`) and floorplan additions
+(`flow/floorplan_lanes3.tcl`). Its sign-off configuration is
+`signoff/arosa_lanes3.toml`, with the locked limits
+`signoff/arosa_lanes3.limits.toml`. The one testbench takes the expected
+ID from the define `AROSA_CHIP_ID` of each configuration's design
+description and every lane-dependent figure from the RTL package.
+Releases 1.0, 1.1 and 1.2 keep their sources, scripts, constraints and
+settings: `make gds` of release 1.0 and of the grade reran no stage
+after the derivative was added.
+
+Runs: R28 is the first synthesis (55,627 cells against about 55,000
+planned and the ceiling of 82,000) and the trial placement, at which
+every group met, but the first global route overflowed by 193 tracks
+between lane 1's tap bank and the LLR bank. R29 records twelve floorplan
+attempts to a clean route: the LLR bank raised, lane 1's tap bank moved
+to the strip ends with keep-outs at its ends and free rows along it, and
+lower route adjustments on Metal2 and Metal3. R30 is the layout taken to
+GDS: setup +0.788 ns and hold +0.124 ns in sign-off, 2.17 ns of
+insertion delay and 0.39 ns of skew, no overflow, and every project
+check passed, the BIST walk over all eight macros at both corners
+included. R31 is the power run and the recording run.
+
+<img src="doc/img/arosa_lanes3_routed.png" width="240" alt="Routed three-lane derivative (run R30)">
+
+The derivative is **not signed off**. Its recording run R31 printed:
+
+    SIGNOFF OPEN arosa_lanes3 (not signed off): 30 passed; open: mutants; not applicable: frozen, levels, record
+
+Its mutant score is 23 of 30 (`signoff/pending`,
+arosa_lanes3:mutants:all), with release 1.0's seven survivors under its
+own numbers. Every other check passed: the kit's extra DRC rules on its
+GDS included, and the derivative's two faults of its own (a mirrored
+tap bank for the floorplan check, an open collar flag for the BIST run).
+
+Hand-off of release 2.0 (`make LANES=3 handoff`, into
+`build/arosa_lanes3/handoff/`): the GDS with seal ring and fill, the
+scan-inserted routed netlist, SPEF and Liberty at each corner, SDF of
+the slow and fast corner, SDC of each mode and the LEF; the text views
+in `views/arosa_lanes3/`; the power of the three workloads (`make
+LANES=3 power`, full load 64.5 mW, idle 2.5%, partial 51.5%) and the
+project's checks on the derivative's database (`make LANES=3 TARGET`).
 
 ## Closed and open
 
@@ -257,6 +317,16 @@ build, views and layout, closed at 7.692 ns with every target met but
 the mutant score (R23 to R26), and the release run of all three
 configurations (R27).
 
+Closed with release 2.0: the three-lane derivative's configuration,
+build, floorplan, views and layout, closed at 8.695 ns with every target
+met but the mutant score (R28 to R31); its power, IR, clock, scan and
+BIST figures, the BIST walk over eight macros included (R30, R31); the
+testbench's reset runs, which now step through every core cycle of each
+transfer between clocks at the run's period, from a scrambled register
+state, and catch the ring's `entry_history` mutant at 7.692 ns as well;
+and the expected ID, which each configuration's design description
+gives the one testbench.
+
 Still open:
 
 - Mutants: 23 of 30 caught in R19 against 85%, after five attempts
@@ -271,11 +341,19 @@ Still open:
   run alone needs 256 blocks to take the 8-bit block tag once round,
   42.7 ms at the specified sample clock, so the runs were not made
   shorter without dropping that check (R20).
-- The three-lane build is taken through the testbench and synthesis
-  only, not through layout.
-- The speed grade's mutant score is 22 of 30, one below release 1.0's,
-  since the locked testbench's `capture_reset` run no longer catches
-  mutant 24 at 7.692 ns (R26).
+- The derivative's mutant score is 23 of 30 with the seven survivors of
+  release 1.0 (R31).
+- The speed grade's mutant score is 23 of 30 with release 1.0's
+  survivors since R32, and its control score 16 of 20: control mutant
+  102 escapes the drops run at 7.692 ns, whose overrun burst stands at a
+  fixed time after the pass header (R32).
+- Weaknesses of the reset runs (R32): the start state of each trial is
+  random in its registers only, flip-flops at random coming from the
+  gate-level runs; the capture sweep's follow-on frames come at full
+  rate; the datapath reset crosses the host words by time, not one
+  trial a cycle. A plain Verilator build of the RTL from all ones fails
+  the second BIST of the `bist` run, which sign-off's own all-ones runs
+  do not; it was not traced.
 
 ## RTL freeze
 
@@ -296,13 +374,13 @@ R11).
 | `rtl/` | SystemVerilog RTL, one module per file; `arosa_chip` holds the pads and `arosa_core` |
 | `tb/` | Reference model (`arosa_model_pkg.sv`), the self-checking testbench and the macros' top models with a stuck cell for the BIST walk (`sram_models/`) |
 | `constraints/` | SDC for the modes func, shift and bist, arranged by clock and interface |
-| `flow/` | Layout stages in Tcl: floorplan, scan, power grid, placement, checks, clock tree, routing, ECO, finish, picture; the speed grade's settings (`settings_130.tcl`), its clock offsets stage and the report of each datapath group's worst path |
+| `flow/` | Layout stages in Tcl: floorplan, scan, power grid, placement, checks, clock tree, routing, ECO, finish, pictures of the layout and of its congestion; the speed grade's settings (`settings_130.tcl`) and clock offsets stage, the derivative's settings and floorplan additions (`settings_lanes3.tcl`, `floorplan_lanes3.tcl`), and the report of each datapath group's worst path |
 | `tools/` | Everything that names the synthesis, layout, equivalence and simulation tools; see `tools/README.rst` |
 | `scripts/` | The project's own checks: floorplan and scan targets, clock tree, scan chain trace, power ratios, timing models against the routed chip, pad table |
 | `tests/cases/` | Testbenches of the netlist simulations (scan shift, four-state reset, BIST, power activity) |
-| `eco/` | Metal revision 1: patches of the RTL and benches, and the change on spare cells that `flow/metal_eco.tcl` makes |
-| `signoff/` | Sign-off configurations of release 1.0 (`arosa.toml`), metal revision 1 (`arosa_eco1.toml`) and the 130 MHz speed grade (`arosa_130.toml`), the chip's setup that all three include (`arosa_setup.toml`), locked limits and pending items |
-| `views/` | Hand-off views that integration reads: LEF abstract, Liberty of each corner, SDC of each mode (see `doc/integration.rst`); those of metal revision 1 in `views/arosa_eco1/` and of the speed grade in `views/arosa_130/` |
+| `eco/` | Metal revision 1: patches of the RTL and benches, which the derivative takes too, and the change on spare cells that `flow/metal_eco.tcl` makes |
+| `signoff/` | Sign-off configurations of release 1.0 (`arosa.toml`), metal revision 1 (`arosa_eco1.toml`), the 130 MHz speed grade (`arosa_130.toml`) and the three-lane derivative (`arosa_lanes3.toml`), the chip's setup that all four include (`arosa_setup.toml`), locked limits and pending items |
+| `views/` | Hand-off views that integration reads: LEF abstract, Liberty of each corner, SDC of each mode (see `doc/integration.rst`); those of metal revision 1 in `views/arosa_eco1/`, of the speed grade in `views/arosa_130/` and of the derivative in `views/arosa_lanes3/` |
 | `runs/` | Table of runs and a record of each run that decided something |
 
 ## Building and testing
@@ -313,21 +391,23 @@ command `signoff`, which is the project's sign-off: only its verdict
 SIGNOFF PASS counts as signed off.
 
 The test command is `bash .ci/run`. It runs the testbench through the
-sign-off command (lock, design, bench, coverage and mutants), the testbench again at three
-lanes, the flow through global placement with its checks, equivalence of
+sign-off command (lock, design, bench, coverage and mutants), the flow
+through global placement with its checks, equivalence of
 the placed netlist with the RTL, the early sign-off run on the placed
 layout, and the floorplan and scan check. Beside these it applies the
 patches of metal revision 1 and runs that configuration's lock, design,
 bench, coverage and mutants. After the chip's steps it runs the
 speed grade's lock, design and bench at 7.692 ns, its placement, early
-sign-off run and floorplan check. It prints `N passed, N failed`.
+sign-off run and floorplan check, and then the derivative's lock, design
+and bench, its placement, equivalence, early sign-off run and floorplan
+check. It prints `N passed, N failed`.
 
 Single stages are Makefile targets: `make synth`, `make synth-units`,
 `make floorplan`, `make scan`, `make pdn`, `make place`, `make checks`,
 `make cts`, `make route`, `make eco`, `make finish`, `make gds`, `make image`,
 `make equiv`, `make early`, `make check-floorplan`, `make clock-check`,
 `make scan-sim`, `make xcheck`, `make bist-sim`, `make power`,
-`make signoff-function`, `make bench-lanes3`, `make handoff`,
+`make signoff-function`, `make lanes3-function`, `make handoff`,
 `make views`, `make handoff-check` and `make pads`. Metal revision 1
 has `make eco-sources`, `make eco-final`, `make eco-gds`, `make
 eco-handoff`, `make eco-function` and `make eco-check-TARGET`, which
@@ -338,5 +418,8 @@ then does the same for metal revision 1 on the release's database and
 for the speed grade from synthesis, and fails if any of them fails. `GRADE=130` runs any stage or check of release 1.0 on the
 speed grade in `build/arosa_130/`, and the grade adds `make GRADE=130
 grade-sources`, `offsets` and `group-paths` and `make grade-function`.
-A stage is redone when the content of its inputs changes.
-`LANES=3` builds the three-lane variant in a folder of its own.
+`LANES=3` does the same for the three-lane derivative in
+`build/arosa_lanes3/`, which adds `make LANES=3 lanes3-sources` and
+`congestion`, and `make signoff` ends with its whole sign-off and
+project checks. A stage is redone when the content of its inputs
+changes.
