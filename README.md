@@ -78,11 +78,11 @@ only.
 | Partial-load core power (`make power`) | <= 60% of full load | 51.9% | 51.9% | 51.8% | 51.5% |
 | Full-load power, slow corner | -- | 47.3 mW (`make power`), 47.9 mW (sign-off) | 47.3 mW (`make power`), 47.9 mW (sign-off) | 53.3 mW (`make power`), 54.0 mW (sign-off) | 64.5 mW (`make power`), 65.4 mW (sign-off) |
 | Static IR drop | <= 2% at 1.25 times full load | 0.34% (3.7 mV) worst rail | 0.34% (3.7 mV) worst rail | 0.43% (4.6 mV) worst rail | 0.41% (4.5 mV) worst rail |
-| Coverage | 90% lines and branches | 97.4% lines, 96.0% branches | 97.4% lines, 96.2% branches | 97.6% lines, 96.2% branches | COVERAGE |
+| Coverage | 90% lines and branches | 97.4% lines, 96.0% branches | 97.4% lines, 96.2% branches | 97.6% lines, 96.2% branches | 97.9% lines, 96.5% branches (R31) |
 | Global route overflow | none | 0 | 0 | 0 | 0 |
 | Utilization | 52% at the floorplan | 52.0%; 57.2% placed | unchanged | 51.9%; 56.9% placed | 51.8%; 57.1% placed |
 | Scan, BIST on the routed netlist | pass | pass without delays and with the SDF of the slow and fast corner | the same, on the revision's netlist and SDF | pass without delays and with the SDF of the slow and fast corner, at 7.692 ns | pass without delays and with the SDF of the slow and fast corner, BIST walk over all eight macros |
-| Mutants caught | 85% (all), 70% (control) | 23 of 30 (open, R21); control 17 of 20 | 23 of 30 (open, R21); control 17 of 20 | 22 of 30 (open, R26); control 17 of 20 | MUTANTS |
+| Mutants caught | 85% (all), 70% (control) | 23 of 30 (open, R21); control 17 of 20 | 23 of 30 (open, R21); control 17 of 20 | 22 of 30 (open, R26); control 17 of 20 | 23 of 30 (open, R31); control 17 of 20 |
 | DRC, LVS | clean | clean; the kit's extra rules clean (R18) | clean; the kit's extra rules clean (R18) | clean; the kit's extra rules clean (R26) | clean; the kit's extra rules clean (R30) |
 | Cells added, removed, resized, moved | 0 (metal change) | -- | 0, 0, 0, 0; 86 nets rerouted | -- | -- |
 
