@@ -312,8 +312,8 @@ The findings and their cover are listed below.
        README says that it is not signed off while the row stays. The
        testbench's better reset runs are recorded again in every
        configuration that they move.
-     - The derivative's recording run and the release run of all four
-       configurations, and the pending rows.
+     - The derivative's recording run R31 and the release run R33 of
+       all four configurations (23 of 30 in each), and the pending rows.
    * - L2
      - The plan's memory section shared bank 2 between lanes 1 and 2,
        while the specification splits the hydrophones 3, 3 and 2, under
@@ -351,7 +351,8 @@ The findings and their cover are listed below.
        before the die grows. The first synthesis gave a core of 1,834
        um, which leaves 48 um beside the ring, so the offset stays at
        40 um.
-     - Run R28 (core and gap) and the outline goal in sign-off.
+     - Run R28 (core and gap) and the outline goal in sign-off (runs
+       R31 and R33).
    * - L5
      - A host driver written for release 1.1 clears DROPS with CMD bit
        3. On a derivative with release 1.0's RTL, DROPS keeps its value,

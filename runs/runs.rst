@@ -11,7 +11,8 @@ Each run of the flow that decided something is listed below, with the
 stage it reached and its figures at the slow corner (hold at the fast
 corner for sign-off runs). Runs R23 to R26 are of the 130 MHz speed
 grade, timed at 7.692 ns, and runs R28 to R31 of the three-lane
-derivative. DRC counts the router's markers. Runs with a record
+derivative. The figures of a release run are those of its newest
+configuration. DRC counts the router's markers. Runs with a record
 have an ``.rst`` file of the same number in this folder.
 
 ===  =======  ===============  ========  ========  =========  ==========  ===  ===========
@@ -49,4 +50,5 @@ R29  53ccfc5  lanes 3, route   +0.849    0         +0.141     0           0    -
 R30  2a104be  lanes 3, checks  +0.788    0         +0.124     0           0    1.944
 R31  b0622d3  lanes 3, record  +0.788    0         +0.124     0           0    1.944
 R32  88121cb  reset runs       --        --        --         --          --   --
+R33  88121cb  release run 2.0  +0.788    0         +0.124     0           0    1.944
 ===  =======  ===============  ========  ========  =========  ==========  ===  ===========

@@ -58,13 +58,28 @@ The mutant score is again the one failure of each. All three record
 checks passed, those of releases 1.0 and 1.1 with their figures
 unchanged, and every project check passed on all three databases.
 
-The table gives release 1.0's and release 1.1's figures from R21 and
-release 1.2's from R25 and R26, unless a row names another run, and
-R27's record checks held all three to them. This README was last brought up to date at commit 8aacb04, which
-recorded run R27. Its figures come from the layout of commit c9e9931
-and, for releases 1.0 and 1.1, from the unchanged layouts of R21. Later
-commits change run records, the README and one Makefile variable name
-only.
+The last release run of all four configurations is R33
+(runs/r33_release_2_0.rst): a clean clone of commit 88121cb with an
+empty HOME, `make signoff THREADS=8 SIGNOFF_FLAGS=--release`, 11,258 s,
+with the reset runs of R32 in its testbench. It printed:
+
+    SIGNOFF FAIL arosa (not signed off): 31 passed; failed: mutants; not applicable: frozen, levels
+    SIGNOFF FAIL arosa_eco1 (not signed off): 32 passed; failed: mutants; not applicable: levels
+    SIGNOFF FAIL arosa_130 (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+    SIGNOFF FAIL arosa_lanes3 (not signed off): 31 passed; failed: mutants; not applicable: frozen, levels
+
+The mutant score is the one failure of each: 23 of 30 in all four, the
+grade's one more than in R27. All four record checks passed, those of
+releases 1.0, 1.1 and 1.2 with their figures unchanged, and every
+project check passed on all four databases.
+
+The table gives release 1.0's and release 1.1's figures from R21,
+release 1.2's from R25 and R26 and release 2.0's from R30 and R31,
+unless a row names another run, and R33's record checks held all four
+to them. This README was last brought up to date at the commit that records
+run R33. Its figures come from the layout of commit 2a104be for release
+2.0, of commit c9e9931 for release 1.2 and, for releases 1.0 and 1.1,
+from the unchanged layouts of R21.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 (130 MHz) | Release 2.0 (three lanes) |
 |---|---|---|---|---|---|
@@ -82,7 +97,7 @@ only.
 | Global route overflow | none | 0 | 0 | 0 | 0 |
 | Utilization | 52% at the floorplan | 52.0%; 57.2% placed | unchanged | 51.9%; 56.9% placed | 51.8%; 57.1% placed |
 | Scan, BIST on the routed netlist | pass | pass without delays and with the SDF of the slow and fast corner | the same, on the revision's netlist and SDF | pass without delays and with the SDF of the slow and fast corner, at 7.692 ns | pass without delays and with the SDF of the slow and fast corner, BIST walk over all eight macros |
-| Mutants caught | 85% (all), 70% (control) | 23 of 30 (open, R21); control 17 of 20 | 23 of 30 (open, R21); control 17 of 20 | 22 of 30 (open, R26); control 17 of 20 | 23 of 30 (open, R31); control 17 of 20 |
+| Mutants caught | 85% (all), 70% (control) | 23 of 30 (open, R21, R33); control 17 of 20 | 23 of 30 (open, R21, R33); control 17 of 20 | 23 of 30 (open, R33); control 16 of 20 | 23 of 30 (open, R31, R33); control 17 of 20 |
 | DRC, LVS | clean | clean; the kit's extra rules clean (R18) | clean; the kit's extra rules clean (R18) | clean; the kit's extra rules clean (R26) | clean; the kit's extra rules clean (R30) |
 | Cells added, removed, resized, moved | 0 (metal change) | -- | 0, 0, 0, 0; 86 nets rerouted | -- | -- |
 
@@ -324,8 +339,9 @@ BIST figures, the BIST walk over eight macros included (R30, R31); the
 testbench's reset runs, which now step through every core cycle of each
 transfer between clocks at the run's period, from a scrambled register
 state, and catch the ring's `entry_history` mutant at 7.692 ns as well;
-and the expected ID, which each configuration's design description
-gives the one testbench.
+the expected ID, which each configuration's design description gives
+the one testbench; and the release run of all four configurations
+(R33).
 
 Still open:
 
