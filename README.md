@@ -352,7 +352,9 @@ Still open:
   (R17), which signoff 1.6d keeps at patience 1 and 10 (R22).
 - The testbench's twelve runs take 43 to 61 s together in release 1.0's
   sign-off and 49 to 68 s in metal revision 1's (R19 to R21, on a
-  loaded machine), over the 40 s that the command advises; the
+  loaded machine), and 52 to 64 s in the four configurations of R33
+  with the longer reset runs of R32, over the 40 s that the command
+  advises; the
   gate-level and mutant checks are slower for it but pass. The drops
   run alone needs 256 blocks to take the 8-bit block tag once round,
   42.7 ms at the specified sample clock, so the runs were not made
