@@ -76,10 +76,12 @@ project check passed on all four databases.
 The table gives release 1.0's and release 1.1's figures from R21,
 release 1.2's from R25 and R26 and release 2.0's from R30 and R31,
 unless a row names another run, and R33's record checks held all four
-to them. This README was last brought up to date at the commit that records
-run R33. Its figures come from the layout of commit 2a104be for release
-2.0, of commit c9e9931 for release 1.2 and, for releases 1.0 and 1.1,
-from the unchanged layouts of R21.
+to them. This README was last brought up to date at commit a7faff2, after
+commit 6badc61 recorded run R33, the release run of commit 88121cb;
+later commits change this README only. Its figures come from the layout
+of commit 2a104be for release 2.0 (runs R30, R31 and R33), of commit
+c9e9931 for release 1.2 (R25, R26 and R33) and, for releases 1.0 and
+1.1, from the unchanged layouts of R21, which R33's record checks held.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 (130 MHz) | Release 2.0 (three lanes) |
 |---|---|---|---|---|---|
