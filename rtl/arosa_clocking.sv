@@ -81,8 +81,11 @@ module arosa_clocking
   logic smp_rst_source_n;
   logic dp_rst_masked;
 
+  // The capture unit stays in reset while the core domain is, so that no
+  // frame enters the capture FIFO before the core can take it. In test
+  // mode the core reset is rst_n itself.
   assign cap_rst_masked   = cap_rst_req && !test_mode;
-  assign smp_rst_source_n = rst_n && !cap_rst_masked;
+  assign smp_rst_source_n = rst_core_n && !cap_rst_masked;
   assign dp_rst_masked    = dp_rst_req && !test_mode;
 
   arosa_reset_sync u_core_reset_sync (

@@ -72,7 +72,7 @@ module arosa_packet_builder (
     token_in = '{kind: WORD, payload: {le_q, le_i}};
     if (tx_hdr_valid) begin
       enqueue  = 1'b1;
-      token_in = '{kind: HEAD, payload: {tx_hdr_tag, 5'd0, tx_hdr_pass}};
+      token_in = '{kind: HEAD, payload: {tx_hdr_tag, 4'd0, tx_words != 9'd0, tx_hdr_pass}};
     end else if (open_words != 9'd0 && le_valid) begin
       enqueue = 1'b1;
       if (tx_abort || open_words == 9'd1)
@@ -218,8 +218,10 @@ module arosa_packet_builder (
       else if (send_token && tx_space)
         token_step <= token_step + 2'd1;
 
+      // A packet with no words ends with its header, so only a header
+      // with words opens one.
       if (token_done && head.kind == HEAD)
-        in_packet <= 1'b1;
+        in_packet <= head.payload[3];
       else if (token_done && (head.kind == LAST || head.kind == CLOSE))
         in_packet <= 1'b0;
     end

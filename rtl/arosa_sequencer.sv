@@ -229,7 +229,7 @@ module arosa_sequencer
   logic       last_cycle;
   logic       more_streams;
   logic       candidate;
-  logic       apri_ok;
+  logic       apri_done;
   logic       ready;
   logic       sweep_start;
   logic       symbol_end;
@@ -248,13 +248,18 @@ module arosa_sequencer
       default: candidate = stream;
     endcase
 
-    // The link moves on to the next pass only after this pass's words are
-    // all written, so a later apri_pass also releases the sweep.
-    apri_ok = (cur_pass == 3'd1)
-           || (apri_pass_q == cur_pass && apri_symbols_q > {1'b0, symbol})
-           || (apri_pass_q == cur_pass + 3'd1);
+    // A pass after the first opens its extrinsic packet only once every
+    // word of its a priori packet is written. A read reply behind those
+    // words in the receive FIFO would otherwise wait for the end of a
+    // packet that waits for them. The link moves on to the next pass only
+    // after this pass's words are all written, so a later apri_pass also
+    // counts.
+    apri_done = (cur_pass == 3'd1)
+             || !any_stream
+             || (apri_pass_q == cur_pass && apri_symbols_q == 8'd128)
+             || (apri_pass_q == cur_pass + 3'd1);
 
-    ready = le_ready_q && (symbol == 7'd0 || !pending[candidate]) && apri_ok;
+    ready = le_ready_q && (symbol == 7'd0 || !pending[candidate]);
 
     case (state)
       SLOT:    sweep_start = any_stream && ready;
@@ -361,12 +366,14 @@ module arosa_sequencer
           end
 
           HEADER: begin
-            pass_start   <= 1'b1;
-            tx_hdr_valid <= 1'b1;
-            pass_open    <= 1'b1;
-            le_count     <= '0;
-            symbol       <= '0;
-            state        <= SLOT;
+            if (apri_done) begin
+              pass_start   <= 1'b1;
+              tx_hdr_valid <= 1'b1;
+              pass_open    <= 1'b1;
+              le_count     <= '0;
+              symbol       <= '0;
+              state        <= SLOT;
+            end
           end
 
           SLOT: begin
