@@ -130,6 +130,12 @@ from   = ["u_core.u_sequencer.cap_rst_req"]
 modes  = ["func", "bist"]
 reason = "the capture reset request asserts the smp_clk reset synchronizer and is released through it"
 
+[[crossing]]
+scheme = "reset"
+from   = ["u_core.u_clocking.u_core_reset_sync.sync_n"]
+modes  = ["func", "bist"]
+reason = "the core domain's reset holds the smp_clk reset synchronizer, which releases the capture unit after the core"
+
 # ---------------------------------------------------------------- structure
 [[allow]]
 what   = "latch"
