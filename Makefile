@@ -40,21 +40,26 @@ KIT_LEFS      := $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 export PLATFORM_DIR KIT_SLOW_LIBS KIT_FAST_LIBS KIT_LEFS
 
 # ================================================================ sources
-# LANES=3 builds the three-lane derivative into build/arosa_lanes3, from
-# copies of the sources with metal revision 1's change, the lane count and
-# the derivative's ID applied (see the three-lane derivative section
-# below). GRADE=130 builds the 130 MHz speed grade into build/arosa_130,
-# from copies of the constraints and the flow that only that folder reads
-# (see the speed grade section below).
-LANES ?=
-GRADE ?=
+# REVISION=1 builds metal revision 1 into build/arosa_eco1, from copies
+# of the sources with the revision's patches applied (see the metal
+# revision 1 section below). LANES=3 builds the three-lane derivative
+# into build/arosa_lanes3, from copies of the sources with metal revision
+# 1's change, the lane count and the derivative's ID applied (see the
+# three-lane derivative section below). GRADE=130 builds the 130 MHz
+# speed grade into build/arosa_130, from copies of the constraints and the
+# flow that only that folder reads (see the speed grade section below).
+REVISION ?=
+LANES    ?=
+GRADE    ?=
+$(if $(filter-out 1,$(REVISION)),$(error REVISION takes 1, metal revision 1, or nothing))
 $(if $(filter-out 3,$(LANES)),$(error LANES takes 3, the derivative, or nothing))
 $(if $(and $(LANES),$(GRADE)),$(error the derivative is built at release 1.0's period, without GRADE))
-BUILD := build/$(DESIGN)$(if $(GRADE),_$(GRADE))$(if $(LANES),_lanes$(LANES))
+$(if $(and $(REVISION),$(or $(LANES),$(GRADE))),$(error REVISION builds metal revision 1 alone, without LANES or GRADE))
+BUILD := build/$(DESIGN)$(if $(GRADE),_$(GRADE))$(if $(LANES),_lanes$(LANES))$(if $(REVISION),_eco$(REVISION))
 
-# The derivative's RTL, testbench and netlist benches are copies in
-# $(BUILD)/src
-SOURCE_ROOT := $(if $(LANES),$(BUILD)/src/)
+# The revision's and the derivative's RTL, testbench and netlist benches
+# are copies in $(BUILD)/src
+SOURCE_ROOT := $(if $(or $(LANES),$(REVISION)),$(BUILD)/src/)
 RTL_PACKAGE := $(SOURCE_ROOT)rtl/arosa_pkg.sv
 RTL_FILES   ?= $(RTL_PACKAGE) $(addprefix $(SOURCE_ROOT),$(filter-out rtl/arosa_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 SDC_DIR     := $(if $(GRADE),$(BUILD)/constraints,constraints)
@@ -78,6 +83,11 @@ ifneq ($(LANES),)
 XCHECK_TB         := $(BUILD)/src/tests/cases/xcheck_tb.sv
 BIST_TB           := $(BUILD)/src/tests/cases/bist_netlist_tb.sv
 BIST_STUCK_MACROS := 0 1 2 3 4 5 6 7
+endif
+
+# Metal revision 1's start from X expects its ID
+ifneq ($(REVISION),)
+XCHECK_TB := $(BUILD)/src/tests/cases/xcheck_tb.sv
 endif
 
 # Units whose cells are counted apart in the count by unit
@@ -437,15 +447,15 @@ clean:
 
 # ================================================================ sign-off
 # Each sign-off run writes to a folder of its own, which it empties first.
-SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(GRADE),_$(GRADE))$(if $(LANES),_lanes$(LANES)).toml
+SIGNOFF_CONFIG := signoff/$(notdir $(BUILD)).toml
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: signoff-function early
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/signoff-function
 
-early: $(BUILD)/place.odb $(if $(or $(GRADE),$(LANES)),$(BUILD)/design.json)
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j $(THREADS) --out build/signoff-early$(if $(GRADE),-$(GRADE))$(if $(LANES),-lanes$(LANES))
+early: $(BUILD)/place.odb $(if $(or $(GRADE),$(LANES),$(REVISION)),$(BUILD)/design.json)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j $(THREADS) --out build/signoff-early$(if $(GRADE),-$(GRADE))$(if $(LANES),-lanes$(LANES))$(if $(REVISION),-eco$(REVISION))
 
 # The whole sign-off: every stage from synthesis to GDS and the hand-off
 # views, then the sign-off command and the project's own checks. Every
@@ -485,27 +495,25 @@ signoff-release:
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
 # ================================================================ metal revision 1
-# The revision's RTL and testbench are patches on copies of rtl/ and tb/,
-# and its layout is a metal-only change of the release database, so the
-# release's sources, scripts and database stay as they are. Targets that
-# the release already has run again on the revision's folder, with BUILD
-# pointing there and the revision's final database taken as given.
-# make signoff runs it after release 1.0, on the release's database.
+# REVISION=1 lays out metal revision 1 anew into build/arosa_eco1. Its RTL,
+# testbench and netlist benches are copies of the release's with the
+# revision's patches in eco/ applied, and its flow, settings and checks
+# are the release's, so none of release 1.0's stages is redone for it.
+# The metal-only change of the revision (flow/metal_eco.tcl with
+# eco/arosa_eco1.tcl) was written for the release 1.0 netlist that the
+# RTL before the link and capture mends built, and is no longer part of
+# the build.
 ECO          := arosa_eco1
 ECO_BUILD    := build/$(ECO)
 ECO_SRC      := $(ECO_BUILD)/src
 ECO_PATCHES  := eco/$(ECO)_rtl.patch eco/$(ECO)_tb.patch eco/$(ECO)_cases.patch
 ECO_CONFIG   := signoff/$(ECO).toml
-ECO_FINAL    := $(ECO_BUILD)/final/final.odb
-ECO_SPARES   := $(ECO_BUILD)/final/spares_used.txt
-ECO_SPEF     := $(ECO_BUILD)/reports/metal_eco/metal_eco.spef
-ECO_RTL      := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(filter rtl/%,$(RTL_FILES)))
-ECO_TB       := $(patsubst tb/%,$(ECO_SRC)/tb/%,$(TB_FILES))
-ECO_MAKE      = $(MAKE) BUILD=$(ECO_BUILD) -o $(ECO_FINAL)
+ECO_MAKE      = $(MAKE) REVISION=1
+ECO_FAILED   := $(ECO_BUILD)/signoff.failed
 ECO_ID       := AE12
 
 # Patched copies, and a design description that names them
-$(ECO_BUILD)/src.inputs: $(wildcard rtl/*.sv tb/*.sv tests/cases/*) design.json $(ECO_PATCHES) FORCE
+$(ECO_BUILD)/src.inputs: $(wildcard rtl/*.sv tb/*.sv tb/sram_models/* tests/cases/*) design.json $(ECO_PATCHES) FORCE
 	$(call inputs,$(ECO_ID))
 $(ECO_BUILD)/design.json: $(ECO_BUILD)/src.inputs
 	rm -rf $(ECO_SRC)
@@ -520,55 +528,35 @@ $(ECO_BUILD)/design.json: $(ECO_BUILD)/src.inputs
 	    json.dump(d, open('$@', 'w'), indent=2)"
 	rm $@.new
 
-.PHONY: eco-sources eco-function
+ifneq ($(REVISION),)
+$(RTL_FILES) $(TB_FILES) $(XCHECK_TB): $(BUILD)/design.json ;
+xcheck: $(XCHECK_TB)
+endif
+
+.PHONY: eco-sources eco-function eco-gds eco-handoff
 eco-sources: $(ECO_BUILD)/design.json
 
 # The revision's lock, design, bench, coverage and mutants, as CI runs them
 eco-function: $(ECO_BUILD)/design.json
 	signoff run $(ECO_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/signoff-$(ECO)-function
 
-# Synthesis of the revised RTL, which equivalence compares the changed
-# database with
-$(ECO_BUILD)/synth.inputs: $(ECO_BUILD)/design.json $(ECO_BUILD)/src.inputs $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
-	$(call inputs,$(TOP) $(THREADS) $(KIT_SLOW_LIBS) $(KIT_LEFS))
-$(ECO_BUILD)/synth/synth.v: $(ECO_BUILD)/synth.inputs
-	$(call synthesize,$(ECO_BUILD)/synth,$(ECO_RTL),$(FLOW_SDC),)
-
-# The change on the release's final database, routed and extracted, with
-# the list of the spare cells that it used
-$(ECO_BUILD)/metal_eco.inputs: $(BUILD)/final/final.odb flow/metal_eco.tcl eco/$(ECO).tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
-	$(call inputs,$(KIT_VIEWS) $(MODES))
-$(ECO_FINAL): export FLOW_MODES = $(foreach mode,$(MODES),$(mode) constraints/$(DESIGN)_$(mode).sdc)
-$(ECO_FINAL): export ECO_CHANGE = eco/$(ECO).tcl
-$(ECO_FINAL): export ECO_SPARES_USED = $(ECO_SPARES)
-$(ECO_FINAL): $(ECO_BUILD)/metal_eco.inputs
-	$(call layout,flow/metal_eco.tcl,$(BUILD)/final/final.odb,$@,$(ECO_BUILD)/reports/metal_eco)
-
-.PHONY: eco-synth eco-final eco-gds eco-handoff
-eco-synth: $(ECO_BUILD)/synth/synth.v
-eco-final: $(ECO_FINAL)
-eco-gds: $(ECO_FINAL)
-	$(ECO_MAKE) gds
+eco-gds:
+	$(ECO_MAKE) eco-sources gds
 eco-handoff: eco-gds
 	$(ECO_MAKE) handoff
 
-# The project's checks on the revision: eco-check-TARGET runs TARGET of
-# the release on the revision's database, netlist, views and extraction,
-# with the list of the spare cells that the change used. It builds
-# nothing first, so that a copy of the build can be checked as it is.
-ECO_CHECK_VARS := CHECK_DB=$(ECO_FINAL) FLOW_SPARES_USED=$(ECO_SPARES) SCAN_SPARES_USED=$(ECO_SPARES) \
-                  POWER_SPEF=$(ECO_SPEF) TB_FILES="$(ECO_TB)" XCHECK_TB=$(ECO_SRC)/tests/cases/xcheck_tb.sv
-ECO_CHECKS     := $(foreach check,$(PROJECT_CHECKS),eco-check-$(check))
-ECO_FAILED     := $(ECO_BUILD)/signoff.failed
+# The project's checks on the revision: eco-check-TARGET runs TARGET in
+# the revision's folder
+ECO_CHECKS := $(foreach check,$(PROJECT_CHECKS),eco-check-$(check))
 
 eco-check-%: FORCE
-	$(ECO_MAKE) $* $(ECO_CHECK_VARS)
+	$(ECO_MAKE) $*
 
 .PHONY: signoff-eco
 signoff-eco:
-	$(MAKE) eco-synth eco-handoff
+	$(ECO_MAKE) eco-sources gds handoff
 	rm -f $(ECO_FAILED)
-	{ $(ECO_MAKE) power $(ECO_CHECK_VARS) > $(ECO_BUILD)/power.log 2>&1 || echo power >> $(ECO_FAILED); } & \
+	{ $(ECO_MAKE) power > $(ECO_BUILD)/power.log 2>&1 || echo power >> $(ECO_FAILED); } & \
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
 	    signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(ECO) || echo "signoff run" >> $(ECO_FAILED); \
 	wait
