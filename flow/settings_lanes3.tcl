@@ -24,7 +24,7 @@ set floorplan(gcell) 7.2
 
 # Rows kept free of cells above and below the middle tap bank, beyond its
 # halo
-set floorplan(middle_lanes) 20.0
+set floorplan(middle_lanes) 30.0
 
 # ================================================================ routing
 # With release 1.0's adjustments, the global route after repair kept 2
