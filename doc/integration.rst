@@ -135,6 +135,12 @@ hold uncertainty. A stopped ``smp_clk`` holds the capture unit in
 reset, and a stopped ``host_clk`` holds the host side of the link in
 reset.
 
+``core_clk`` may run below its rated frequency. Every pass then takes
+longer in time, and frames at close spacing can be lost to overrun
+(interface specification, section 2.3): the chip sets STATUS.OVERRUN
+and STATUS.DROP, drops the whole blocks concerned and keeps the block
+boundaries.
+
 2.2 Pin timing
 --------------
 

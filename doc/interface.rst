@@ -64,10 +64,13 @@ The following rules apply to framing.
 Case                             Outcome
 ===============================  ===============================================
 16 words after ``smp_frame``     frame accepted
-``smp_frame`` within words 1-15  the open frame is discarded (STATUS.SHORT), and a new frame starts
+``smp_frame`` within words 1-15  the open frame is discarded (STATUS.SHORT), is
+                                 not counted in the block and does not end the
+                                 history, and a new frame starts
 words after the 16th             ignored until the next ``smp_frame``
-frame starts closer than 48      not allowed; the capture FIFO can overflow, see section 2.3
-``smp_clk`` cycles apart
+accepted frames that start       not allowed; the capture FIFO can overflow, see
+closer than 48 ``smp_clk``       section 2.3
+cycles apart
 ===============================  ===============================================
 
 The minimum frame spacing is 48 ``smp_clk`` cycles from one ``smp_frame``
@@ -95,8 +98,11 @@ the memory BIST, and after a dropped block.
 2.3 Block admission
 -------------------
 
-With CTRL.RUN = 0 the ring is written continuously, no block is queued,
-and no block is protected.
+With CTRL.RUN = 0 no block is queued, and the ring is written
+continuously over the slots that no block holds. Clearing RUN stops
+admission only: the block in process and the queued blocks are finished,
+their slots stay protected, and a block that would enter them is dropped
+as with RUN = 1.
 
 With CTRL.RUN = 1, a block that completes its capture joins the block
 queue, which the sequencer serves in order. At most two blocks wait in the
@@ -119,7 +125,8 @@ is lost, STATUS.OVERRUN is set, and the block that it belongs to is
 dropped as above. A lost frame still counts as one of the 128 frames of
 its block, so the blocks after it keep their boundaries. A lost first
 frame therefore drops the block that it starts, not the block before it.
-Overrun cannot happen at the minimum frame spacing.
+Overrun cannot happen at the minimum frame spacing with ``core_clk`` at its
+rated frequency.
 
 3 Equalizer
 ===========
@@ -213,7 +220,9 @@ same pass. Le is sent to the host (section 4.4).
 With two lanes a symbol of both streams takes 265 core cycles and a pass
 over a block about 34,000, under the bound of 40,000. With one stream
 enabled a symbol takes about 160 cycles, since the next sweep of that
-stream waits for its error.
+stream waits for its error. A pass after the first starts only once its
+a priori packet is written (section 4.3), so the time between passes
+also depends on the host.
 
 4 Host link
 ===========
@@ -242,8 +251,8 @@ A priori LLRs      0x30, TAG, PASS, then 2W bytes       LLRs for one pass
 =================  ===================================  ==========================
 
 Any other header byte is discarded and sets STATUS.PKTERR. A write to a
-read-only or unused address does nothing and sets STATUS.PKTERR; a read of
-an unused address returns 0.
+read-only or unused address does nothing and sets STATUS.PKTERR. A read
+of an unused address returns 0 and sets no flag.
 
 An a priori packet carries W words, one per symbol and enabled stream:
 W = 256 with both streams enabled, in the order (n, s) = (0,0), (0,1),
@@ -263,13 +272,17 @@ STATUS.LLRREJ is set.
 The LLR bank holds one word for each symbol and stream. The words of
 pass p + 1 overwrite those of pass p. Pass 1 reads no LLRs, so the words
 of pass 2 are written as they arrive. For p of 2 or more, the word of
-symbol n for pass p + 1 is written only after pass p has read symbol n; until then the link stops
-taking bytes, and ``host_rx_ready`` falls when its FIFO is full. The
-sweep of symbol n in pass p + 1 waits until the words of symbol n for that
-pass are written. The host may therefore send the packet of pass p + 1 at
-any time after the packet of pass p, and its bytes are taken as fast as
-pass p frees the words. A register packet behind a
-stalled a priori packet waits with it.
+symbol n for pass p + 1 is written only after pass p has read symbol n. Until then the link stops
+taking bytes, and ``host_rx_ready`` falls when its FIFO is full. The host
+may therefore send the packet of pass p + 1 at any time after the packet
+of pass p, and its bytes are taken as fast as pass p frees the words. A
+register packet behind a stalled a priori packet waits with it.
+
+A pass after the first, with a stream enabled, starts only when the pass
+before it has ended and every word of its own a priori packet has been
+written. Until then it sends no header and sweeps no symbol, and BLOCK
+already shows its pass number. A running pass therefore never waits for
+the host.
 
 4.4 Packets to the host
 -----------------------
@@ -282,10 +295,14 @@ Extrinsic LLRs  0xB0, TAG, PASS, then 2W bytes         during every pass
 ==============  =====================================  =========================
 
 The extrinsic packet of a pass has the same W and word order as the a
-priori packet. Its header is sent when the pass starts and each word when
-its symbol has been mapped. A read reply is sent between packets only, so
-it can wait for the end of a running extrinsic packet. When the host
-holds ``host_tx_ready`` low, the equalizer stalls before the next stream
+priori packet. Its header is sent when the pass starts (section 4.3) and
+each word when its symbol has been mapped. A packet with no words ends
+with its header. A read reply is sent between packets only, so it can
+wait for the end of a running extrinsic packet. That packet needs no
+more bytes from the host, so a host may wait for a read reply at any
+time, also before it sends the a priori packet of the next pass,
+provided that it keeps taking bytes. When the host holds
+``host_tx_ready`` low, the equalizer stalls before the next stream
 sweep; no LLR is lost.
 
 5 Registers
@@ -298,7 +315,7 @@ Address  Name         Type  Reset      Fields
 =======  ===========  ====  =========  ==========================================
 0x00     ID           RO    by part    chip and revision, 0xAE02, 0xAE12 or 0xAE03 (section 5.1)
 0x01     CTRL         RW    0x001E     [0] RUN, [1] STREAM0, [2] STREAM1, [4:3] PASSES
-0x02     CMD          WO    --         [0] capture reset, [1] datapath reset, [2] BIST start, [3] clear flags (section 5.1)
+0x02     CMD          WO    --         [0] capture reset, [1] datapath reset, [2] BIST start, [3] clear flags (section 5.1), reads as 0
 0x03     MU           RW    0x1000     step size, unsigned
 0x04     DELTA        RW    0x0100     regularization, unsigned
 0x05     GAMMA        RW    0x0010     [5:0] proportionate gain floor
@@ -312,10 +329,12 @@ Address  Name         Type  Reset      Fields
 0x0E     INIT1_RE     RW    0x0800     initial tap k = 0 of stream 1, real
 0x0F     INIT1_IM     RW    0x0000     initial tap k = 0 of stream 1, imaginary
 0x10     STATUS       RO    0x0000     flags, table below
-0x11     BLOCK        RO    0x0000     [7:0] tag, [10:8] pass, [12:11] queued blocks
+0x11     BLOCK        RO    0x0000     [7:0] tag, [10:8] pass, [12:11] blocks waiting in the queue, 0 to 2, not counting the block in process
 0x12     BIST         RO    0x0000     [7:0] failing macros, [10:8] first failing index
 0x13     DROPS        RO    0x0000     dropped blocks, saturating (section 5.1)
 =======  ===========  ====  =========  ==========================================
+
+Bits outside the listed fields are ignored on write and read as 0.
 
 STATUS holds live flags in its low byte and sticky flags in its high
 byte. A sticky flag is set by its event and cleared by CMD bit 3 or
@@ -332,7 +351,7 @@ Bit    Name      Kind    Set when
 8      DROP      sticky  a block was dropped
 9      SHORT     sticky  a frame was cut short
 10     OVERRUN   sticky  a frame was lost to a full capture FIFO
-11     PKTERR    sticky  a header or register address was not valid
+11     PKTERR    sticky  a header was not valid, or a write named a read-only or unused address
 12     LLRREJ    sticky  an a priori packet was rejected
 13     BISTREF   sticky  a BIST start was refused
 =====  ========  ======  =====================================================
@@ -343,6 +362,12 @@ while STATUS.BUSY is 0: a write during a block takes effect at a symbol
 that is not specified. CTRL.RUN can be changed at any time. BLOCK gives
 the block in process, or the last one when idle, with pass 0 before the
 first block.
+
+A register write is made on the fifth ``core_clk`` edge after the rising
+``host_clk`` edge that takes the last byte of the write packet, or on the
+sixth when the receive synchronizer resolves a cycle late. The command
+latencies of sections 6 and 7 are counted from the same ``host_clk``
+edge.
 
 5.1 Revisions and flag clear
 ----------------------------
@@ -364,8 +389,8 @@ DROPS returns to 0          on ``rst_n``              on ``rst_n`` and CMD bit 3
 Lanes, macros               2, 7                      2, 7                         3, 8
 ==========================  ========================  ===========================  ===========================
 
-The clear takes effect on the ``core_clk`` edge that ends the cycle in
-which the register write is made, on an idle chip as in a block. An
+The clear takes effect on the ``core_clk`` edge on which the register
+write is made (section 5), on an idle chip as in a block. An
 event in that cycle is kept in its sticky flag. DROPS counts a drop one
 cycle before STATUS.DROP is set, so a clear can meet a drop in two ways,
 and in both DROPS reads 1 after the clear with STATUS.DROP set. The
@@ -406,10 +431,22 @@ after release. ``host_rx_ready`` rises no earlier than both the host and
 core domains are out of reset. A domain whose clock is stopped stays in
 reset.
 
+The capture unit stays in reset while the core domain is, and leaves it
+through its own synchronizer two or three ``smp_clk`` edges after the
+core domain does. No frame is taken before then, and none is counted as
+lost or short. Symbol 0 of the first block is the first frame taken. A
+frame whose ``smp_frame`` is sampled on the fourth rising ``smp_clk``
+edge after the core domain leaves reset, or on a later one, is taken. One
+sampled on the second edge or earlier is not, and one on the third edge
+may or may not be.
+
 6.2 Capture reset
 -----------------
 
-CMD bit 0 resets the capture unit alone. The core side raises the reset,
+CMD bit 0 resets the capture unit alone. The core side raises the reset
+on the seventh ``core_clk`` edge after the ``host_clk`` edge that takes
+the last byte of the command, or on the eighth when the receive
+synchronizer resolves a cycle late (section 5),
 the ``smp_clk`` side takes it through its synchronizer and acknowledges,
 and the core side releases both FIFO pointers together after the
 acknowledge. This takes at most 8 ``smp_clk`` periods and 8 core cycles.
@@ -425,11 +462,16 @@ stays in reset until the clock returns.
 ------------------
 
 CMD bit 1 resets the equalizer alone: the lanes, the adder tree, the
-canceller, the soft mapper and the block state of the sequencer. The block
-in process and the queue are abandoned, its extrinsic packet ends early
-without the missing words, and every stream's next sweep uses the initial
-taps. Capture and the host link go on. The reset lasts 4 core cycles, and
-the next register write or packet is taken normally.
+canceller, the soft mapper and the block state of the sequencer. The reset
+is raised on the seventh ``core_clk`` edge after the ``host_clk`` edge
+that takes the last byte of the command, or on the eighth when the receive
+synchronizer resolves a cycle late (section 5). The block in process and
+the queue are abandoned, and an extrinsic packet whose header has been
+sent ends early without the missing words. BLOCK keeps the tag and pass
+of the abandoned block and shows no queued block. Every stream's next
+sweep uses the initial taps. Capture and the host link go on. The reset
+lasts 4 core cycles, and the next register write or packet is taken
+normally.
 
 6.4 Test mode
 -------------
@@ -454,7 +496,8 @@ rise, ``bist_fail`` shows whether any macro failed and ``bist_bank``
 gives the lowest failing index, from the table below. Then the datapath is reset, the
 ring is empty with the write slot at 0 and history invalid, and capture
 starts again at the next frame. The BIST destroys the contents of every
-macro. ``bist_done`` stays high until the next start or ``rst_n``.
+macro. ``bist_done`` stays high until the next start or ``rst_n``. A
+refused start leaves the result of the last BIST as it was.
 
 The macros are indexed as below, in the order of the BIST register's
 bits. At three lanes the third tap bank takes index 6 and the LLR bank
@@ -508,6 +551,12 @@ Tap bank: read and write of one tap      The write trails the read of the same t
 LLR bank: host write and mapper read     A word is written only after the running pass has
                                          read it (section 4.3). The order is fixed.
 BIST start and block in process          Refused, STATUS.BISTREF set.
+CMD bits 1 and 2 in one write with a      The start is decided against the state before the
+block in process                         write, so the BIST is refused (STATUS.BISTREF) and
+                                         the datapath reset is made.
+BIST start while the BIST runs           Refused, STATUS.BISTREF set.
+Capture or datapath reset while the      Adds nothing to what the BIST does at its end
+BIST runs                                (section 7).
 Capture FIFO full                        Frame lost, STATUS.OVERRUN, block dropped.
 Capture FIFO empty                       No write.
 Host receive FIFO full                   ``host_rx_ready`` low; no byte is lost.
