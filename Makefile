@@ -630,12 +630,11 @@ xcheck: $(XCHECK_TB)
 grade-sources: $(BUILD)/design.json $(SDC_FILES) $(XCHECK_TB)
 endif
 
-ifneq ($(or $(GRADE),$(LANES)),)
-# The fast corner of the grade and of the derivative has a few cell arcs
-# whose fastest delay is -0.001 ns, the Liberty tables' extrapolation at
-# light load, which the simulator would clamp and the timed runs then
-# fail as not applied in full. They read a copy with those delays at 0, and any delay further
-# below zero stops the copy.
+# The fast corner of a layout can have a few cell arcs whose fastest
+# delay is -0.001 ns, the Liberty tables' extrapolation at light load,
+# which the simulator would clamp and the timed runs then fail as not
+# applied in full. They read a copy with those delays at 0, and any delay
+# further below zero stops the copy.
 SDF_slow := $(DFT_SDF)/slow.sdf
 SDF_fast := $(DFT_SDF)/fast.sdf
 
@@ -647,7 +646,6 @@ SDF_CORNER_slow := slow_1p08V_125C
 SDF_CORNER_fast := fast_1p32V_m40C
 $(filter %-sdf-slow bist-sim-sdf-slow-stuck-%,$(TIMED_RUNS)): $(SDF_slow)
 $(filter %-sdf-fast bist-sim-sdf-fast-stuck-%,$(TIMED_RUNS)): $(SDF_fast)
-endif
 
 # The grade's lock, design and bench, as CI runs them, and its whole
 # sign-off with the project's checks, as for release 1.0
