@@ -386,11 +386,9 @@ $(foreach macro,$(BIST_STUCK_MACROS),bist-sim-stuck-$(macro)): bist-sim-stuck-%:
 # ---------------------------------------------------------------- timed runs
 # The scan flush and the memory BIST again, with the delays of the slow
 # corner (the largest value of each triplet) and of the fast corner (the
-# smallest). Each run takes one thread, so make -j runs them side by side.
-# SDF_slow and SDF_fast point them at other delays, BIST_CORE_PERIOD runs
-# the BIST at another core_clk period in ns.
-SDF_slow         ?= $(BUILD)/handoff/$(TOP)_slow_1p08V_125C.sdf
-SDF_fast         ?= $(BUILD)/handoff/$(TOP)_fast_1p32V_m40C.sdf
+# smallest), read from copies of the hand-off SDF made further below.
+# Each run takes one thread, so make -j runs them side by side.
+# BIST_CORE_PERIOD runs the BIST at another core_clk period in ns.
 SDF_PICK_slow    := max
 SDF_PICK_fast    := min
 BIST_CORE_PERIOD ?=
@@ -423,8 +421,6 @@ stuck_macro  = $(lastword $(subst -stuck-, ,$(1)))
 
 TIMED_RUNS := $(SCAN_TIMED) $(BIST_TIMED) $(BIST_TIMED_STUCK)
 .PHONY: $(TIMED_RUNS)
-$(filter %-sdf-slow bist-sim-sdf-slow-stuck-%,$(TIMED_RUNS)): $(SDF_slow)
-$(filter %-sdf-fast bist-sim-sdf-fast-stuck-%,$(TIMED_RUNS)): $(SDF_fast)
 
 # The chain lengths, read from the netlist as for the untimed flush
 $(DFT_SDF)/chains.plusargs: $(GATE_NETLIST) scripts/scan_chains.py
@@ -435,10 +431,10 @@ $(SCAN_TIMED): scan-sim-sdf-%: $(GATE_BUILD) $(DFT_SDF)/chains.plusargs
 	$(call simulate_timed,scan_shift_tb,$(GATE_MODELS) $(GATE_NETLIST) tests/cases/scan_shift_tb.sv,$(DFT_SDF)/scan_shift_$*.log,SCAN SHIFT,$(SDF_$*),$(SDF_PICK_$*),$$(cat $(DFT_SDF)/chains.plusargs))
 
 $(BIST_TIMED): bist-sim-sdf-%: $(GATE_BUILD) $(foreach macro,$(BIST_STUCK_MACROS),bist-sim-sdf-%-stuck-$(macro))
-	$(call simulate_timed,bist_netlist_tb,$(BIST_TIMED_FILES),$(DFT_SDF)/bist_$*.log,BIST SIM,$(SDF_$*),$(SDF_PICK_$*),$(BIST_TIMED_ARGS))
+	$(call simulate_timed,bist_netlist_tb,$(BIST_TIMED_FILES),$(DFT_SDF)/bist_$*.log,BIST SIM,$(BIST_SDF_$*),$(SDF_PICK_$*),$(BIST_TIMED_ARGS))
 
 $(BIST_TIMED_STUCK): bist-sim-sdf-%: $(GATE_BUILD)
-	$(call simulate_timed,bist_netlist_tb,$(BIST_TIMED_FILES),$(DFT_SDF)/bist_$(call stuck_corner,$*)_stuck_$(call stuck_macro,$*).log,BIST SIM,$(SDF_$(call stuck_corner,$*)),$(SDF_PICK_$(call stuck_corner,$*)),+stuck_macro=$(call stuck_macro,$*) $(BIST_TIMED_ARGS))
+	$(call simulate_timed,bist_netlist_tb,$(BIST_TIMED_FILES),$(DFT_SDF)/bist_$(call stuck_corner,$*)_stuck_$(call stuck_macro,$*).log,BIST SIM,$(BIST_SDF_$(call stuck_corner,$*)),$(SDF_PICK_$(call stuck_corner,$*)),+stuck_macro=$(call stuck_macro,$*) $(BIST_TIMED_ARGS))
 
 # ================================================================ clean
 .PHONY: clean
@@ -642,10 +638,21 @@ $(DFT_SDF)/%.sdf: $(BUILD)/handoff/$(TOP)_$$(SDF_CORNER_$$*).sdf scripts/sdf_flo
 	mkdir -p $(@D)
 	python3 scripts/sdf_floor.py $< $@
 
+# The BIST runs hold scan_en at 0, so their copy leaves out the checks on
+# the scan flops' SCD, which a lockup latch drives from another clock
+BIST_SDF_slow := $(DFT_SDF)/functional/slow.sdf
+BIST_SDF_fast := $(DFT_SDF)/functional/fast.sdf
+
+$(DFT_SDF)/functional/%.sdf: $(BUILD)/handoff/$(TOP)_$$(SDF_CORNER_$$*).sdf scripts/sdf_floor.py
+	mkdir -p $(@D)
+	python3 scripts/sdf_floor.py --functional $< $@
+
 SDF_CORNER_slow := slow_1p08V_125C
 SDF_CORNER_fast := fast_1p32V_m40C
-$(filter %-sdf-slow bist-sim-sdf-slow-stuck-%,$(TIMED_RUNS)): $(SDF_slow)
-$(filter %-sdf-fast bist-sim-sdf-fast-stuck-%,$(TIMED_RUNS)): $(SDF_fast)
+$(filter scan-sim-sdf-slow,$(TIMED_RUNS)): $(SDF_slow)
+$(filter scan-sim-sdf-fast,$(TIMED_RUNS)): $(SDF_fast)
+$(filter bist-sim-sdf-slow bist-sim-sdf-slow-stuck-%,$(TIMED_RUNS)): $(BIST_SDF_slow)
+$(filter bist-sim-sdf-fast bist-sim-sdf-fast-stuck-%,$(TIMED_RUNS)): $(BIST_SDF_fast)
 
 # The grade's lock, design and bench, as CI runs them, and its whole
 # sign-off with the project's checks, as for release 1.0

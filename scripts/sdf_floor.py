@@ -15,18 +15,28 @@ import sys
 FLOOR_NS = -0.002
 
 DELAY_ROW = re.compile(r"^\s*\((COND .*)?\(?(IOPATH|INTERCONNECT|PORT) ")
+SCAN_DATA_CHECK = re.compile(r"^\s*\((SETUP|HOLD|SETUPHOLD) \((posedge |negedge )?SCD\) ")
 VALUE = re.compile(r"-?\d+\.\d+")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("sdf")
 parser.add_argument("output")
+parser.add_argument("--functional", action="store_true",
+                    help="drop the checks on scan data inputs, for runs with scan_en at 0")
 args = parser.parse_args()
 
 raised = 0
+dropped = 0
 failed = []
 lines = []
 with open(args.sdf) as sdf:
     for number, line in enumerate(sdf, 1):
+        # With scan_en at 0 a scan flop's SCD reaches nothing, while the
+        # cell model checks it against the clock all the same. A lockup
+        # latch passes another clock's data there.
+        if args.functional and SCAN_DATA_CHECK.match(line):
+            dropped += 1
+            continue
         if DELAY_ROW.match(line) and "-" in line:
             def floor(match):
                 global raised
@@ -49,3 +59,8 @@ if failed:
 with open(args.output, "w") as out:
     out.writelines(lines)
 print(f"{raised} negative delays of at most {-FLOOR_NS * 1000:.0f} ps written as 0 in {args.output}")
+if args.functional:
+    if dropped == 0:
+        print(f"FAIL no scan data check found in {args.sdf}")
+        sys.exit(1)
+    print(f"{dropped} scan data checks left out")
