@@ -754,7 +754,7 @@ module arosa_tb;
     block_tag     = tag;
     block_passes  = ((shadow[REG_CTRL] >> 3) & 3) + 1;
     block_streams = (shadow[REG_CTRL] >> 1) & 3;
-    block_words   = (block_streams == 3) ? 256 : 128;
+    block_words   = (block_streams == 3) ? 256 : (block_streams == 0) ? 0 : 128;
     block_active  = 1'b1;
     optional_block = epochs[groups[found].epoch].optional_first && groups[found].first_of_epoch;
     for (int p = 0; p < 5; p++)
@@ -883,7 +883,7 @@ module arosa_tb;
       int cycles = int'(core_cycles - header_cycle);
       if (block_streams == 3)
         pass_cycles_full.push_back(cycles);
-      else
+      else if (block_streams != 0)
         pass_cycles_partial.push_back(cycles);
       passes_done++;
       if (pass == block_passes) begin
@@ -2045,9 +2045,106 @@ module arosa_tb;
   // Host packets and flow control
   // --------------------------------------------------------------------
 
+  // A pass after the first opens its packet only once every word of its
+  // a priori packet is written. Register reads that the host queues ahead
+  // of that packet are answered first, in order. A link that stops taking
+  // bytes holds every later check, so a miss ends the run.
+  localparam real LINK_LIMIT_NS = 50000.0;
+
+  task automatic reads_ahead_of_apriori(input int tag, input int addresses[$]);
+    int      la_i[128][2], la_q[128][2];
+    int      passes = passes_done;
+    int      total  = 2 * addresses.size() + 3 + 2 * 256;
+    longint  base;
+    realtime deadline;
+
+    wait_header(tag, 1);
+    wait (passes_done > passes);
+    #(1000.0);
+    base = host.bytes_sent;
+    foreach (addresses[i])
+      send_bytes('{HDR_READ, addresses[i]});
+    random_apriori(la_i, la_q);
+    send_apriori(tag, 2, la_i, la_q, 1'b1, 3);
+
+    deadline = $realtime + LINK_LIMIT_NS;
+    while (host.send_queue.size() > 0 || replies.size() < addresses.size()) begin
+      if ($realtime > deadline) begin
+        fail({$sformatf("%0d of %0d host bytes taken and %0d of %0d read replies in %0.0f ns, ",
+                        host.bytes_sent - base, total, replies.size(), addresses.size(), LINK_LIMIT_NS),
+              $sformatf("with the reads ahead of the a priori packet of tag %0d pass 2 (last header tag %0d pass %0d)",
+                        tag, block_tag, block_pass)});
+        $finish;
+      end
+      @(negedge host_clk);
+    end
+
+    foreach (addresses[i]) begin
+      int data;
+      bit good;
+      read_reply(addresses[i], data);
+      case (addresses[i])
+        REG_STATUS: good = (data == ST_BUSY);
+        REG_BLOCK:  good = ((data & 'h1FFF) == ((1 << 8) | tag)) || ((data & 'h1FFF) == ((2 << 8) | tag));
+        default:    good = (data == reset_value(addresses[i]));
+      endcase
+      if (!good)
+        fail($sformatf("register %02h reads %04h while tag %0d waits for its a priori packet of pass 2",
+                       addresses[i], data, tag));
+    end
+  endtask
+
+  task automatic wait_block_end(input int done);
+    realtime deadline = $realtime + 2.0 * PASS_LIMIT * core_period;
+    while (blocks_done == done) begin
+      if ($realtime > deadline) begin
+        fail($sformatf("tag %0d pass %0d has not ended %0d core cycles after its a priori words were sent",
+                       block_tag, block_pass, 2 * PASS_LIMIT));
+        $finish;
+      end
+      #(1000.0);
+    end
+  endtask
+
+  // With no stream enabled every extrinsic packet ends with its header,
+  // so a read reply is due as soon as the read is taken. The bound covers
+  // a few hundred core cycles and the crossings both ways.
+  localparam int REPLY_CORE_CYCLES = 400;
+  localparam int REPLY_HOST_CYCLES = 16;
+
+  task automatic bounded_read(input int address, output int data);
+    realtime sent, limit;
+    send_bytes('{HDR_READ, address});
+    wait_sent();
+    sent  = $realtime;
+    limit = REPLY_CORE_CYCLES * core_period + REPLY_HOST_CYCLES * host_period;
+    while (replies.size() == 0) begin
+      if ($realtime - sent > limit) begin
+        fail($sformatf("no reply %0.0f ns after a read of %02h behind tag %0d pass %0d, a packet without words",
+                       limit, address, block_tag, block_pass));
+        $finish;
+      end
+      @(negedge host_clk);
+    end
+    read_reply(address, data);
+  endtask
+
+  task automatic reads_after_empty_packets(input int passes);
+    int tag, status, data;
+    write_reg(REG_CTRL, ctrl_value(0, passes));
+    tag = tag_next & 255;
+    wait_header(tag, passes);
+    bounded_read(REG_STATUS, status);
+    if ((status & ~ST_BUSY) != 0)
+      fail($sformatf("STATUS %04h after tag %0d pass %0d, a packet without words", status, tag, passes));
+    bounded_read(REG_BLOCK, data);
+    if ((data & 'h1FFF) != ((passes << 8) | tag))
+      fail($sformatf("BLOCK %04h after tag %0d pass %0d, a packet without words", data, tag, passes));
+  endtask
+
   task automatic test_packets();
     int la_i[128][2], la_q[128][2];
-    int status, bist_status, first, bad[$];
+    int status, bist_status, first, tag, done, bad[$];
     longint stalls;
     startup(-1);
 
@@ -2133,6 +2230,30 @@ module arosa_tb;
     check_block_reg(1, 3, 0);
     check_reg(REG_STATUS, ST_BISTREF);
     check_drops();
+
+    // tags 2 and 3: pass 2 waits for its a priori packet, with two and
+    // then four reads ahead of it
+    wait_frame_finished(frames.size() - 1);
+    command(CMD_CLEAR);
+    decode_policy = DECODE_MANUAL;
+    write_reg(REG_CTRL, ctrl_value(3, 2));
+    tag = tag_next & 255;
+    void'(push_frames(2 * 128 - members.size()));
+    done = blocks_done;
+    reads_ahead_of_apriori(tag, '{REG_STATUS, REG_BLOCK});
+    wait_block_end(done);
+    done = blocks_done;
+    reads_ahead_of_apriori((tag + 1) & 255, '{REG_STATUS, REG_BLOCK, REG_ID, REG_STATUS});
+
+    // tags 4 and 5 with no stream, one pass and two, captured from here
+    void'(push_frames(2 * 128));
+    wait_block_end(done);
+    reads_after_empty_packets(1);
+    reads_after_empty_packets(2);
+    wait_quiet(2000.0);
+    bounded_read(REG_STATUS, status);
+    if (status != 0)
+      fail($sformatf("STATUS %04h after the blocks without words", status));
 
     // judged last, so that the checks above still run on a chip that
     // shows the refusal late
