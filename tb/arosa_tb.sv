@@ -1390,6 +1390,81 @@ module arosa_tb;
                      host.first_byte_time - host.ready_rise_time));
   endtask
 
+  // Power-up with frames from the release: rst_n falls and rises with
+  // core_clk stopped, frames come at the minimum spacing, and core_clk
+  // starts after count frames. The start is placed so that the core
+  // leaves reset the given number of rising smp_clk edges before word 0
+  // of the next frame is sampled. Two edges are too few for that frame
+  // and four are enough; three would leave it open. The first block is
+  // judged on its first words, or whole.
+  localparam int POWERUP_WORDS = 32;
+
+  task automatic powerup_with_frames(input int count, input int edges, input bit whole);
+    int      first, taken, seen, status, done, started;
+    realtime sampled, release_time, deadline;
+
+    sample.flush();
+    wait_frame_finished(sample.last_started);
+    audit_drops(era, $realtime);
+    core_running = 1'b0;
+    #(2.0 * core_period);
+    rst_n = 1'b0;
+    bench_reset_state();
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    sample.restart();
+    first = push_frames(count + 129);
+    taken = first + count + ((edges < 3) ? 1 : 0);
+    declare_epoch(taken, EPOCH_CHIP_RESET);
+
+    // core_clk placed against word 0 of frame count
+    wait_frame_started(first + count - 1);
+    sampled = sample.last_start_time + (FRAME_SPACING + 0.5) * smp_period;
+    #(sampled - (edges - 0.5) * smp_period - 1.25 * core_period - $realtime);
+    core_running = 1'b1;
+    repeat (2) @(posedge core_clk);
+    release_time = $realtime;
+    seen = 0;
+    do begin
+      @(posedge smp_clk);
+      seen++;
+    end while ($realtime < sampled - 1.0);
+    if (seen != edges || sample.last_started != first + count)
+      fail($sformatf("core left reset %0d smp_clk edges before frame %0d, placed for %0d before frame %0d",
+                     seen, sample.last_started - first, edges, count));
+    $display("[%0.0f ns] core out of reset %0.1f ns before word 0 of frame %0d is sampled",
+             $realtime, sampled - release_time, count);
+
+    wait_ready();
+    post_write(REG_CTRL, ctrl_value(3, 1));
+    read_reg(REG_STATUS, status);
+    if (status != 0)
+      fail($sformatf("STATUS %04h after a power-up with %0d frames before core_clk started", status, count));
+
+    // the block starts once its last frame is in
+    done     = blocks_done;
+    started  = blocks_started;
+    wait_frame_finished(taken + 127);
+    deadline = $realtime + CAPTURE_LATENCY_NS;
+    while (blocks_started == started || block_pass == 0) begin
+      if ($realtime > deadline) begin
+        fail($sformatf("no block %0.0f ns after frame %0d, the last of the block from frame %0d",
+                       CAPTURE_LATENCY_NS, taken - first + 127, taken - first));
+        return;
+      end
+      #(100.0);
+    end
+    if (whole) begin
+      wait (blocks_done > done);
+      wait_quiet(2000.0);
+      check_block_reg(0, 1, 0);
+      check_reg(REG_STATUS, 0);
+      sample.flush();
+    end else begin
+      wait (packet_words >= POWERUP_WORDS);
+    end
+  endtask
+
   task automatic test_chip_reset();
     // Power-up: rst_n falls and rises while core_clk is still stopped, so
     // the core takes its reset without a clock edge and leaves it on the
@@ -1436,6 +1511,11 @@ module arosa_tb;
     check_block_reg(0, 2, 0);
     check_reg(REG_STATUS, 0);
     check_drops();
+
+    // power-up with frames, core_clk started after 5, 6 and 35 of them
+    powerup_with_frames(5, 4, 1'b0);
+    powerup_with_frames(6, 2, 1'b0);
+    powerup_with_frames(35, 24, 1'b1);
   endtask
 
   // --------------------------------------------------------------------
