@@ -216,9 +216,9 @@ The findings and their cover are listed below.
        every other spare to the spare rules, and act as before without
        a list.
      - ``make eco-check-check-floorplan`` and ``make eco-check-scan-sim``
-       on the revision's database, each seen to fail with a used spare
-       left off the list (faults of ``signoff/arosa_eco1.toml``, run
-       R15).
+       on the metal-only database, each seen to fail with a used spare
+       left off the list (run R15, at commit 6fd0513). The revision is
+       laid out anew since run R34 and uses no spare.
    * - E2
      - ``drops`` and ``drop_event`` change on one edge and the sticky
        flags take the event a cycle later. A plain clear of both after
@@ -241,8 +241,7 @@ The findings and their cover are listed below.
        state, as the register branch does. The clock tree stays as
        released.
      - The revision's ``+test=drops`` clears an idle chip, on the RTL
-       and the changed netlist (gatesim of run R15). The frozen check
-       shows the clock tree unchanged.
+       and the revision's netlist (gatesim of runs R15 and R35).
    * - E4
      - Continuous integration that runs only the revision's lock,
        design and bench would pass a patched bench that never reaches

@@ -489,83 +489,64 @@ supply must allow.
 The layout holds 49 groups of spare cells for metal-only changes, each
 of 12 gates and flip-flops with their tie cells (the mix is given in the
 specification, section 8.1). The table below gives each group's box in
-die coordinates, with the origin at the die's lower left corner. It is
-written by ``make spares`` from the routed database of run R13.
+die coordinates, with the origin at the die's lower left corner, in
+release 1.0. It is written by ``make spares`` from the routed database
+of run R34. Every configuration is laid out with the same spare grid,
+and no layout uses a spare cell, so every group is free.
 
 ============  ========  ========  ========  ========  =====  =====
 Group          x0 (um)   y0 (um)   x1 (um)   y1 (um)  Cells  Flops
 ============  ========  ========  ========  ========  =====  =====
-spare_00_03      565.4    1130.2     625.9    1145.3     12      1
-spare_00_04      565.9    1315.4     625.0    1323.0     12      1
-spare_00_05      565.9    1489.3     625.9    1496.9     12      1
-spare_00_06      566.4    1670.8     625.9    1682.1     12      1
-spare_01_03      746.4    1126.4     807.8    1141.6     12      1
-spare_01_04      745.9    1315.4     805.9    1319.2     12      1
-spare_01_05      745.0    1489.3     806.9    1500.7     12      1
-spare_01_06      745.4    1670.8     806.9    1682.1     12      1
-spare_02_03      925.9    1130.2     988.3    1141.6     12      1
-spare_02_04      925.4    1311.7     990.7    1319.2     12      1
-spare_02_05      925.9    1489.3     986.4    1500.7     12      1
-spare_02_06      925.9    1674.5     985.9    1678.3     12      1
-spare_03_03     1105.9    1130.2    1165.4    1141.6     12      1
-spare_03_04     1105.0    1311.7    1165.9    1323.0     12      1
-spare_03_05     1105.9    1493.1    1165.9    1496.9     12      1
-spare_03_06     1105.0    1670.8    1164.5    1682.1     12      1
-spare_04_03     1285.9    1130.2    1347.4    1141.6     12      1
-spare_04_04     1285.9    1311.7    1345.0    1319.2     12      1
-spare_04_05     1281.6    1493.1    1346.4    1500.7     12      1
-spare_04_06     1283.5    1670.8    1345.9    1682.1     12      1
-spare_05_01     1465.9     774.9    1525.9     778.7     12      1
-spare_05_02     1464.5     952.6    1525.9     963.9     12      1
-spare_05_03     1466.4    1130.2    1526.4    1141.6     12      1
-spare_05_04     1465.4    1311.7    1524.5    1323.0     12      1
-spare_05_05     1465.4    1489.3    1527.4    1500.7     12      1
-spare_05_06     1464.0    1670.8    1525.9    1682.1     12      1
-spare_05_07     1464.5    1856.0    1528.8    1863.5     12      1
-spare_05_08     1465.9    2033.6    1525.9    2037.4     12      1
-spare_06_01     1644.5     771.1    1706.4     782.5     12      1
-spare_06_02     1645.9     952.6    1707.8     963.9     12      1
-spare_06_03     1644.5    1130.2    1706.4    1137.8     12      1
-spare_06_04     1645.4    1311.7    1707.4    1323.0     12      1
-spare_06_06     1645.4    1670.8    1706.4    1682.1     12      1
-spare_06_07     1645.4    1852.2    1706.9    1859.8     12      1
-spare_06_08     1645.0    2029.9    1706.4    2041.2     12      1
-spare_07_01     1825.9     774.9    1885.9     778.7     12      1
-spare_07_02     1825.4     952.6    1885.4     963.9     12      1
-spare_07_03     1825.4    1130.2    1897.9    1141.6     12      1
-spare_07_04     1825.0    1311.7    1886.9    1319.2     12      1
-spare_07_06     1825.4    1670.8    1886.4    1682.1     12      1
-spare_07_07     1824.5    1852.2    1884.5    1867.3     12      1
-spare_07_08     1825.9    2033.6    1885.9    2037.4     12      1
-spare_08_01     2005.9     771.1    2066.4     782.5     12      1
-spare_08_02     2005.4     952.6    2067.4     963.9     12      1
-spare_08_03     2005.9    1130.2    2065.9    1141.6     12      1
-spare_08_04     2004.5    1311.7    2065.9    1323.0     12      1
-spare_08_06     2005.9    1674.5    2065.9    1678.3     12      1
-spare_08_07     2005.9    1856.0    2065.9    1859.8     12      1
-spare_08_08     2005.9    2033.6    2065.9    2037.4     12      1
+spare_00_03      560.6    1130.2     624.0    1141.6     12      1
+spare_00_04      564.0    1311.7     624.5    1319.2     12      1
+spare_00_05      562.6    1489.3     622.1    1496.9     12      1
+spare_00_06      560.6    1670.8     625.9    1682.1     12      1
+spare_01_03      745.4    1134.0     804.5    1141.6     12      1
+spare_01_04      744.0    1311.7     804.0    1323.0     12      1
+spare_01_05      740.6    1493.1     805.0    1500.7     12      1
+spare_01_06      744.5    1670.8     805.9    1682.1     12      1
+spare_02_03      924.0    1134.0     984.5    1141.6     12      1
+spare_02_04      919.7    1311.7     988.8    1323.0     12      1
+spare_02_05      922.1    1489.3     986.4    1496.9     12      1
+spare_02_06      924.0    1674.5     984.0    1678.3     12      1
+spare_03_03     1099.2    1130.2    1166.4    1141.6     12      1
+spare_03_04     1101.1    1311.7    1165.9    1323.0     12      1
+spare_03_05     1100.6    1489.3    1165.9    1500.7     12      1
+spare_03_06     1103.5    1670.8    1164.0    1682.1     12      1
+spare_04_03     1285.4    1130.2    1345.0    1141.6     12      1
+spare_04_04     1284.0    1315.4    1344.0    1319.2     12      1
+spare_04_05     1283.0    1489.3    1345.9    1500.7     12      1
+spare_04_06     1283.0    1674.5    1343.5    1682.1     12      1
+spare_05_01     1464.0     774.9    1524.0     778.7     12      1
+spare_05_02     1463.5     952.6    1524.5     960.1     12      1
+spare_05_03     1464.0    1134.0    1523.0    1141.6     12      1
+spare_05_04     1461.1    1311.7    1524.5    1323.0     12      1
+spare_05_05     1464.5    1489.3    1526.4    1500.7     12      1
+spare_05_06     1462.6    1674.5    1524.5    1682.1     12      1
+spare_05_07     1463.5    1852.2    1522.6    1863.5     12      1
+spare_05_08     1464.0    2033.6    1524.0    2037.4     12      1
+spare_06_01     1642.1     771.1    1704.5     782.5     12      1
+spare_06_02     1641.1     948.8    1706.4     963.9     12      1
+spare_06_03     1643.5    1130.2    1702.6    1141.6     12      1
+spare_06_04     1643.0    1315.4    1704.0    1319.2     12      1
+spare_06_06     1643.0    1670.8    1706.4    1682.1     12      1
+spare_06_07     1641.6    1848.4    1704.5    1863.5     12      1
+spare_06_08     1641.6    2029.9    1708.8    2041.2     12      1
+spare_07_01     1824.0     774.9    1884.0     778.7     12      1
+spare_07_02     1824.0     952.6    1885.0     960.1     12      1
+spare_07_03     1824.0    1126.4    1882.1    1145.3     12      1
+spare_07_04     1822.1    1311.7    1887.4    1323.0     12      1
+spare_07_06     1821.1    1670.8    1883.0    1682.1     12      1
+spare_07_07     1824.0    1852.2    1884.5    1863.5     12      1
+spare_07_08     1823.5    2029.9    1886.4    2041.2     12      1
+spare_08_01     2004.0     771.1    2066.4     782.5     12      1
+spare_08_02     2004.0     952.6    2064.5     963.9     12      1
+spare_08_03     2001.6    1130.2    2065.0    1141.6     12      1
+spare_08_04     1999.2    1311.7    2064.0    1323.0     12      1
+spare_08_06     2004.0    1674.5    2064.0    1678.3     12      1
+spare_08_07     2004.0    1856.0    2064.0    1859.8     12      1
+spare_08_08     2004.0    2033.6    2064.0    2037.4     12      1
 ============  ========  ========  ========  ========  =====  =====
-
-8.1 Spares used by metal revision 1
------------------------------------
-
-Metal revision 1 uses 38 spare cells of the six groups below, chosen by
-distance to the logic that each joins (specification, section 8.2). Its
-stage lists every pin of each used cell in
-``build/arosa_eco1/final/spares_used.txt``. A later change can take the
-other 43 groups whole and the free cells of these six.
-
-============  =====  ==================================================
-Group         Cells  Cells used
-============  =====  ==================================================
-spare_04_04   2      inv_2, nand2_2
-spare_06_03   4      a21o_1, inv_2, mux2_1, nand2_2
-spare_06_04   10     a21o_1, a21oi_1, 2 buf_4, 2 inv_2, mux2_1,
-                     2 nand2_2, nor2_2
-spare_07_03   8      a21o_1, 2 inv_2, mux2_1, 2 nand2_2, 2 nor2_2
-spare_07_04   8      a21o_1, a21oi_1, 2 inv_2, mux2_1, 2 nand2_2, nor2_2
-spare_08_03   6      a21o_1, a21oi_1, 2 nand2_2, 2 nor2_2
-============  =====  ==================================================
 
 9 Known limits
 ==============

@@ -455,52 +455,21 @@ integration notes give each group's place.
 
 Metal revision 1 makes CMD bit 3 clear DROPS together with the sticky
 flags and gives ID the value 0xAE12 (interface specification, section
-5.1). The change is built from spare cells of release 1.0 and made in
-metal alone. Cells, their places, the clock tree, the pins and the power
-grid on TopMetal1 and TopMetal2 stay as released. The release's RTL,
-testbench and scripts are not changed. The revised RTL and benches are
-patches in ``eco/`` that make applies to copies, and the change is a
-stage (``flow/metal_eco.tcl`` with ``eco/arosa_eco1.tcl``) on the
-release's final database.
+5.1). Its RTL and benches are release 1.0's with the patches in
+``eco/`` applied to copies, and it is laid out with release 1.0's flow
+and settings (``make REVISION=1``), so its layout is not a metal-only
+change of release 1.0's. The patch also makes the sequencer's root gate
+open on the parser's last-byte state, as the register branch's does,
+because its registered enable would otherwise give the ring its first
+edge one cycle after the register write, when the clear has gone. The
+drop count takes the clear on the same ``core_clk`` edge as the sticky
+flags.
 
-The change needs the functions below. Each is built from the free spares
-of the group nearest to the logic that it joins.
-
-==============================  ==========================================  ===============
-Function                        Built as                                    Spare cells
-==============================  ==========================================  ===============
-Clear to the drop count         the sticky clear decode, buffered for       2 ``buf_4``
-                                8 loads each
-Drop met by the clear           ``drop_event`` or its next state            1 ``a21o``
-DROPS bit 0                     clear selects the met drop                  1 ``mux2``
-DROPS bits 1 to 15              next state of release 1.0 and not clear     15 AND terms,
-                                                                            24 cells
-Address 0 decode                four ``nor2``, two ``nand2``, one           7 cells
-                                ``a21oi``
-ID bit 4                        read of address 0 or the old next state     1 ``a21o``
-Sequencer branch wake           old enable or the parser's last-byte        ``inv``, ``nand2``
-                                state
-==============================  ==========================================  ===============
-
-An AND term takes an ``a21o`` or ``mux2`` with one input tied low, or a
-``nand2`` or ``a21oi`` followed by an inverter (a ``nor2`` with one input
-low serves as one). The 38 cells come from six groups near the host link
-and the ring (spare_04_04, spare_06_03, spare_06_04, spare_07_03,
-spare_07_04 and spare_08_03), and the other 43 groups stay whole
-elsewhere. No spare flip-flop is used, so the clock tree keeps its sinks.
-
-The sequencer's root gate opens on the parser's last-byte state, as the
-register branch's does, because its registered enable would otherwise
-give the ring its first edge one cycle after the register write, when
-the clear has gone. The drop count takes the clear on the same
-``core_clk`` edge as the sticky flags.
-
-The stage takes a new net for each reconnected pin, routes every net
-whose pins changed again after an incremental global route, extracts
-the wires and times every mode at both corners. It stops on a cell that
-is added, resized or moved. It writes the list of the spare cells that
-it used, which the floorplan check and the chain trace read, and the GDS
-is merged and filled again from the new DEF.
+The revision was first made in metal alone on 38 spare cells of release
+1.0, by a stage on the release's routed database (``flow/metal_eco.tcl``
+with ``eco/arosa_eco1.tcl``). That stage names cells of the release 1.0
+netlist that the RTL before the link and capture mends of run R34
+built, so it is not part of the build. It runs at commit 6fd0513.
 
 9 Timing budgets
 ================
@@ -609,18 +578,20 @@ one ``sg13g2_buf_1`` (about 0.1 ns) behind their leaves. Their next
 stage, toward the lanes, keeps 2.7 ns, and their hold is the macro's
 clock-to-output. The offset stands in the grade's own layout settings
 with its reason, and the skew over every ``core_clk`` sink stays within
-its target (0.39 ns of 0.6 ns).
+its target (0.45 ns of 0.6 ns). The table gives the routed figures of
+run R34 (``make GRADE=130 group-paths`` on the final database with its
+extraction).
 
 ===========================  ===========================================  ==========
 Path at 7.692 ns             Budget                                       Routed
 ===========================  ===========================================  ==========
-Sample bank read             0.334 ns for the clock arrival difference;   +0.124 ns
+Sample bank read             0.334 ns for the clock arrival difference;   +0.026 ns
                              read registers one buffer late
-Mapper step scale            logic, no offset                             +0.305 ns
-Adder tree output            logic, no offset                             +0.550 ns
-Canceller correction         logic, no offset                             +0.575 ns
-Lane accumulate              loop on one register, no offset              +0.593 ns
-Tap and LLR bank reads       5.1 to 5.4 ns access                         +1.255 ns
+Mapper step scale            logic, no offset                             +0.311 ns
+Adder tree output            logic, no offset                             +0.526 ns
+Canceller correction         logic, no offset                             +0.342 ns
+Lane accumulate              loop on one register, no offset              +0.663 ns
+Tap and LLR bank reads       5.1 to 5.4 ns access                         +1.270 ns
 Root clock gate enable       one flip-flop beside the gate, unchanged     --
 SRAM input hold              delay cells, unchanged                       --
 Host, sample port, scan      unchanged clocks and budgets                 --
@@ -726,38 +697,39 @@ Host link                      east edge, below the LLR bank
 The north channel serves lanes 0 and 1, the south one lanes 1 and 2.
 All traffic between the north and south halves of the core passes an
 end of lane 1's tap bank, so each end has a hard placement blockage 50
-um wide, as the inner strip ends do, and rows of 20 um above and below
+um wide, as the inner strip ends do, and rows of 30 um above and below
 the bank are kept free of cells beyond its halo for the buses that run
 along it. The LLR bank stands higher than in release 1.0, which leaves
 a channel of about 160 um above lane 1's tap bank. The global router's
 adjustments are 0.6 on Metal2 and 0.45 on Metal3. Run R29 records the
-attempts behind each of these.
+attempts behind each of these, and run R34 the widening of the free
+rows from 20 um.
 
 14.3 Budgets
 ------------
 
 The budgets of section 9 hold unchanged, since the period is release
 1.0's. The table gives the routed figures of each datapath group (run
-R30, ``make LANES=3 group-paths`` on the final database with its
+R34, ``make LANES=3 group-paths`` on the final database with its
 extraction).
 
 =============================  ==========================================  ==========
 Path                           Budget                                      Routed
 =============================  ==========================================  ==========
-Sample bank read               1.2 ns left of 8.695 ns                     +1.043 ns
-Sample to a lane's input       bank select into the lane input register    +5.217 ns
-Lane input forward             lane input register into the lane           +6.707 ns
-Adder tree output              three lane sums in two cycles               +1.004 ns
-Lane accumulate                loop on one register                        +0.849 ns
-Canceller correction           complex multiply and subtract               +0.972 ns
-Mapper step scale              reciprocal and scale                        +0.988 ns
-Tap bank read                  5.1 to 5.4 ns access                        +2.254 ns
-LLR bank read                  5.1 to 5.4 ns access                        +2.020 ns
+Sample bank read               1.2 ns left of 8.695 ns                     +1.013 ns
+Sample to a lane's input       bank select into the lane input register    +5.365 ns
+Lane input forward             lane input register into the lane           +6.981 ns
+Adder tree output              three lane sums in two cycles               +1.106 ns
+Lane accumulate                loop on one register                        +0.979 ns
+Canceller correction           complex multiply and subtract               +1.151 ns
+Mapper step scale              reciprocal and scale                        +1.117 ns
+Tap bank read                  5.1 to 5.4 ns access                        +2.438 ns
+LLR bank read                  5.1 to 5.4 ns access                        +2.256 ns
 =============================  ==========================================  ==========
 
 Each lane and its tap bank has a root clock gate of its own, three in
 all. The tree reaches every ``core_clk`` sink, the 24 macro clock pins
-included, within 2.17 ns of the pad with 0.39 ns of skew.
+included, within 2.14 ns of the pad with 0.30 ns of skew.
 
 14.4 Power windows
 ------------------
