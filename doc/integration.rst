@@ -408,10 +408,11 @@ committed models.
 
 ``make eco-handoff`` builds the same views of metal revision 1 from its
 database into ``build/arosa_eco1/handoff/``, and its text views are
-committed in ``views/arosa_eco1/``. The revision changes wires and vias
-on Metal1 to Metal5 only, so its abstract is release 1.0's, and sign-off
-compares the built one with ``views/arosa_chip.lef``. Its constraints
-equal release 1.0's. A die of the revision reads ID 0xAE12, and software
+committed in ``views/arosa_eco1/``. The revision is laid out with
+release 1.0's floorplan, pins and flow, so its abstract is release
+1.0's, and sign-off compares the built one with ``views/arosa_chip.lef``.
+Its constraints equal release 1.0's, and its Liberty models are its
+own. A die of the revision reads ID 0xAE12, and software
 tells the revisions apart by ID bits [7:4] (interface specification,
 section 5.1).
 
