@@ -564,6 +564,8 @@ Host transmit FIFO empty                 ``host_tx_valid`` low.
 Extrinsic words and a full transmit      The next stream sweep waits; no word is lost.
 FIFO
 Read reply and extrinsic packet          The reply waits for the packet's end.
+Read reply and a pass waiting for its    The reply goes out at once, since the pass has sent
+a priori words                           no header (section 4.3).
 CMD bit 3 and a drop (metal revision 1)  DROPS reads 1 and STATUS.DROP stays or becomes
                                          set (section 5.1).
 Two lanes on one sample bank (three      Each lane takes the shared bank in its own part of
