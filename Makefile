@@ -365,7 +365,7 @@ SCAN_SPARE_ARGS   = $(if $(SCAN_SPARES_USED),--spares-used $(SCAN_SPARES_USED))
 # which expects that revision's ID.
 XCHECK_TB ?= tests/cases/xcheck_tb.sv
 BIST_TB   ?= tests/cases/bist_netlist_tb.sv
-.PHONY: scan-sim xcheck xcheck-rtl bist-sim $(foreach macro,$(BIST_STUCK_MACROS),bist-sim-stuck-$(macro))
+.PHONY: scan-sim xcheck xcheck-rtl command-latency bist-sim $(foreach macro,$(BIST_STUCK_MACROS),bist-sim-stuck-$(macro))
 scan-sim: $(GATE_BUILD)
 	mkdir -p $(DFT)
 	python3 scripts/scan_chains.py $(GATE_NETLIST) --plusargs $(DFT)/chains.plusargs --report $(DFT)/chains.txt $(SCAN_SPARE_ARGS)
@@ -373,6 +373,12 @@ scan-sim: $(GATE_BUILD)
 
 xcheck: $(GATE_BUILD)
 	$(call simulate_verdict,xcheck_tb,$(GATE_MODELS) $(GATE_NETLIST) tests/cases/host_port.sv $(XCHECK_TB),$(DFT)/xcheck.log,XCHECK)
+
+# Core cycles from the last byte of a register write or command to the
+# write, the resets and the end of the BIST, at many phases of host_clk
+# against core_clk
+command-latency: $(RTL_FILES)
+	$(call simulate_verdict,command_latency_tb,$(SIM_MODELS) $(RTL_FILES) tests/cases/host_port.sv tests/cases/command_latency_tb.sv,$(BUILD)/sim/command_latency.log,COMMAND LATENCY)
 
 xcheck-rtl: $(RTL_FILES)
 	$(call simulate_verdict,xcheck_tb,$(SIM_MODELS) $(RTL_FILES) tests/cases/host_port.sv tests/cases/xcheck_tb.sv,$(DFT)/xcheck_rtl.log,XCHECK)

@@ -1,0 +1,183 @@
+// ----------------------------------------------------------------------
+// command_latency_tb.sv
+// Core cycles from a command's last byte to its effect
+// ----------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module command_latency_tb;
+
+  localparam real CORE_PERIOD = 8.695;
+  localparam real SMP_PERIOD  = 81.38;
+  localparam real HOST_PERIOD = 20.0;
+  localparam int  TRIALS      = 40;
+
+  // ====================================================================
+  // Pins
+  // ====================================================================
+
+  logic        core_clk      = 1'b0;
+  logic        smp_clk       = 1'b0;
+  logic        host_clk      = 1'b0;
+  logic        rst_n         = 1'bx;
+  logic        test_mode     = 1'b0;
+  logic        scan_en       = 1'b0;
+  logic        smp_frame     = 1'b0;
+  logic [11:0] smp_data      = '0;
+  wire  [7:0]  host_rx_data;
+  wire         host_rx_valid;
+  wire         host_tx_ready;
+  wire         bist_done;
+  wire         bist_fail;
+  wire  [2:0]  bist_bank;
+  wire         host_rx_ready;
+  wire  [7:0]  host_tx_data;
+  wire         host_tx_valid;
+
+  arosa_chip dut (
+    .core_clk      (core_clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .bist_done     (bist_done),
+    .bist_fail     (bist_fail),
+    .bist_bank     (bist_bank),
+    .smp_clk       (smp_clk),
+    .smp_frame     (smp_frame),
+    .smp_data      (smp_data),
+    .host_clk      (host_clk),
+    .host_rx_data  (host_rx_data),
+    .host_rx_valid (host_rx_valid),
+    .host_rx_ready (host_rx_ready),
+    .host_tx_data  (host_tx_data),
+    .host_tx_valid (host_tx_valid),
+    .host_tx_ready (host_tx_ready)
+  );
+
+  host_port host (
+    .host_clk (host_clk),
+    .rx_data  (host_rx_data),
+    .rx_valid (host_rx_valid),
+    .rx_ready (host_rx_ready),
+    .tx_data  (host_tx_data),
+    .tx_valid (host_tx_valid),
+    .tx_ready (host_tx_ready)
+  );
+
+  // The clocks start at odd offsets, so no edges coincide by accident
+  initial #1.3 forever #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  initial #2.9 forever #(SMP_PERIOD / 2)  smp_clk  = ~smp_clk;
+  initial #4.1 forever #(HOST_PERIOD / 2) host_clk = ~host_clk;
+
+  // ====================================================================
+  // Edge count from the host_clk edge that takes the last byte
+  // ====================================================================
+
+  // The host and core clocks drift against each other, so the trials
+  // take the last byte at many phases of core_clk.
+  byte unsigned last_byte;
+  bit           armed      = 1'b0;
+  bit           counting   = 1'b0;
+  int           core_edges = 0;
+  int           write_edge, capture_edge, datapath_edge, done_edge;
+  bit           done_cleared;
+
+  always @(posedge host_clk) begin
+    if (armed && host_rx_valid === 1'b1 && host_rx_ready === 1'b1 && host_rx_data == last_byte) begin
+      armed      = 1'b0;
+      counting   = 1'b1;
+      core_edges = 0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (counting) begin
+      core_edges++;
+      #0.01;
+      if (write_edge < 0 && dut.u_core.u_host_link.ctrl_run === 1'b1)
+        write_edge = core_edges;
+      if (capture_edge < 0 && dut.u_core.u_sequencer.cap_rst_req === 1'b1)
+        capture_edge = core_edges;
+      if (datapath_edge < 0 && dut.u_core.u_sequencer.dp_rst_req === 1'b1)
+        datapath_edge = core_edges;
+      // bist_done of the last BIST stays high until the start clears it
+      if (bist_done === 1'b0)
+        done_cleared = 1'b1;
+      if (done_edge < 0 && done_cleared && bist_done === 1'b1)
+        done_edge = core_edges;
+    end
+  end
+
+  task automatic write_reg(input byte unsigned address, input int value, input int settle_cycles);
+    write_edge    = -1;
+    capture_edge  = -1;
+    datapath_edge = -1;
+    done_edge     = -1;
+    done_cleared  = 1'b0;
+    host.send(8'h10);
+    host.send(address);
+    host.send(8'(value >> 8));
+    last_byte = 8'(value);
+    armed     = 1'b1;
+    host.send(last_byte);
+    repeat (settle_cycles) @(posedge core_clk);
+    counting = 1'b0;
+  endtask
+
+  // ====================================================================
+  // Trials and verdict
+  // ====================================================================
+
+  int failures = 0;
+
+  task automatic judge(input string name, input int edge_count, input int low, input int high,
+                       ref int seen_low, ref int seen_high);
+    if (edge_count < low || edge_count > high) begin
+      failures++;
+      $display("%s on core_clk edge %0d, expected %0d to %0d", name, edge_count, low, high);
+    end
+    if (edge_count < seen_low)
+      seen_low = edge_count;
+    if (edge_count > seen_high)
+      seen_high = edge_count;
+  endtask
+
+  initial begin
+    int write_low = 1 << 30, write_high = -1;
+    int capture_low = 1 << 30, capture_high = -1;
+    int datapath_low = 1 << 30, datapath_high = -1;
+    int done_low = 1 << 30, done_high = -1;
+
+    #100.0;
+    rst_n = 1'b0;
+    #400.0;
+    rst_n = 1'b1;
+    #3000.0;
+
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      write_reg(8'h01, 'h001E, 200);
+      write_reg(8'h01, 'h001F, 200);
+      judge("CTRL write", write_edge, 5, 6, write_low, write_high);
+      write_reg(8'h01, 'h001E, 200);
+      write_reg(8'h02, 'h0001, 400);
+      judge("capture reset", capture_edge, 7, 8, capture_low, capture_high);
+      write_reg(8'h02, 'h0002, 200);
+      judge("datapath reset", datapath_edge, 7, 8, datapath_low, datapath_high);
+      #(HOST_PERIOD * 0.37);
+    end
+
+    for (int trial = 0; trial < 3; trial++) begin
+      write_reg(8'h02, 'h0004, 5400);
+      judge("bist_done", done_edge, 5142, 5143, done_low, done_high);
+    end
+
+    $display("CTRL write on edges %0d to %0d, capture reset %0d to %0d, datapath reset %0d to %0d, bist_done %0d to %0d",
+             write_low, write_high, capture_low, capture_high, datapath_low, datapath_high, done_low, done_high);
+    if (failures == 0)
+      $display("COMMAND LATENCY PASS");
+    else
+      $display("COMMAND LATENCY FAIL: %0d trials out of range", failures);
+    $finish;
+  end
+
+endmodule
