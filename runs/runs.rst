@@ -12,7 +12,8 @@ stage it reached and its figures at the slow corner (hold at the fast
 corner for sign-off runs). Runs R23 to R26 are of the 130 MHz speed
 grade, timed at 7.692 ns, and runs R28 to R31 of the three-lane
 derivative. The figures of a release run are those of its newest
-configuration. DRC counts the router's markers. Runs with a record
+configuration, and those of runs R34 and R35, which cover all four
+configurations, are release 1.0's. DRC counts the router's markers. Runs with a record
 have an ``.rst`` file of the same number in this folder.
 
 ===  =======  ===============  ========  ========  =========  ==========  ===  ===========
@@ -51,4 +52,6 @@ R30  2a104be  lanes 3, checks  +0.788    0         +0.124     0           0    1
 R31  b0622d3  lanes 3, record  +0.788    0         +0.124     0           0    1.944
 R32  88121cb  reset runs       --        --        --         --          --   --
 R33  88121cb  release run 2.0  +0.788    0         +0.124     0           0    1.944
+R34  539fcb2  mends, 4 layouts +1.069    0         +0.149     0           0    1.641
+R35  b501390  recordings, 4    +1.052    0         +0.135     0           0    1.641
 ===  =======  ===============  ========  ========  =========  ==========  ===  ===========
