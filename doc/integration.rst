@@ -157,19 +157,19 @@ The board budgets of the table below are those of the constraints. The
 chip's figures are the worst over the pins of a row at the slow and the
 fast corner, with no on-chip variation and no clock uncertainty, from
 the timing run of ``make handoff-check`` on the routed database of run
-R11. The Liberty views agree with them within 0.15%.
+R34. The Liberty views agree with them within 0.16%.
 
 =============  ========  ==========================  ======================
 Pins           Clock     Board budget                Chip, slow / fast
 =============  ========  ==========================  ======================
-Host inputs    host_clk  input delay 2.0 to 9.0      setup 2.41 / 0.89,
-                                                     hold 0.22 / 0.10
-Host outputs   host_clk  clock-to-out 0.0 to 12.0    late 6.74 / 2.81,
-                         into 10 pF                  early 6.27 / 2.40
-Sample inputs  smp_clk   input delay 2.0 to 35.0     setup 1.23 / 0.52,
-                                                     hold 0.75 / 0.27
-BIST outputs   core_clk  clock-to-out up to 12.0     late 8.29 / 3.33,
-                         into 10 pF                  early 6.88 / 2.63
+Host inputs    host_clk  input delay 2.0 to 9.0      setup 4.43 / 1.79,
+                                                     hold 0.00 / 0.03
+Host outputs   host_clk  clock-to-out 0.0 to 12.0    late 6.68 / 2.78,
+                         into 10 pF                  early 6.01 / 2.29
+Sample inputs  smp_clk   input delay 2.0 to 35.0     setup 1.23 / 0.49,
+                                                     hold -0.22 / -0.11
+BIST outputs   core_clk  clock-to-out up to 12.0     late 7.62 / 3.09,
+                         into 10 pF                  early 6.63 / 2.55
 =============  ========  ==========================  ======================
 
 All figures are in ns. The output budget of 12 ns includes the output
@@ -225,8 +225,8 @@ Each core supply pad is tied to a ring of TopMetal1 and TopMetal2 in the
 gap between the core and the pads, by two 30 um straps on each top
 metal, and the ring feeds a mesh over the core. All four pads of a rail
 must be bonded, because the drop figures below assume current through
-each of them. At full load each core rail carries about 44 mA at 1.08 V,
-or 11 mA a pad (R11).
+each of them. At full load each core rail carries about 42 mA at 1.08 V,
+or 11 mA a pad (R35).
 
 5 Power and IR drop
 ===================
@@ -239,52 +239,52 @@ full-load power.
 ==================================  ====================  ===========  =====
 Figure                              Limit                 Measured     Run
 ==================================  ====================  ===========  =====
-Full-load power                     --                    47.4 mW      R11
-Partial-load core power             60% of full load      51.9%        R11
-Idle standard-cell power            15% of full load      3.3%         R11
-Static IR drop on VDD, full load    1.6%                  0.33%        R11
-Static IR drop on VSS, full load    1.6%                  0.34%        R11
+Full-load power                     --                    45.4 mW      R35
+Partial-load core power             60% of full load      52.0%        R35
+Idle standard-cell power            15% of full load      3.3%         R35
+Static IR drop on VDD, full load    1.6%                  0.33%        R35
+Static IR drop on VSS, full load    1.6%                  0.32%        R35
 ==================================  ====================  ===========  =====
 
 The power of each workload is given below by part, in mW, from
-``make power`` on the routed database of run R11. Partial load is taken
+``make power`` on the routed database of run R34. Partial load is taken
 at the full-load block rate, so its pass is followed by idle time until
 the next block.
 
 =============  ========  ========  ========  ========
 Workload       Cells     SRAMs     Pads      Total
 =============  ========  ========  ========  ========
-Full load      34.35     12.58     0.51      47.44
-Partial load   19.16     5.19      0.27      24.62
-Idle           1.15      0.02      0.03      1.20
+Full load      33.21     11.71     0.50      45.42
+Partial load   18.50     4.86      0.26      23.62
+Idle           1.09      0.02      0.03      1.14
 =============  ========  ========  ========  ========
 
 The 130 MHz speed grade draws more for the same work, since its
-windows are shorter. Its figures, from ``make GRADE=130 power`` and the
-sign-off of runs R25 and R26, are below in mW, partial load at the
+windows are shorter. Its figures, from ``make GRADE=130 power`` on the
+routed database of run R34, are below in mW, partial load at the
 full-load block rate as above. Its static IR drop is
-0.43% on VDD and 0.36% on VSS at full load.
+0.40% on VDD and 0.36% on VSS at full load, from the sign-off of run R35.
 
 =============  ========  ========  ========  ========
 Workload       Cells     SRAMs     Pads      Total
 =============  ========  ========  ========  ========
-Full load      38.56     14.22     0.57      53.35
-Partial load   21.49     5.86      0.30      27.65
-Idle           1.26      0.02      0.03      1.30
+Full load      37.52     13.11     0.56      51.19
+Partial load   20.90     5.45      0.30      26.64
+Idle           1.25      0.02      0.03      1.29
 =============  ========  ========  ========  ========
 
 The three-lane derivative runs three lanes at once and the whole
 datapath more often, so it draws more at full load. Its figures, from
-``make LANES=3 power`` on its routed database (run R31), are below in mW,
+``make LANES=3 power`` on its routed database (run R34), are below in mW,
 partial load at the full-load block rate as above. Its static IR drop at
-full load is 0.41% on the worst rail, from sign-off.
+full load is 0.44% on the worst rail, from the sign-off of run R35.
 
 =============  ========  ========  ========  ========
 Workload       Cells     SRAMs     Pads      Total
 =============  ========  ========  ========  ========
-Full load      45.80     18.01     0.66      64.47
-Partial load   25.75     7.09      0.34      33.19
-Idle           1.16      0.02      0.03      1.20
+Full load      45.06     16.47     0.64      62.18
+Partial load   25.32     6.56      0.34      32.21
+Idle           1.09      0.02      0.03      1.14
 =============  ========  ========  ========  ========
 
 6 Test modes

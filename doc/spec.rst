@@ -550,16 +550,16 @@ Figure                    Release 1.0          Release 1.1          Release 1.2
 ``core_clk``              115 MHz              115 MHz              130 MHz
 Period                    8.695 ns             8.695 ns             7.692 ns
 ID                        0xAE02               0xAE12               0xAE02
-Pass over a block         33,972 cycles,       33,972 cycles,       33,978 cycles,
+Pass over a block         33,940 cycles,       33,940 cycles,       33,940 cycles,
                           295 us               295 us               261 us
-Setup, every mode         +0.952 ns            +0.952 ns            +0.119 ns
-Hold, every mode          +0.134 ns            +0.134 ns            +0.135 ns
-Insertion delay, skew     2.33 ns, 0.30 ns     2.33 ns, 0.30 ns     2.24 ns, 0.39 ns
-Full-load power           47.3 mW              47.3 mW              53.3 mW
-Idle cells, of full load  3.4%                 3.4%                 3.3%
-Partial core, of full     51.9%                51.9%                51.8%
-Static IR drop, worst     0.34%                0.34%                0.43%
-Runs                      R14, R21             R15, R21             R25, R26
+Setup, every mode         +1.052 ns            +1.151 ns            +0.025 ns
+Hold, every mode          +0.135 ns            +0.119 ns            +0.140 ns
+Insertion delay, skew     2.10 ns, 0.27 ns     2.23 ns, 0.36 ns     2.16 ns, 0.45 ns
+Full-load power           45.4 mW              45.7 mW              51.2 mW
+Idle cells, of full load  3.3%                 3.5%                 3.3%
+Partial core, of full     52.0%                52.1%                52.0%
+Static IR drop, worst     0.33%                0.33%                0.40%
+Runs                      R34, R35             R34, R35             R34, R35
 ========================  ===================  ===================  ===================
 
 13.1 Budgets at 7.692 ns
@@ -613,9 +613,9 @@ with it, as does the idle clock trunk.
 ==============  ==============  ====================================
 Workload        Core cycles     Window at 7.692 ns
 ==============  ==============  ====================================
-Full load       271,768         2.090 ms
-Partial load    158,913 busy,   1.222 ms busy, then idle to the
-                112,855 idle    full-load block rate
+Full load       279,693         2.151 ms
+Partial load    162,891 busy,   1.253 ms busy, then idle to the
+                116,802 idle    full-load block rate
 Idle            98,519          0.758 ms
 ==============  ==============  ====================================
 
@@ -639,16 +639,16 @@ Figure                    Release 1.0          Release 1.1          Release 1.2 
 Lanes, macros             2, 7                 2, 7                 2, 7                 3, 8
 ID                        0xAE02               0xAE12               0xAE02               0xAE03
 ``core_clk``              115 MHz              115 MHz              130 MHz              115 MHz
-Pass over a block         33,972 cycles        33,972 cycles        33,978 cycles        25,780 cycles
-Cells of synthesis        42,750               42,750               43,091               55,627
-Setup, every mode         +0.952 ns            +0.952 ns            +0.119 ns            +0.788 ns
-Hold, every mode          +0.134 ns            +0.134 ns            +0.135 ns            +0.124 ns
-Insertion delay, skew     2.33 ns, 0.30 ns     2.33 ns, 0.30 ns     2.24 ns, 0.39 ns     2.17 ns, 0.39 ns
-Full-load power           47.3 mW              47.3 mW              53.3 mW              64.5 mW
-Idle cells, of full load  3.4%                 3.4%                 3.3%                 2.5%
-Partial core, of full     51.9%                51.9%                51.8%                51.5%
-Static IR drop, worst     0.34%                0.34%                0.43%                0.41%
-Runs                      R14, R21             R15, R21             R25, R26             R30, R31
+Pass over a block         33,940 cycles        33,940 cycles        33,940 cycles        25,748 cycles
+Cells of synthesis        42,792               42,811               43,016               55,620
+Setup, every mode         +1.052 ns            +1.151 ns            +0.025 ns            +0.965 ns
+Hold, every mode          +0.135 ns            +0.119 ns            +0.140 ns            +0.129 ns
+Insertion delay, skew     2.10 ns, 0.27 ns     2.23 ns, 0.36 ns     2.16 ns, 0.45 ns     2.14 ns, 0.30 ns
+Full-load power           45.4 mW              45.7 mW              51.2 mW              62.2 mW
+Idle cells, of full load  3.3%                 3.5%                 3.3%                 2.4%
+Partial core, of full     52.0%                52.1%                52.0%                51.8%
+Static IR drop, worst     0.33%                0.33%                0.40%                0.44%
+Runs                      R34, R35             R34, R35             R34, R35             R34, R35
 ========================  ===================  ===================  ===================  ===================
 
 14.1 Bank order at three lanes
@@ -659,7 +659,7 @@ is read by two lanes: by lane 1 in cycles 0 to 33 of each stream sweep
 and by lane 0 in cycles 66 to 99 (section 3). Each stream sweep takes
 100 cycles, set by the lanes with 96 taps, and lane 2 is idle for its
 last 34. A symbol of both streams then takes 201 cycles and a pass
-25,780, against the goal of 26,667. Each cycle added to a stream's sweep
+25,748, against the goal of 26,667. Each cycle added to a stream's sweep
 would cost 256 cycles a pass, so no register stage was added to close
 timing. The adder tree sums the three lane results in its two cycles,
 and the cross-stream loop keeps its 9 cycles.
@@ -736,21 +736,21 @@ included, within 2.14 ns of the pad with 0.30 ns of skew.
 
 The power of the derivative is taken over its own bench runs at 8.695
 ns, with the windows that the bench prints (``make LANES=3 power``, run
-R31). Full load runs three lanes at once and passes over a block in
+R34). Full load runs three lanes at once and passes over a block in
 fewer cycles, so its window is shorter than release 1.0's and its
 power higher.
 
 ==============  ==============  ====================================
 Workload        Core cycles     Window at 8.695 ns
 ==============  ==============  ====================================
-Full load       206,229         1.793 ms
-Partial load    126,146 busy,   1.097 ms busy, then idle to the
-                80,083 idle     full-load block rate
+Full load       213,249         1.854 ms
+Partial load    129,656 busy,   1.127 ms busy, then idle to the
+                83,593 idle     full-load block rate
 Idle            87,155          0.758 ms
 ==============  ==============  ====================================
 
-At full load the chip draws 64.5 mW: 45.8 mW in the standard cells,
-18.0 mW in the SRAMs and 0.7 mW in the pads. Idle standard-cell power is
-1.16 mW, 2.5% of full load, and partial-load core power with the SRAMs
-32.8 mW, 51.5% of full load.
+At full load the chip draws 62.2 mW: 45.1 mW in the standard cells,
+16.5 mW in the SRAMs and 0.6 mW in the pads. Idle standard-cell power is
+1.09 mW, 2.4% of full load, and partial-load core power with the SRAMs
+31.9 mW, 51.8% of full load.
 
