@@ -9,13 +9,12 @@ Release 2.0 is a pin-compatible derivative with three lanes and eight
 macros on the same die, which passes over a block in three quarters of
 the cycles.
 
-<img src="doc/img/arosa_routed.png" width="360" alt="Routed chip (run R13)">
+<img src="doc/img/arosa_routed.png" width="360" alt="Routed chip (run R34)">
 
-The picture shows the routed chip of run R13: the four sample banks on
+The picture shows the routed chip of run R34: the four sample banks on
 the west side of the core, a tap bank at the north and south edges beside
 its lane, the LLR bank at the east edge, and the pad ring with one core
-supply pair on each edge. Release 1.1 differs from it in 86 nets
-only.
+supply pair on each edge.
 
 ## Status
 
@@ -26,91 +25,63 @@ configurations, release 1.0 (`signoff/arosa.toml`), its metal revision 1
 (`signoff/arosa_lanes3.toml`, release 2.0). All four include the chip's
 setup from `signoff/arosa_setup.toml`.
 
-The last release run of releases 1.0 and 1.1 is R21 (runs/r21_release.rst):
-a clean clone of commit f0e97b4 with an empty HOME, built and signed off
-by `make signoff THREADS=8 SIGNOFF_FLAGS=--release`, which builds
-release 1.0 from synthesis and then metal revision 1 on its database.
-It printed:
+Every configuration carries the RTL mends of commit bd2fa7c: a pass
+after the first starts only once its a priori words are all written, so
+read replies queued ahead of them no longer hang the link; a header with
+no words no longer holds read replies; and the capture unit stays in
+reset while the core domain is (run R34). Every configuration was
+therefore laid out anew from synthesis, release 1.1 included, which is
+now built from its patched sources with release 1.0's flow instead of
+by a metal-only change on release 1.0's database.
 
-    SIGNOFF FAIL arosa (not signed off): 31 passed; failed: mutants; not applicable: frozen, levels
-    SIGNOFF FAIL arosa_eco1 (not signed off): 32 passed; failed: mutants; not applicable: levels
+The layouts were signed off in the recording runs of run R35, one
+configuration at a time, on the layouts of R34 with the configurations,
+views and testbench of commit b501390. They renewed every row of
+`runs/signoff.csv` and printed:
 
-With `--release` nothing may stay open, so the pending mutant score (23
-of 30, 76.7%, bar 85%) is the one failure of each. Both record checks
-passed, and every project check passed on both databases.
+    SIGNOFF OPEN arosa (not signed off): 30 passed; open: mutants; not applicable: frozen, levels, record
+    SIGNOFF OPEN arosa_eco1 (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
+    SIGNOFF OPEN arosa_130 (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
+    SIGNOFF OPEN arosa_lanes3 (not signed off): 30 passed; open: mutants; not applicable: frozen, levels, record
 
-The speed grade closed timing at 7.692 ns in implementation alone (runs
-R23 to R25), and its recording run R26 printed `SIGNOFF OPEN arosa_130
-(not signed off): 29 passed; open: mutants`. Its mutant score is 22 of
-30, one below release 1.0's with the same locked testbench (see the
-release 1.2 section).
+The mutant score, 23 of 30 in each against the bar of 85%, is the one
+open item of each. Every project check passed on all four databases. No
+release run of a clean clone (`make signoff SIGNOFF_FLAGS=--release`)
+has been made of these layouts. The last one, R33, was of the layouts
+before the mends.
 
-The last release run of all three configurations is R27
-(runs/r27_release_1_2.rst): a clean clone of commit c9e9931 with an
-empty HOME, `make signoff THREADS=8 SIGNOFF_FLAGS=--release`, 8,461 s.
-It printed:
-
-    SIGNOFF FAIL arosa (not signed off): 31 passed; failed: mutants; not applicable: frozen, levels
-    SIGNOFF FAIL arosa_eco1 (not signed off): 32 passed; failed: mutants; not applicable: levels
-    SIGNOFF FAIL arosa_130 (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
-
-The mutant score is again the one failure of each. All three record
-checks passed, those of releases 1.0 and 1.1 with their figures
-unchanged, and every project check passed on all three databases.
-
-The last release run of all four configurations is R33
-(runs/r33_release_2_0.rst): a clean clone of commit 88121cb with an
-empty HOME, `make signoff THREADS=8 SIGNOFF_FLAGS=--release`, 11,258 s,
-with the reset runs of R32 in its testbench. It printed:
-
-    SIGNOFF FAIL arosa (not signed off): 31 passed; failed: mutants; not applicable: frozen, levels
-    SIGNOFF FAIL arosa_eco1 (not signed off): 32 passed; failed: mutants; not applicable: levels
-    SIGNOFF FAIL arosa_130 (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
-    SIGNOFF FAIL arosa_lanes3 (not signed off): 31 passed; failed: mutants; not applicable: frozen, levels
-
-The mutant score is the one failure of each: 23 of 30 in all four, the
-grade's one more than in R27. All four record checks passed, those of
-releases 1.0, 1.1 and 1.2 with their figures unchanged, and every
-project check passed on all four databases.
-
-The table gives release 1.0's and release 1.1's figures from R21,
-release 1.2's from R25 and R26 and release 2.0's from R30 and R31,
-unless a row names another run, and R33's record checks held all four
-to them. This README was last brought up to date at commit a7faff2, after
-commit 6badc61 recorded run R33, the release run of commit 88121cb;
-later commits change this README only. Its figures come from the layout
-of commit 2a104be for release 2.0 (runs R30, R31 and R33), of commit
-c9e9931 for release 1.2 (R25, R26 and R33) and, for releases 1.0 and
-1.1, from the unchanged layouts of R21, which R33's record checks held.
+The table gives the figures of runs R34 and R35: the layouts built from
+the sources of commit 539fcb2 (no layout input changed after it), signed
+off with the configurations, views and testbench of commit b501390.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 (130 MHz) | Release 2.0 (three lanes) |
 |---|---|---|---|---|---|
-| Standard cells | planned about 41,000, ceiling 64,000 | 42,727 with buffers, plus 833 spare cells | the same cells, 38 spares in use | 43,068 of synthesis, plus 833 spare cells | 55,627 of synthesis (ceiling 82,000), plus 54 spare cell groups |
-| Pass over a 128-symbol block | < 40,000 cycles | 33,972 cycles | 33,972 cycles | 33,978 cycles (261 us) | 25,780 cycles (goal 26,667) |
-| Setup, every mode and corner | >= 0 | +0.952 ns | +0.952 ns | +0.119 ns at 7.692 ns | +0.788 ns |
-| Hold, every mode and corner | >= 0 | +0.134 ns | +0.134 ns | +0.135 ns | +0.124 ns |
-| core_clk insertion delay (`make clock-check`) | <= 3.5 ns | 2.33 ns | 2.33 ns | 2.24 ns | 2.17 ns |
-| core_clk skew (`make clock-check`) | <= 0.6 ns | 0.30 ns | 0.30 ns | 0.39 ns, with the read registers' offset | 0.39 ns |
-| Idle standard-cell power (`make power`) | <= 15% of full load | 3.4% (1.159 of 34.257 mW) | 3.4% (1.159 of 34.260 mW) | 3.3% (1.257 of 38.561 mW) | 2.5% (1.155 of 45.801 mW) |
-| Partial-load core power (`make power`) | <= 60% of full load | 51.9% | 51.9% | 51.8% | 51.5% |
-| Full-load power, slow corner | -- | 47.3 mW (`make power`), 47.9 mW (sign-off) | 47.3 mW (`make power`), 47.9 mW (sign-off) | 53.3 mW (`make power`), 54.0 mW (sign-off) | 64.5 mW (`make power`), 65.4 mW (sign-off) |
-| Static IR drop | <= 2% at 1.25 times full load | 0.34% (3.7 mV) worst rail | 0.34% (3.7 mV) worst rail | 0.43% (4.6 mV) worst rail | 0.41% (4.5 mV) worst rail |
-| Coverage | 90% lines and branches | 97.4% lines, 96.0% branches | 97.4% lines, 96.2% branches | 97.6% lines, 96.2% branches | 97.9% lines, 96.5% branches (R31) |
+| Standard cells | planned about 41,000, ceiling 64,000 (82,000 at three lanes) | 42,792 of synthesis, plus 833 spare cells | 42,811, plus 833 spare cells | 43,016, plus 833 spare cells | 55,620 of synthesis (ceiling 82,000), plus 54 spare cell groups |
+| Pass over a 128-symbol block | < 40,000 cycles | 33,940 cycles | 33,940 cycles | 33,940 cycles | 25,748 cycles (goal 26,667) |
+| Setup, every mode and corner | >= 0 | +1.052 ns | +1.151 ns | +0.025 ns at 7.692 ns | +0.965 ns |
+| Hold, every mode and corner | >= 0 | +0.135 ns | +0.119 ns | +0.140 ns | +0.129 ns |
+| core_clk insertion delay (`make clock-check`) | <= 3.5 ns | 2.10 ns | 2.23 ns | 2.16 ns | 2.14 ns |
+| core_clk skew (`make clock-check`) | <= 0.6 ns | 0.27 ns | 0.36 ns | 0.45 ns, with the read registers' offset | 0.30 ns |
+| Idle standard-cell power (`make power`) | <= 15% of full load | 3.3% (1.089 of 33.214 mW) | 3.5% (1.168 of 33.503 mW) | 3.3% (1.248 of 37.515 mW) | 2.4% (1.091 of 45.065 mW) |
+| Partial-load core power (`make power`) | <= 60% of full load | 52.0% | 52.1% | 52.0% | 51.8% |
+| Full-load power, slow corner | -- | 45.4 mW (`make power`), 46.0 mW (sign-off) | 45.7 mW (`make power`), 46.3 mW (sign-off) | 51.2 mW (`make power`), 51.8 mW (sign-off) | 62.2 mW (`make power`), 63.0 mW (sign-off) |
+| Static IR drop | <= 2% at 1.25 times full load | 0.33% (3.6 mV) worst rail | 0.33% (3.6 mV) worst rail | 0.40% (4.3 mV) worst rail | 0.44% (4.7 mV) worst rail |
+| Coverage | 90% lines and branches | 97.6% lines, 96.6% branches | 97.6% lines, 96.6% branches | 97.8% lines, 96.8% branches | 98.1% lines, 97.0% branches |
 | Global route overflow | none | 0 | 0 | 0 | 0 |
-| Utilization | 52% at the floorplan | 52.0%; 57.2% placed | unchanged | 51.9%; 56.9% placed | 51.8%; 57.1% placed |
-| Scan, BIST on the routed netlist | pass | pass without delays and with the SDF of the slow and fast corner | the same, on the revision's netlist and SDF | pass without delays and with the SDF of the slow and fast corner, at 7.692 ns | pass without delays and with the SDF of the slow and fast corner, BIST walk over all eight macros |
-| Mutants caught | 85% (all), 70% (control) | 23 of 30 (open, R21, R33); control 17 of 20 | 23 of 30 (open, R21, R33); control 17 of 20 | 23 of 30 (open, R33); control 16 of 20 | 23 of 30 (open, R31, R33); control 17 of 20 |
-| DRC, LVS | clean | clean; the kit's extra rules clean (R18) | clean; the kit's extra rules clean (R18) | clean; the kit's extra rules clean (R26) | clean; the kit's extra rules clean (R30) |
-| Cells added, removed, resized, moved | 0 (metal change) | -- | 0, 0, 0, 0; 86 nets rerouted | -- | -- |
+| Utilization | 52% at the floorplan | 51.8%; 56.9% placed | 51.8%; 56.9% placed | 51.9%; 57.0% placed | 51.9%; 57.1% placed |
+| Scan, BIST on the routed netlist | pass | pass without delays and with the SDF of the slow and fast corner | the same | the same, at 7.692 ns | the same, BIST walk over all eight macros |
+| Mutants caught | 85% (all), 70% (control) | 23 of 30 (open); control 17 of 20 | 23 of 30 (open); control 17 of 20 | 23 of 30 (open); control 16 of 20 | 23 of 30 (open); control 16 of 20 |
+| DRC, LVS | clean | clean, the kit's extra rules included | clean, the kit's extra rules included | clean, the kit's extra rules included | clean, the kit's extra rules included |
 
 ## Release 1.0
 
-Release 1.0 is commit 8ca8385 with the layout of commit d38de4a. Its
-release runs are R14 and, with the later testbench, R21 (R13 built the
-same layout before the record was renewed). The one open item is the
-mutant score, 23 of 30 since run R19. Each survivor by module and
-signal is listed below, with the outcome of the command's proof run by
-hand without its 20 s limit (run R17) and how it was judged.
+Release 1.0 is laid out from the RTL of commit bd2fa7c, the release's
+RTL with the link and capture mends, and reads ID 0xAE02. Its RTL,
+testbench and scripts are as they were otherwise. The one open item is
+the mutant score, 23 of 30 since run R19 and again in R35, with the same
+survivors. Each survivor by module and signal is listed below, with the
+outcome of the command's proof run by hand without its 20 s limit (run
+R17) and how it was judged.
 
 | Mutant | Change | Proof by hand (R17) | Judged by reading the RTL |
 |---|---|---|---|
@@ -126,11 +97,10 @@ Mutants 26 and 31 are equal to the design, but the command stops each
 proof after 20 s of CPU time, and its `patience` setting does not raise
 that limit (R17, and again under signoff 1.6d in R22), so they stay
 survivors. This is listed in `signoff/pending` as a fault of the
-command. Mutant 15, the tap bank of
-lane 1 left out of the march, is caught by the testbench since R19.
-Control survivors 92 (inputs_moved, a counterexample in frame 1), 106
-(parser active) and 109 (step_load never reset) were not traced to the
-pins; the control bar is met.
+command. Mutant 15, the tap bank of lane 1 left out of the march, is
+caught by the testbench since R19. Control survivors 92 (inputs_moved,
+a counterexample in frame 1), 106 (parser active) and 109 (step_load
+never reset) were not traced to the pins; the control bar is met.
 
 Hand-off (`make handoff`, into `build/arosa/handoff/`): the GDS with
 seal ring and fill, the scan-inserted routed netlist, SPEF and Liberty
@@ -138,65 +108,37 @@ at each corner, LEF, SDC of each mode, SDF of the slow and fast corner,
 the power of the three workloads by part (`make power`) and the IR drop
 (sign-off `ir`), and the netlist simulations `make scan-sim`,
 `bist-sim`, `xcheck` and the timed `scan-sim-sdf-*` and `bist-sim-sdf-*`
-runs (R12). The layout holds 49 spare cell groups
-(doc/spec.rst section 8.1, places in doc/integration.rst section 8).
-The testbench's twelve runs take 43 to 61 s (R19, R21, depending on the
-machine's load) against the command's advice of 40 s.
+runs. The layout holds 49 spare cell groups (doc/spec.rst section 8.1,
+places in doc/integration.rst section 8).
 
 ## Release 1.1
 
-Release 1.1 is metal revision 1 of release 1.0, made in metal alone on
-its spare cells. The host judges the link by DROPS over an interval, but
-in release 1.0 only `rst_n` cleared the counter, which also throws away
-the taps and the queue, and a saturated counter told nothing more. In
-release 1.1 CMD bit 3 clears DROPS together with the sticky flags, with
-DROPS reading 1 where the clear meets a drop, and ID reads 0xAE12 so
-that software can tell the revisions apart (doc/interface.rst section
-5.1). Nothing else changes.
+Release 1.1 is metal revision 1: CMD bit 3 clears DROPS together with
+the sticky flags, with DROPS reading 1 where the clear meets a drop, and
+ID reads 0xAE12 (doc/interface.rst section 5.1). The host judges the
+link by DROPS over an interval, and in release 1.0 only `rst_n` cleared
+the counter.
 
-The release's RTL, testbench and scripts are as they were, and make
-still rebuilds release 1.0's database. The revised RTL and benches are
-patches in `eco/` that make applies to copies in `build/arosa_eco1/src`.
-The change is a stage on the release's routed database
-(`flow/metal_eco.tcl` with `eco/arosa_eco1.tcl`): 38 spare cells of six
-groups are reconnected, the 86 touched nets routed again, the wires
-extracted, and the GDS merged and filled again. No cell is added, moved,
-resized or removed, and the clock tree and the power grid on TopMetal1
-and TopMetal2 are as released (doc/spec.rst section 8.2, run R15).
-Equivalence with the synthesis of the revised RTL passed, and the
-sequencer's branch now wakes on the parser's last-byte state, so that a
-clear reaches an idle chip.
+The revised RTL and benches are patches in `eco/` that make applies to
+copies in `build/arosa_eco1/src`. `make REVISION=1` lays them out into
+`build/arosa_eco1/` with release 1.0's flow and settings, so none of
+release 1.0's stages is redone for it. The revision was first made in
+metal alone on 38 spare cells of release 1.0's routed database, by
+`flow/metal_eco.tcl` with `eco/arosa_eco1.tcl`. Those scripts name
+cells of the netlist that the RTL before the mends built, so they stay
+in the tree outside the build and CI, and run at commit 6fd0513. The
+revision's configuration has no frozen table and no metal-change goals
+since then, and no faults of its own.
 
-Runs: R15 (runs/r15_metal_revision_1.rst) is the change and the
-revision's recording run, which wrote its rows of `runs/signoff.csv`.
-R16 (runs/r16_release_1_1.rst) is the release run of commit
-da1737e, a clean clone with an empty HOME built by `make signoff
-THREADS=8 SIGNOFF_FLAGS=--release`, which builds and signs off release
-1.0 and then the revision on its database. It printed:
+The open item of release 1.1 is its mutant score, 23 of 30, with the
+draw and the survivors of release 1.0, since the patch leaves the drawn
+expressions as they are (`signoff/pending`, arosa_eco1:mutants:all).
 
-    SIGNOFF FAIL arosa (not signed off): 31 passed; failed: mutants; not applicable: frozen, levels
-    SIGNOFF FAIL arosa_eco1 (not signed off): 32 passed; failed: mutants; not applicable: levels
-
-In both the pending mutant score is the only failure, since nothing may
-stay open with `--release`; both record checks passed, and every
-project check passed on both databases. R21 repeated this release run
-at commit f0e97b4 with the same outcome and 23 of 30 mutants caught.
-
-The open item of release 1.1 is its mutant score, 23 of 30 since run
-R19, with the draw and the survivors of release 1.0, since the patch
-leaves the drawn expressions as they are (`signoff/pending`,
-arosa_eco1:mutants:all). The testbench's twelve runs took 49 to 68 s in
-R19 to R21 against the 40 s advised, because the walk of the clear
-across a drop waits for two passes a step.
-
-Hand-off of release 1.1 (`make eco-handoff`, into
-`build/arosa_eco1/handoff/`): the GDS with seal ring and fill made
-again, the routed netlist, SPEF and Liberty at each corner, SDF of the
-slow and fast corner, SDC of each mode and the LEF, which equals release
-1.0's; the text views in `views/arosa_eco1/`; the list of the used
-spares (`build/arosa_eco1/final/spares_used.txt`); the power of the three
-workloads and the project's checks on the revision's database (`make
-eco-check-TARGET`).
+Hand-off of release 1.1 (`make REVISION=1 handoff`, into
+`build/arosa_eco1/handoff/`): the same views as release 1.0's, the text
+views in `views/arosa_eco1/` with the LEF equal to release 1.0's, the
+power of the three workloads and the project's checks on the revision's
+database (`make REVISION=1 TARGET`, or `make eco-check-TARGET`).
 
 ## Release 1.2
 
@@ -210,46 +152,25 @@ metal revision 1's DROPS clear, so software cannot tell it from release
 
 `make GRADE=130` builds it into `build/arosa_130/`, from copies of
 `constraints/` and `flow/` in which the period and the grade's settings
-(`flow/settings_130.tcl`) are the only change. Release 1.0's and 1.1's
-scripts, constraints and settings keep their content, and `make gds`
-of release 1.0 reran no stage after the grade was added. The grade's
-design description (`build/arosa_130/design.json`), netlist runs and
-power runs take 7.692 ns.
+(`flow/settings_130.tcl`) are the only change. Its read registers of the
+sample banks are clocked one buffer behind their leaves (`flow/offsets.tcl`,
+run R25). The grade's design description (`build/arosa_130/design.json`),
+netlist runs and power runs take 7.692 ns.
 
-Runs: R23 is the trial placement, at which every datapath group met
-(sample bank read +0.341 ns, adder tree +0.417, mapper +0.475,
-accumulate +0.528, canceller +0.603), so no RTL change was needed. R24
-routed it with release 1.0's flow: the sample bank read kept 0.017 ns,
-because each macro's clock pin sits behind balancing buffers and lags
-its read registers. R25 clocks the 256 read registers of the sample
-banks one buffer behind their leaves, in a stage of the grade's own
-(`flow/offsets.tcl`), and closes at +0.119 ns setup and +0.135 ns hold,
-with 2.24 ns of insertion delay and 0.39 ns of skew. R26 is the
-recording run, which wrote the grade's rows of `runs/signoff.csv`:
+<img src="doc/img/arosa_130_routed.png" width="240" alt="Routed speed grade (run R34)">
 
-    SIGNOFF OPEN arosa_130 (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
-
-<img src="doc/img/arosa_130_routed.png" width="240" alt="Routed speed grade (run R25)">
-
-The grade is **not signed off**. Its mutant score was 22 of 30 with the
-locked testbench of R26: the seven survivors of release 1.0 and mutant
-24 (the ring's `entry_history`), which the `capture_reset` run caught at
-8.695 ns but not at 7.692 ns. The testbench is the project's own again,
-and its reset runs now place the meeting frame where the sample port
-really starts it, so the run catches mutant 24 at 7.692 ns too (R32) and
-the grade stands at 23 of 30 with release 1.0's survivors
-(`signoff/pending`, arosa_130:mutants:all). The kit's extra DRC rules
-ran once on its GDS, in R26, with no marker.
+The grade is **not signed off**. Its mutant score is 23 of 30 with
+release 1.0's survivors (`signoff/pending`, arosa_130:mutants:all), and
+its control score 16 of 20: control mutant 102 escapes the drops run at
+7.692 ns. Its tightest path after the mends is the sample bank read at
++0.025 ns in sign-off.
 
 Hand-off of release 1.2 (`make GRADE=130 handoff`, into
-`build/arosa_130/handoff/`): the GDS with seal ring and fill, the
-scan-inserted routed netlist, SPEF and Liberty at each corner, SDF of
-the slow and fast corner, SDC of each mode with the 7.692 ns period and
-the LEF, which equals release 1.0's; the text views in
-`views/arosa_130/`; the power of the three workloads (`make GRADE=130
+`build/arosa_130/handoff/`): the same views as release 1.0's, with the
+SDC of each mode at the 7.692 ns period, the text views in
+`views/arosa_130/`, the power of the three workloads (`make GRADE=130
 power`) and the project's checks on the grade's database (`make
-GRADE=130 TARGET`). Its timed runs read a copy of each SDF in which
-three fast-corner arcs of -0.001 ns are written as 0 (R25).
+GRADE=130 TARGET`).
 
 ## Release 2.0
 
@@ -257,53 +178,34 @@ Release 2.0 is the three-lane derivative on new base layers: release
 1.0's RTL with metal revision 1's DROPS clear, `LANES` = 3 and ID 0xAE03,
 with eight macros on release 1.0's 2,700 um die and 60-pad ring, so it
 drops into a board that holds release 1.0 or 1.1 (doc/spec.rst section
-14, doc/integration.rst section 7.3). A pass over a block takes 25,780
-cycles against 33,972, under the goal of 26,667.
+14, doc/integration.rst section 7.3). A pass over a block takes
+25,748 cycles against 33,940, under the goal of 26,667.
 
 `make LANES=3` builds it into `build/arosa_lanes3/`, from copies of the
 sources with the revision's patches, the lane count and the ID applied,
 and from a copy of `flow/` that reads the derivative's settings
 (`flow/settings_lanes3.tcl`) and floorplan additions
-(`flow/floorplan_lanes3.tcl`). Its sign-off configuration is
-`signoff/arosa_lanes3.toml`, with the locked limits
-`signoff/arosa_lanes3.limits.toml`. The one testbench takes the expected
-ID from the define `AROSA_CHIP_ID` of each configuration's design
-description and every lane-dependent figure from the RTL package.
-Releases 1.0, 1.1 and 1.2 keep their sources, scripts, constraints and
-settings: `make gds` of release 1.0 and of the grade reran no stage
-after the derivative was added.
+(`flow/floorplan_lanes3.tcl`). The floorplan is that of runs R29 and
+R30, with the rows kept free of cells above and below lane 1's tap bank
+widened from 20 um to 30 um in R34, after the first route of the mended
+RTL overflowed by 2 tracks at the bank's north-east corner.
 
-Runs: R28 is the first synthesis (55,627 cells against about 55,000
-planned and the ceiling of 82,000) and the trial placement, at which
-every group met, but the first global route overflowed by 193 tracks
-between lane 1's tap bank and the LLR bank. R29 records twelve floorplan
-attempts to a clean route: the LLR bank raised, lane 1's tap bank moved
-to the strip ends with keep-outs at its ends and free rows along it, and
-lower route adjustments on Metal2 and Metal3. R30 is the layout taken to
-GDS: setup +0.788 ns and hold +0.124 ns in sign-off, 2.17 ns of
-insertion delay and 0.39 ns of skew, no overflow, and every project
-check passed, the BIST walk over all eight macros at both corners
-included. R31 is the power run and the recording run.
+<img src="doc/img/arosa_lanes3_routed.png" width="240" alt="Routed three-lane derivative (run R34)">
 
-<img src="doc/img/arosa_lanes3_routed.png" width="240" alt="Routed three-lane derivative (run R30)">
-
-The derivative is **not signed off**. Its recording run R31 printed:
-
-    SIGNOFF OPEN arosa_lanes3 (not signed off): 30 passed; open: mutants; not applicable: frozen, levels, record
-
-Its mutant score is 23 of 30 (`signoff/pending`,
-arosa_lanes3:mutants:all), with release 1.0's seven survivors under its
-own numbers. Every other check passed: the kit's extra DRC rules on its
-GDS included, and the derivative's two faults of its own (a mirrored
-tap bank for the floorplan check, an open collar flag for the BIST run).
+The derivative is **not signed off**. Its mutant score is 23 of 30
+(`signoff/pending`, arosa_lanes3:mutants:all), with release 1.0's seven
+survivors under its own numbers. Its control score fell from 17 to 16
+of 20 in R35, still over the bar of 70%: control mutant 103, the ring's
+`tail == j` term in `lead_next`, the same term as the grade's 102, now
+escapes. Every other check passed, the
+derivative's two faults of its own included (a mirrored tap bank for the
+floorplan check, an open collar flag for the BIST run).
 
 Hand-off of release 2.0 (`make LANES=3 handoff`, into
-`build/arosa_lanes3/handoff/`): the GDS with seal ring and fill, the
-scan-inserted routed netlist, SPEF and Liberty at each corner, SDF of
-the slow and fast corner, SDC of each mode and the LEF; the text views
-in `views/arosa_lanes3/`; the power of the three workloads (`make
-LANES=3 power`, full load 64.5 mW, idle 2.5%, partial 51.5%) and the
-project's checks on the derivative's database (`make LANES=3 TARGET`).
+`build/arosa_lanes3/handoff/`): the same views as release 1.0's, the
+text views in `views/arosa_lanes3/`, the power of the three workloads
+(`make LANES=3 power`) and the project's checks on the derivative's
+database (`make LANES=3 TARGET`).
 
 ## Closed and open
 
@@ -316,57 +218,43 @@ own checks, the hand-off views (`make handoff`, committed text views in
 3e572a6, found by the testbench's `resets` run) and a scan lockup latch
 behind a synchronizer's first stage (R10, fixed in the scan stitch).
 
-Closed with release 1.1: the release run of release 1.0 against the
-renewed record (R14), metal revision 1 with its patch, stage,
-configuration and views (R15), and the floorplan check on a routed
-database, whose chain trace now passes the inverter pairs that timing
-repair puts on the scan outputs.
+Closed with releases 1.1 to 2.0: metal revision 1 (R15), the kit's
+extra DRC rules (R18, R26, R30), the faulty-macro BIST walk (R19), the
+130 MHz speed grade (R23 to R27), the three-lane derivative (R28 to
+R31), the reset runs at every core cycle of each transfer between
+clocks (R32) and the release run of all four configurations (R33).
 
-Closed after release 1.1: the kit's extra DRC rules on both GDS (R18),
-the testbench's faulty-macro BIST walk, which catches mutant 15 (R19),
-one file of the chip's setup shared by both configurations, which moved
-no recorded figure (R20), the power bench's compile, which the walk had
-broken until commit f0e97b4 (R20), and the recording runs and release
-run of both configurations at that commit (R20, R21).
-
-Closed with release 1.2: the 130 MHz speed grade's configuration,
-build, views and layout, closed at 7.692 ns with every target met but
-the mutant score (R23 to R26), and the release run of all three
-configurations (R27).
-
-Closed with release 2.0: the three-lane derivative's configuration,
-build, floorplan, views and layout, closed at 8.695 ns with every target
-met but the mutant score (R28 to R31); its power, IR, clock, scan and
-BIST figures, the BIST walk over eight macros included (R30, R31); the
-testbench's reset runs, which now step through every core cycle of each
-transfer between clocks at the run's period, from a scrambled register
-state, and catch the ring's `entry_history` mutant at 7.692 ns as well;
-the expected ID, which each configuration's design description gives
-the one testbench; and the release run of all four configurations
-(R33).
+Closed with the link and capture mends (R34, R35): the link hang on
+reads ahead of the a priori packet of a waiting pass, the read replies
+held after header-only packets, and frames taken while the core domain
+is in reset, each with a test in the testbench that fails on the RTL
+before the mend; new layouts of all four configurations, signed off in
+their recording runs with every project check passed; and the places in
+the interface specification and the integration notes that left a
+reader to guess (command latencies, CMD bits meeting the BIST, reads of
+CMD and unused addresses, BLOCK's queue count, clearing RUN, short
+frames, and `core_clk` below its rated frequency).
 
 Still open:
 
-- Mutants: 23 of 30 caught in R19 against 85%, after five attempts
-  (R05, R09, R11, R13 and R19); see the release 1.0 section above.
-  Metal revision 1 has the same draw and survivors. Two survivors are
-  equal to the design but outlast the command's fixed 20 s proof limit
-  (R17), which signoff 1.6d keeps at patience 1 and 10 (R22).
-- The testbench's twelve runs take 43 to 61 s together in release 1.0's
-  sign-off and 49 to 68 s in metal revision 1's (R19 to R21, on a
-  loaded machine), and 52 to 64 s in the four configurations of R33
-  with the longer reset runs of R32, over the 40 s that the command
-  advises; the
-  gate-level and mutant checks are slower for it but pass. The drops
-  run alone needs 256 blocks to take the 8-bit block tag once round,
-  42.7 ms at the specified sample clock, so the runs were not made
-  shorter without dropping that check (R20).
-- The derivative's mutant score is 23 of 30 with the seven survivors of
-  release 1.0 (R31).
-- The speed grade's mutant score is 23 of 30 with release 1.0's
-  survivors since R32, and its control score 16 of 20: control mutant
-  102 escapes the drops run at 7.692 ns, whose overrun burst stands at a
-  fixed time after the pass header (R32).
+- Mutants: 23 of 30 caught against 85% in every configuration, after
+  five attempts (R05, R09, R11, R13 and R19); see the release 1.0
+  section above. Two survivors are equal to the design but outlast the
+  command's fixed 20 s proof limit (R17), which signoff 1.6d keeps at
+  patience 1 and 10 (R22).
+- The speed grade's control score is 16 of 20: control mutant 102
+  escapes the drops run at 7.692 ns, whose overrun burst stands at a
+  fixed time after the pass header (R32). The derivative's is 16 of 20
+  since R35, where its control mutant 103 on the same term escapes; this
+  was not traced.
+- No release run of a clean clone has been made of the layouts of R34.
+- The parts laid out anew keep their IDs (0xAE02, 0xAE12, 0xAE03), so
+  software cannot tell a part with the mends from one without.
+- The testbench's twelve runs take about 59 s together (R34), over the
+  40 s that the command advises. The drops run alone needs 256 blocks
+  to take the 8-bit block tag once round, 42.7 ms at the specified
+  sample clock, so the runs were not made shorter without dropping that
+  check (R20).
 - Weaknesses of the reset runs (R32): the start state of each trial is
   random in its registers only, flip-flops at random coming from the
   gate-level runs; the capture sweep's follow-on frames come at full
@@ -374,6 +262,11 @@ Still open:
   trial a cycle. A plain Verilator build of the RTL from all ones fails
   the second BIST of the `bist` run, which sign-off's own all-ones runs
   do not; it was not traced.
+- Weaknesses of the tests of the mends (R34): loose time bounds that
+  catch a hang rather than a slow link, the order of the replies ahead
+  of a pass header checked only through the parse of the bytes after
+  them, and power-ups that never place a frame on the uncertain third
+  `smp_clk` edge after the core leaves reset.
 
 ## RTL freeze
 
@@ -381,10 +274,11 @@ The RTL was frozen at commit 59c0f45 with the outline of run R04: die
 2,700 x 2,700 um, core 1,686 x 1,686 um centred (1,690 um on the row
 grid), sized from a starting utilization of 52%. A later RTL change needs
 a reason from a report, a review or a failing test, given in its commit
-and its run record. Two changes were made since: the clock gating of
-commit ef9182d for the power report (run R08), and the test-mode mask
-of both soft resets in commit 3e572a6 for a failing test (runs R10 and
-R11).
+and its run record. Three changes were made since: the clock gating of
+commit ef9182d for the power report (run R08), the test-mode mask of
+both soft resets in commit 3e572a6 for a failing test (runs R10 and
+R11), and the link and capture mends of commit bd2fa7c for three faults
+seen at the pins (run R34).
 
 ## Layout of the repository
 
@@ -398,7 +292,7 @@ R11).
 | `tools/` | Everything that names the synthesis, layout, equivalence and simulation tools; see `tools/README.rst` |
 | `scripts/` | The project's own checks: floorplan and scan targets, clock tree, scan chain trace, power ratios, timing models against the routed chip, pad table |
 | `tests/cases/` | Testbenches of the netlist simulations (scan shift, four-state reset, BIST, power activity) |
-| `eco/` | Metal revision 1: patches of the RTL and benches, which the derivative takes too, and the change on spare cells that `flow/metal_eco.tcl` makes |
+| `eco/` | Metal revision 1: patches of the RTL and benches, which the revision's and the derivative's builds apply, and the earlier metal-only change on spare cells (`eco/arosa_eco1.tcl` with `flow/metal_eco.tcl`), which is outside the build and runs at commit 6fd0513 |
 | `signoff/` | Sign-off configurations of release 1.0 (`arosa.toml`), metal revision 1 (`arosa_eco1.toml`), the 130 MHz speed grade (`arosa_130.toml`) and the three-lane derivative (`arosa_lanes3.toml`), the chip's setup that all four include (`arosa_setup.toml`), locked limits and pending items |
 | `views/` | Hand-off views that integration reads: LEF abstract, Liberty of each corner, SDC of each mode (see `doc/integration.rst`); those of metal revision 1 in `views/arosa_eco1/`, of the speed grade in `views/arosa_130/` and of the derivative in `views/arosa_lanes3/` |
 | `runs/` | Table of runs and a record of each run that decided something |
@@ -416,11 +310,12 @@ through global placement with its checks, equivalence of
 the placed netlist with the RTL, the early sign-off run on the placed
 layout, and the floorplan and scan check. Beside these it applies the
 patches of metal revision 1 and runs that configuration's lock, design,
-bench, coverage and mutants. After the chip's steps it runs the
-speed grade's lock, design and bench at 7.692 ns, its placement, early
-sign-off run and floorplan check, and then the derivative's lock, design
-and bench, its placement, equivalence, early sign-off run and floorplan
-check. It prints `N passed, N failed`.
+bench, coverage and mutants. After the chip's steps it runs metal
+revision 1's placement, equivalence, early sign-off run and floorplan
+check, the speed grade's lock, design and bench at 7.692 ns, its
+placement, early sign-off run and floorplan check, and then the
+derivative's lock, design and bench, its placement, equivalence, early
+sign-off run and floorplan check. It prints `N passed, N failed`.
 
 Single stages are Makefile targets: `make synth`, `make synth-units`,
 `make floorplan`, `make scan`, `make pdn`, `make place`, `make checks`,
@@ -428,14 +323,15 @@ Single stages are Makefile targets: `make synth`, `make synth-units`,
 `make equiv`, `make early`, `make check-floorplan`, `make clock-check`,
 `make scan-sim`, `make xcheck`, `make bist-sim`, `make power`,
 `make signoff-function`, `make lanes3-function`, `make handoff`,
-`make views`, `make handoff-check` and `make pads`. Metal revision 1
-has `make eco-sources`, `make eco-final`, `make eco-gds`, `make
-eco-handoff`, `make eco-function` and `make eco-check-TARGET`, which
-runs a project check of the release on the revision's database. `make
-signoff` builds everything from synthesis to the hand-off views, runs
-the whole sign-off and then the project's own checks for release 1.0,
-then does the same for metal revision 1 on the release's database and
-for the speed grade from synthesis, and fails if any of them fails. `GRADE=130` runs any stage or check of release 1.0 on the
+`make views`, `make handoff-check` and `make pads`. `REVISION=1` runs
+any stage or check of release 1.0 on metal revision 1 in
+`build/arosa_eco1/`, which adds `make eco-sources`, `make eco-gds`,
+`make eco-handoff`, `make eco-function` and `make eco-check-TARGET`.
+`make signoff` builds everything from synthesis to the hand-off views,
+runs the whole sign-off and then the project's own checks for release
+1.0, then does the same for metal revision 1, the speed grade and the
+derivative, each from synthesis, and fails if any of them fails.
+`GRADE=130` runs any stage or check of release 1.0 on the
 speed grade in `build/arosa_130/`, and the grade adds `make GRADE=130
 grade-sources`, `offsets` and `group-paths` and `make grade-function`.
 `LANES=3` does the same for the three-lane derivative in
