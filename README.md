@@ -291,7 +291,7 @@ seen at the pins (run R34).
 | `flow/` | Layout stages in Tcl: floorplan, scan, power grid, placement, checks, clock tree, routing, ECO, finish, pictures of the layout and of its congestion; the speed grade's settings (`settings_130.tcl`) and clock offsets stage, the derivative's settings and floorplan additions (`settings_lanes3.tcl`, `floorplan_lanes3.tcl`), and the report of each datapath group's worst path |
 | `tools/` | Everything that names the synthesis, layout, equivalence and simulation tools; see `tools/README.rst` |
 | `scripts/` | The project's own checks: floorplan and scan targets, clock tree, scan chain trace, power ratios, timing models against the routed chip, pad table |
-| `tests/cases/` | Testbenches of the netlist simulations (scan shift, four-state reset, BIST, power activity) |
+| `tests/cases/` | Testbenches of the netlist simulations (scan shift, four-state reset, BIST, power activity), of the BIST with forced macro faults and of the command latencies on the RTL |
 | `eco/` | Metal revision 1: patches of the RTL and benches, which the revision's and the derivative's builds apply, and the earlier metal-only change on spare cells (`eco/arosa_eco1.tcl` with `flow/metal_eco.tcl`), which is outside the build and runs at commit 6fd0513 |
 | `signoff/` | Sign-off configurations of release 1.0 (`arosa.toml`), metal revision 1 (`arosa_eco1.toml`), the 130 MHz speed grade (`arosa_130.toml`) and the three-lane derivative (`arosa_lanes3.toml`), the chip's setup that all four include (`arosa_setup.toml`), locked limits and pending items |
 | `views/` | Hand-off views that integration reads: LEF abstract, Liberty of each corner, SDC of each mode (see `doc/integration.rst`); those of metal revision 1 in `views/arosa_eco1/`, of the speed grade in `views/arosa_130/` and of the derivative in `views/arosa_lanes3/` |
@@ -321,7 +321,7 @@ Single stages are Makefile targets: `make synth`, `make synth-units`,
 `make floorplan`, `make scan`, `make pdn`, `make place`, `make checks`,
 `make cts`, `make route`, `make eco`, `make finish`, `make gds`, `make image`,
 `make equiv`, `make early`, `make check-floorplan`, `make clock-check`,
-`make scan-sim`, `make xcheck`, `make bist-sim`, `make power`,
+`make scan-sim`, `make xcheck`, `make bist-sim`, `make command-latency`, `make power`,
 `make signoff-function`, `make lanes3-function`, `make handoff`,
 `make views`, `make handoff-check` and `make pads`. `REVISION=1` runs
 any stage or check of release 1.0 on metal revision 1 in
