@@ -655,8 +655,8 @@ $(DFT_SDF)/functional/%.sdf: $(BUILD)/handoff/$(TOP)_$$(SDF_CORNER_$$*).sdf scri
 
 SDF_CORNER_slow := slow_1p08V_125C
 SDF_CORNER_fast := fast_1p32V_m40C
-$(filter scan-sim-sdf-slow,$(TIMED_RUNS)): $(SDF_slow)
-$(filter scan-sim-sdf-fast,$(TIMED_RUNS)): $(SDF_fast)
+scan-sim-sdf-slow: $(SDF_slow)
+scan-sim-sdf-fast: $(SDF_fast)
 $(filter bist-sim-sdf-slow bist-sim-sdf-slow-stuck-%,$(TIMED_RUNS)): $(BIST_SDF_slow)
 $(filter bist-sim-sdf-fast bist-sim-sdf-fast-stuck-%,$(TIMED_RUNS)): $(BIST_SDF_fast)
 

@@ -56,11 +56,12 @@ if failed:
     print("\n".join(failed[:10]))
     sys.exit(1)
 
+if args.functional and dropped == 0:
+    print(f"FAIL no scan data check found in {args.sdf}")
+    sys.exit(1)
+
 with open(args.output, "w") as out:
     out.writelines(lines)
 print(f"{raised} negative delays of at most {-FLOOR_NS * 1000:.0f} ps written as 0 in {args.output}")
 if args.functional:
-    if dropped == 0:
-        print(f"FAIL no scan data check found in {args.sdf}")
-        sys.exit(1)
     print(f"{dropped} scan data checks left out")
