@@ -54,8 +54,8 @@ The table gives the figures of runs R34 and R35: the layouts built from
 the sources of commit 539fcb2 (no layout input changed after it), signed
 off with the configurations, views and testbench of commit b501390. This
 README's text is that of commit 1d79378. Later commits change this
-README's pointer to it and two timed-run helpers of the Makefile, which
-move no figure.
+README's pointer to it, two prerequisite lines of the Makefile and the
+order of the SDF copy script's checks, which move no figure.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 (130 MHz) | Release 2.0 (three lanes) |
 |---|---|---|---|---|---|
