@@ -11,6 +11,8 @@ module command_latency_tb;
   localparam real SMP_PERIOD  = 81.38;
   localparam real HOST_PERIOD = 20.0;
   localparam int  TRIALS      = 40;
+  localparam int  HELD_TRIALS = 16;
+  localparam int  FRAME_GAP   = 48;
 
   // ====================================================================
   // Pins
@@ -125,10 +127,89 @@ module command_latency_tb;
   endtask
 
   // ====================================================================
+  // Frames at the minimum spacing
+  // ====================================================================
+
+  bit frames_on = 1'b0;
+  int frame_word = 0;
+
+  always @(negedge smp_clk) begin
+    if (frames_on || frame_word != 0) begin
+      smp_frame  <= (frame_word == 0);
+      smp_data   <= 12'(frame_word * 149 + 37);
+      frame_word <= (frame_word == FRAME_GAP - 1) ? 0 : frame_word + 1;
+    end else begin
+      smp_frame <= 1'b0;
+      smp_data  <= '0;
+    end
+  end
+
+  // ====================================================================
+  // Packets seen at the transmit pins
+  // ====================================================================
+
+  // Each byte that moves is stamped with the number of core_clk edges
+  // so far, so that an edge counted from it is one edge after the stamp.
+  int core_count = 0;
+
+  always @(posedge core_clk)
+    core_count++;
+
+  int failures         = 0;
+  int tx_remaining     = 0;
+  bit tx_in_reply      = 1'b0;
+  int extrinsic_heads  = 0;
+  int replies_done     = 0;
+  int reply_last_stamp [$];
+
+  always @(posedge host_clk) begin
+    if (host_tx_valid === 1'b1 && host_tx_ready === 1'b1) begin
+      if (tx_remaining == 0) begin
+        if (host_tx_data == 8'hB0) begin
+          tx_in_reply  = 1'b0;
+          tx_remaining = 2 + 2 * 256;
+          extrinsic_heads++;
+        end else if (host_tx_data == 8'hA0) begin
+          tx_in_reply  = 1'b1;
+          tx_remaining = 3;
+        end else begin
+          failures++;
+          $display("unexpected header byte 0x%02x at %0t", host_tx_data, $realtime);
+        end
+      end else begin
+        tx_remaining--;
+        if (tx_remaining == 0 && tx_in_reply) begin
+          replies_done++;
+          reply_last_stamp.push_back(core_count);
+        end
+      end
+    end
+  end
+
+  int datapath_reset_stamp = -1;
+  int done_stamp           = -1;
+  bit done_low_seen        = 1'b0;
+
+  always @(posedge core_clk) begin
+    #0.01;
+    if (datapath_reset_stamp < 0 && dut.u_core.u_sequencer.dp_rst_req === 1'b1)
+      datapath_reset_stamp = core_count;
+    if (bist_done === 1'b0)
+      done_low_seen = 1'b1;
+    if (done_stamp < 0 && done_low_seen && bist_done === 1'b1)
+      done_stamp = core_count;
+  end
+
+  // ====================================================================
   // Trials and verdict
   // ====================================================================
 
-  int failures = 0;
+  // a held packet that is never taken ends the run
+  initial begin
+    #40ms;
+    $display("COMMAND LATENCY FAIL: no verdict after 40 ms");
+    $finish;
+  end
 
   task automatic judge(input string name, input int edge_count, input int low, input int high,
                        ref int seen_low, ref int seen_high);
@@ -147,6 +228,8 @@ module command_latency_tb;
     int capture_low = 1 << 30, capture_high = -1;
     int datapath_low = 1 << 30, datapath_high = -1;
     int done_low = 1 << 30, done_high = -1;
+    int held_low = 1 << 30, held_high = -(1 << 30);
+    int held_done_low = 1 << 30, held_done_high = -(1 << 30);
 
     #100.0;
     rst_n = 1'b0;
@@ -171,8 +254,47 @@ module command_latency_tb;
       judge("bist_done", done_edge, 5142, 5143, done_low, done_high);
     end
 
-    $display("CTRL write on edges %0d to %0d, capture reset %0d to %0d, datapath reset %0d to %0d, bist_done %0d to %0d",
-             write_low, write_high, capture_low, capture_high, datapath_low, datapath_high, done_low, done_high);
+    // A read while the reply of an earlier read waits for the end of an
+    // extrinsic packet holds the link. The command behind it is counted
+    // from the host_clk edge that takes the last byte of the waiting
+    // reply, and the last trial starts the BIST in the same way.
+    host.send_packet('{8'h10, 8'h01, 8'h00, 8'h07});
+    frames_on = 1'b1;
+    for (int trial = 0; trial <= HELD_TRIALS; trial++) begin
+      int heads_before;
+      int replies_before;
+      int reply_stamp;
+      heads_before   = extrinsic_heads;
+      replies_before = replies_done;
+      wait (extrinsic_heads > heads_before);
+      repeat (2000 + 250 * trial) @(posedge core_clk);
+      datapath_reset_stamp = -1;
+      done_stamp           = -1;
+      done_low_seen        = 1'b0;
+      host.send_packet('{8'h20, 8'h10, 8'h20, 8'h11, 8'h10, 8'h02, 8'h00});
+      if (trial < HELD_TRIALS) begin
+        host.send(8'h02);
+        wait (replies_done >= replies_before + 2);
+        repeat (20) @(posedge core_clk);
+        reply_stamp = reply_last_stamp[replies_before];
+        $display("held trial %0d: datapath reset on edge %0d after the waiting reply's last byte",
+                 trial, datapath_reset_stamp - reply_stamp);
+        judge("held datapath reset", datapath_reset_stamp - reply_stamp, -20, 0, held_low, held_high);
+      end else begin
+        frames_on = 1'b0;
+        host.send(8'h04);
+        wait (replies_done >= replies_before + 2);
+        repeat (5400) @(posedge core_clk);
+        reply_stamp = reply_last_stamp[replies_before];
+        $display("held BIST start: bist_done on edge %0d after the waiting reply's last byte",
+                 done_stamp - reply_stamp);
+        judge("held bist_done", done_stamp - reply_stamp, 5117, 5137, held_done_low, held_done_high);
+      end
+    end
+
+    $display("CTRL write on edges %0d to %0d, capture reset %0d to %0d, datapath reset %0d to %0d, bist_done %0d to %0d, held datapath reset %0d to %0d, held bist_done %0d to %0d",
+             write_low, write_high, capture_low, capture_high, datapath_low, datapath_high, done_low, done_high,
+             held_low, held_high, held_done_low, held_done_high);
     if (failures == 0)
       $display("COMMAND LATENCY PASS");
     else
