@@ -301,7 +301,10 @@ with its header. A read reply is sent between packets only, so it can
 wait for the end of a running extrinsic packet. That packet needs no
 more bytes from the host, so a host may wait for a read reply at any
 time, also before it sends the a priori packet of the next pass,
-provided that it keeps taking bytes. When the host holds
+provided that it keeps taking bytes. While a reply waits, a second read
+stops the link. That read and every packet behind it are taken only as
+the first reply goes out, and ``host_rx_ready`` falls when the receive
+FIFO is full. When the host holds
 ``host_tx_ready`` low, the equalizer stalls before the next stream
 sweep; no LLR is lost.
 
@@ -367,7 +370,13 @@ A register write is made on the fifth ``core_clk`` edge after the rising
 ``host_clk`` edge that takes the last byte of the write packet, or on the
 sixth when the receive synchronizer resolves a cycle late. The command
 latencies of sections 6 and 7 are counted from the same ``host_clk``
-edge.
+edge. These figures hold for a packet that does not wait behind another
+(sections 4.3 and 4.4). A packet held behind a read, with its last byte
+taken before the first byte of the reply ahead of that read, is taken as
+that reply goes out. Its write is then made, and a capture or datapath
+reset raised, before the rising ``host_clk`` edge that takes the last
+byte of that reply, and ``bist_done`` rises no later than 5,137
+``core_clk`` edges after that edge.
 
 5.1 Revisions and flag clear
 ----------------------------
@@ -564,6 +573,8 @@ Host transmit FIFO empty                 ``host_tx_valid`` low.
 Extrinsic words and a full transmit      The next stream sweep waits; no word is lost.
 FIFO
 Read reply and extrinsic packet          The reply waits for the packet's end.
+Second read while a reply waits          It and every packet behind it wait until that
+                                         reply has been sent (section 4.4).
 Read reply and a pass waiting for its    The reply goes out at once, since the pass has sent
 a priori words                           no header (section 4.3).
 CMD bit 3 and a drop (metal revision 1)  DROPS reads 1 and STATUS.DROP stays or becomes
