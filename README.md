@@ -52,10 +52,11 @@ before the mends.
 
 The table gives the figures of runs R34 and R35: the layouts built from
 the sources of commit 539fcb2 (no layout input changed after it), signed
-off with the configurations, views and testbench of commit b501390. This
-README's text is that of commit 1d79378. Later commits change this
-README's pointer to it, two prerequisite lines of the Makefile and the
-order of the SDF copy script's checks, which move no figure.
+off with the configurations, views and testbench of commit b501390.
+Commits after it change the documents, this README, the command-latency
+testbench (R36), two prerequisite lines of the Makefile and the order of
+the SDF copy script's checks, none of which moves a figure of the table.
+The README's text was last brought up to date with run R36.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 (130 MHz) | Release 2.0 (three lanes) |
 |---|---|---|---|---|---|
@@ -238,6 +239,12 @@ reader to guess (command latencies, CMD bits meeting the BIST, reads of
 CMD and unused addresses, BLOCK's queue count, clearing RUN, short
 frames, and `core_clk` below its rated frequency).
 
+Closed since: the interface specification states that a second read
+while a reply waits holds the link until that reply goes out, and gives
+the latency of a packet held behind it from the `host_clk` edge that
+takes the waiting reply's last byte. `make command-latency` measures it
+on the RTL of releases 1.0 and 1.1 and of the derivative (R36).
+
 Still open:
 
 - Mutants: 23 of 30 caught against 85% in every configuration, after
@@ -270,6 +277,10 @@ Still open:
   of a pass header checked only through the parse of the bytes after
   them, and power-ups that never place a frame on the uncertain third
   `smp_clk` edge after the core leaves reset.
+- Weaknesses of the held-packet latency run (R36): a host that takes
+  every byte at once, one waiting reply rather than a chain of reads,
+  115 MHz only, and no command whose last byte arrives while the
+  waiting reply is already going out.
 
 ## RTL freeze
 
