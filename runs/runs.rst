@@ -55,4 +55,5 @@ R33  88121cb  release run 2.0  +0.788    0         +0.124     0           0    1
 R34  539fcb2  mends, 4 layouts +1.069    0         +0.149     0           0    1.641
 R35  b501390  recordings, 4    +1.052    0         +0.135     0           0    1.641
 R36  900064a  held latency     --        --        --         --          --   --
+R37  ebc0d12  mutant proofs    --        --        --         --          --   --
 ===  =======  ===============  ========  ========  =========  ==========  ===  ===========

@@ -99,7 +99,7 @@ R17) and how it was judged.
 
 Mutants 26 and 31 are equal to the design, but the command stops each
 proof after 20 s of CPU time, and its `patience` setting does not raise
-that limit (R17, and again under signoff 1.6d in R22), so they stay
+that limit (R17, and again under signoff 1.6d in R22 and R37), so they stay
 survivors. This is listed in `signoff/pending` as a fault of the
 command. Mutant 15, the tap bank of lane 1 left out of the march, is
 caught by the testbench since R19. Control survivors 92 (inputs_moved,
@@ -251,7 +251,7 @@ Still open:
   five attempts (R05, R09, R11, R13 and R19); see the release 1.0
   section above. Two survivors are equal to the design but outlast the
   command's fixed 20 s proof limit (R17), which signoff 1.6d keeps at
-  patience 1 and 10 (R22).
+  patience 1 and 10 (R22), and still did when tried again (R37).
 - The speed grade's control score is 16 of 20: control mutant 102
   escapes the drops run at 7.692 ns, whose overrun burst stands at a
   fixed time after the pass header (R32). The derivative's is 16 of 20
