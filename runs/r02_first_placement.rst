@@ -3,9 +3,9 @@
 .. Run R02: first placement on the designed floorplan
 .. ----------------------------------------------------------------------
 
-============================================
+=============================================
 R02 First placement on the designed floorplan
-============================================
+=============================================
 
 The chip at two lanes was taken from synthesis through floorplan, scan
 flip-flop swap, power grid and global placement with chain stitching, at

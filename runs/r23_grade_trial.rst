@@ -3,9 +3,9 @@
 .. Run R23: trial placement of the 130 MHz speed grade
 .. ----------------------------------------------------------------------
 
-=============================================
+==============================================
 R23 Trial placement of the 130 MHz speed grade
-=============================================
+==============================================
 
 Release 1.0's RTL was synthesized toward a core_clk period of 7.692 ns
 and taken through floorplan, scan flip-flop swap, power grid and

@@ -22,16 +22,16 @@ detailed routing and extraction. Release 1.0 lost 0.057 ns between
 its routed database and sign-off (1.009 against 0.952 ns), so the read
 would have missed at sign-off.
 
-========================  =========  =========  ===================
+========================  =========  ==========  ===================
 Group                     Tree (ns)  Route (ns)  Release 1.0 (ns)
-========================  =========  =========  ===================
-Sample bank read          +0.152     +0.017     +0.952 at 8.695 ns
-Mapper step scale         +0.519     +0.324     --
-Adder tree output         +0.364     +0.518     --
-Canceller correction      +0.759     +0.696     --
-Lane accumulate           +0.623     +0.828     --
-Tap bank read             +1.106     +1.253     --
-========================  =========  =========  ===================
+========================  =========  ==========  ===================
+Sample bank read          +0.152     +0.017      +0.952 at 8.695 ns
+Mapper step scale         +0.519     +0.324      --
+Adder tree output         +0.364     +0.518      --
+Canceller correction      +0.759     +0.696      --
+Lane accumulate           +0.623     +0.828      --
+Tap bank read             +1.106     +1.253      --
+========================  =========  ==========  ===================
 
 Global route had no overflow, the router left no marker and no antenna
 violation, and hold was +0.074 ns. ``make GRADE=130 clock-check`` on

@@ -3,9 +3,9 @@
 .. Run R25: the grade closed with its clock offset
 .. ----------------------------------------------------------------------
 
-=========================================
+==========================================
 R25 The grade closed with its clock offset
-=========================================
+==========================================
 
 The grade was built again from the tree of run R24 with its own stage
 behind the tree (``flow/offsets.tcl``, commits 2d7bce8 and 2d8abce):

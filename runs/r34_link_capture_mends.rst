@@ -64,22 +64,24 @@ shows only the first of its two new cases. Each case was therefore also
 run in the four-state simulator on copies of the mended RTL with one of
 the three files put back, and each copy failed its own test alone.
 
-==========================  ==================================================
-Test                        Failing line on the RTL before the mends
-==========================  ==================================================
-``packets``: two and then   ``packets: 12 of 519 host bytes taken and 0 of 2
-four reads ahead of the a   read replies in 50000 ns, with the reads ahead of
-priori packet of pass 2     the a priori packet of tag 2 pass 2``
-(CTRL 0x000F)
-``packets``: reads after    ``packets: no reply 3798 ns after a read of 10
-header-only packets (CTRL   behind tag 4 pass 1, a packet without words``
-0x0001, then 0x0009)
-``chip_reset``: power-ups   ``chip_reset: extrinsic packet with tag 0, which
-with frames from the        names no complete block waiting`` (Verilator);
-release and ``core_clk``    ``STATUS 0400 after a power-up with 6 frames before
-started after 5, 6 and 35   core_clk started`` and ``tag 0 pass 1: 256 of 256
-frames                      words differ from the model`` (four states)
-==========================  ==================================================
++------------------------------+----------------------------------------------------------+
+| Test                         | Failing line on the RTL before the mends                 |
++==============================+==========================================================+
+| ``packets``: two and then    | ``packets: 12 of 519 host bytes taken and 0 of 2 read    |
+| four reads ahead of the a    | replies in 50000 ns, with the reads ahead of the a       |
+| priori packet of pass 2      | priori packet of tag 2 pass 2``                          |
+| (CTRL 0x000F)                |                                                          |
++------------------------------+----------------------------------------------------------+
+| ``packets``: reads after     | ``packets: no reply 3798 ns after a read of 10 behind    |
+| header-only packets (CTRL    | tag 4 pass 1, a packet without words``                   |
+| 0x0001, then 0x0009)         |                                                          |
++------------------------------+----------------------------------------------------------+
+| ``chip_reset``: power-ups    | ``chip_reset: extrinsic packet with tag 0, which names   |
+| with frames from the release | no complete block waiting`` (Verilator); ``STATUS 0400   |
+| and ``core_clk`` started     | after a power-up with 6 frames before core_clk started`` |
+| after 5, 6 and 35 frames     | and ``tag 0 pass 1: 256 of 256 words differ from the     |
+|                              | model`` (four states)                                    |
++------------------------------+----------------------------------------------------------+
 
 In the first case every host byte and both replies must arrive within
 50 us, the replies in order with STATUS 0x0001, and pass 2 must then end
