@@ -500,7 +500,7 @@ either BISTRUN (or BISTDONE, once the test has ended) or the sticky
 BISTREF of a refused start, never neither. ``bist_done`` rises 5,142 or
 5,143 core cycles after the rising ``host_clk`` edge that takes the last
 byte of the command, the later figure when the receive synchronizer
-resolves a cycle late. At the end ``bist_done`` and STATUS.BISTDONE
+resolves a cycle late (section 5). At the end ``bist_done`` and STATUS.BISTDONE
 rise, ``bist_fail`` shows whether any macro failed and ``bist_bank``
 gives the lowest failing index, from the table below. Then the datapath is reset, the
 ring is empty with the write slot at 0 and history invalid, and capture
