@@ -304,9 +304,8 @@ time, also before it sends the a priori packet of the next pass,
 provided that it keeps taking bytes. While a reply waits, a second read
 stops the link. That read and every packet behind it are taken only as
 the first reply goes out, and ``host_rx_ready`` falls when the receive
-FIFO is full. When the host holds
-``host_tx_ready`` low, the equalizer stalls before the next stream
-sweep; no LLR is lost.
+FIFO is full. When the host holds ``host_tx_ready`` low, the equalizer
+stalls before the next stream sweep; no LLR is lost.
 
 5 Registers
 ===========
