@@ -45,10 +45,12 @@ views and testbench of commit b501390. They renewed every row of
     SIGNOFF OPEN arosa_lanes3 (not signed off): 30 passed; open: mutants; not applicable: frozen, levels, record
 
 The mutant score, 23 of 30 in each against the bar of 85%, is the one
-open item of each. Every project check passed on all four databases. No
-release run of a clean clone (`make signoff SIGNOFF_FLAGS=--release`)
-has been made of these layouts. The last one, R33, was of the layouts
-before the mends.
+open item of each. Every project check passed on all four databases. A
+release run of a clean clone (`make signoff SIGNOFF_FLAGS=--release`),
+R38, rebuilt releases 1.0, 1.1 and 1.2 from synthesis with the recorded
+figures and views, and failed each on the mutant score alone. It was
+stopped for time during the grade's power runs, so the grade's project
+checks and the whole of the derivative had no release run.
 
 The table gives the figures of runs R34 and R35: the layouts built from
 the sources of commit 539fcb2 (no layout input changed after it), signed
@@ -56,7 +58,7 @@ off with the configurations, views and testbench of commit b501390.
 Commits after it change the documents, this README, the command-latency
 testbench (R36), two prerequisite lines of the Makefile and the order of
 the SDF copy script's checks, none of which moves a figure of the table.
-The README's text was last brought up to date with run R36.
+The README's text was last brought up to date with run R38.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 (130 MHz) | Release 2.0 (three lanes) |
 |---|---|---|---|---|---|
@@ -257,7 +259,9 @@ Still open:
   fixed time after the pass header (R32). The derivative's is 16 of 20
   since R35, where its control mutant 103 on the same term escapes; this
   was not traced.
-- No release run of a clean clone has been made of the layouts of R34.
+- The release run R38 was stopped for time before the grade's project
+  checks and before the derivative's part, so those rest on R34 and
+  R35 alone.
 - The parts laid out anew keep their IDs (0xAE02, 0xAE12, 0xAE03), so
   software cannot tell a part with the mends from one without.
 - The testbench's twelve runs take about 59 s together (R34), over the
