@@ -55,9 +55,10 @@ checks and the whole of the derivative had no release run.
 The table gives the figures of runs R34 and R35: the layouts built from
 the sources of commit 539fcb2 (no layout input changed after it), signed
 off with the configurations, views and testbench of commit b501390.
-Commits after it change the documents, this README, the command-latency
-testbench (R36), two prerequisite lines of the Makefile and the order of
-the SDF copy script's checks, none of which moves a figure of the table.
+Commits after it change the documents, this README, the run records,
+the pending rows' text, the command-latency testbench (R36), two
+prerequisite lines of the Makefile and the order of the SDF copy
+script's checks, none of which moves a figure of the table.
 The README's text was last brought up to date with run R38.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 (130 MHz) | Release 2.0 (three lanes) |
