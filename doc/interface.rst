@@ -370,12 +370,14 @@ A register write is made on the fifth ``core_clk`` edge after the rising
 sixth when the receive synchronizer resolves a cycle late. The command
 latencies of sections 6 and 7 are counted from the same ``host_clk``
 edge. These figures hold for a packet that does not wait behind another
-(sections 4.3 and 4.4). A packet held behind a read, with its last byte
-taken before the first byte of the reply ahead of that read, is taken as
-that reply goes out. Its write is then made, and a capture or datapath
-reset raised, before the rising ``host_clk`` edge that takes the last
-byte of that reply, and ``bist_done`` rises no later than 5,137
-``core_clk`` edges after that edge.
+(sections 4.3 and 4.4). A packet held behind reads, with its last byte
+taken before the first byte of the reply ahead of the last of those
+reads, is taken as that reply goes out. That reply can itself wait for
+an extrinsic packet that began after the reply before it (section 4.4).
+The held packet's write is then made, and a capture or datapath reset
+raised, before the rising ``host_clk`` edge that takes the last byte of
+that reply, and ``bist_done`` rises no later than 5,137 ``core_clk``
+edges after that edge.
 
 5.1 Revisions and flag clear
 ----------------------------
