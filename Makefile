@@ -377,7 +377,8 @@ xcheck: $(GATE_BUILD)
 # Core cycles from the last byte of a register write or command to the
 # write, the resets and the end of the BIST, at many phases of host_clk
 # against core_clk, and from the last byte of a waiting read reply for a
-# command held behind a second read
+# command held behind a second read, or behind a third read in a block of
+# two passes
 command-latency: $(RTL_FILES)
 	$(call simulate_verdict,command_latency_tb,$(SIM_MODELS) $(RTL_FILES) tests/cases/host_port.sv tests/cases/command_latency_tb.sv,$(BUILD)/sim/command_latency.log,COMMAND LATENCY)
 

@@ -12,6 +12,7 @@ module command_latency_tb;
   localparam real HOST_PERIOD = 20.0;
   localparam int  TRIALS      = 40;
   localparam int  HELD_TRIALS = 16;
+  localparam int  CHAIN_TRIALS = 8;
   localparam int  FRAME_GAP   = 48;
 
   // ====================================================================
@@ -132,9 +133,12 @@ module command_latency_tb;
 
   bit frames_on = 1'b0;
   int frame_word = 0;
+  int frames_started = 0;
 
   always @(negedge smp_clk) begin
     if (frames_on || frame_word != 0) begin
+      if (frame_word == 0)
+        frames_started <= frames_started + 1;
       smp_frame  <= (frame_word == 0);
       smp_data   <= 12'(frame_word * 149 + 37);
       frame_word <= (frame_word == FRAME_GAP - 1) ? 0 : frame_word + 1;
@@ -155,12 +159,17 @@ module command_latency_tb;
   always @(posedge core_clk)
     core_count++;
 
-  int failures         = 0;
-  int tx_remaining     = 0;
-  bit tx_in_reply      = 1'b0;
-  int extrinsic_heads  = 0;
-  int replies_done     = 0;
-  int reply_last_stamp [$];
+  int           failures         = 0;
+  int           tx_remaining     = 0;
+  bit           tx_in_reply      = 1'b0;
+  int           extrinsic_heads  = 0;
+  int           head_stamp       = 0;
+  byte unsigned head_tag;
+  byte unsigned head_pass;
+  int           heads_read       = 0;
+  int           replies_done     = 0;
+  int           reply_last_stamp [$];
+  int           reply_heads      [$];
 
   always @(posedge host_clk) begin
     if (host_tx_valid === 1'b1 && host_tx_ready === 1'b1) begin
@@ -168,6 +177,7 @@ module command_latency_tb;
         if (host_tx_data == 8'hB0) begin
           tx_in_reply  = 1'b0;
           tx_remaining = 2 + 2 * 256;
+          head_stamp   = core_count;
           extrinsic_heads++;
         end else if (host_tx_data == 8'hA0) begin
           tx_in_reply  = 1'b1;
@@ -177,10 +187,17 @@ module command_latency_tb;
           $display("unexpected header byte 0x%02x at %0t", host_tx_data, $realtime);
         end
       end else begin
+        if (!tx_in_reply && tx_remaining == 2 + 2 * 256)
+          head_tag = host_tx_data;
+        if (!tx_in_reply && tx_remaining == 1 + 2 * 256) begin
+          head_pass = host_tx_data;
+          heads_read++;
+        end
         tx_remaining--;
         if (tx_remaining == 0 && tx_in_reply) begin
           replies_done++;
           reply_last_stamp.push_back(core_count);
+          reply_heads.push_back(extrinsic_heads);
         end
       end
     end
@@ -206,8 +223,8 @@ module command_latency_tb;
 
   // a held packet that is never taken ends the run
   initial begin
-    #40ms;
-    $display("COMMAND LATENCY FAIL: no verdict after 40 ms");
+    #60ms;
+    $display("COMMAND LATENCY FAIL: no verdict after 60 ms");
     $finish;
   end
 
@@ -230,6 +247,8 @@ module command_latency_tb;
     int done_low = 1 << 30, done_high = -1;
     int held_low = 1 << 30, held_high = -(1 << 30);
     int held_done_low = 1 << 30, held_done_high = -(1 << 30);
+    int chain_low = 1 << 30, chain_high = -(1 << 30);
+    int chain_passed_heads = 0;
 
     #100.0;
     rst_n = 1'b0;
@@ -292,9 +311,51 @@ module command_latency_tb;
       end
     end
 
-    $display("CTRL write on edges %0d to %0d, capture reset %0d to %0d, datapath reset %0d to %0d, bist_done %0d to %0d, held datapath reset %0d to %0d, held bist_done %0d to %0d",
+    // Behind three reads the command is counted from the last byte of
+    // the reply ahead of the third read. Each trial runs one block of two
+    // passes, with the a priori packet of pass 2 sent at the header of
+    // pass 1, so the second reply can wait for the whole of pass 2.
+    host.send_packet('{8'h10, 8'h01, 8'h00, 8'h0F});
+    for (int trial = 0; trial < CHAIN_TRIALS; trial++) begin
+      int heads_before;
+      int replies_before;
+      int frames_before;
+      int pass_one_stamp;
+      int second_reply_stamp;
+      heads_before   = heads_read;
+      replies_before = replies_done;
+      frames_before  = frames_started;
+      frames_on      = 1'b1;
+      wait (frames_started == frames_before + 128);
+      frames_on = 1'b0;
+      wait (heads_read > heads_before);
+      pass_one_stamp = head_stamp;
+      if (head_pass != 8'd1) begin
+        failures++;
+        $display("chain trial %0d: first header of the block has pass %0d", trial, head_pass);
+      end
+      host.send(8'h30);
+      host.send(head_tag);
+      host.send(8'h02);
+      for (int index = 0; index < 2 * 256; index++)
+        host.send(8'(index * 37 + 11));
+      wait (core_count >= pass_one_stamp + 2500 + 500 * trial);
+      datapath_reset_stamp = -1;
+      host.send_packet('{8'h20, 8'h10, 8'h20, 8'h11, 8'h20, 8'h10, 8'h10, 8'h02, 8'h00, 8'h02});
+      wait (replies_done >= replies_before + 3);
+      repeat (20) @(posedge core_clk);
+      second_reply_stamp = reply_last_stamp[replies_before + 1];
+      $display("chain trial %0d: reads %0d edges after the pass 1 header, datapath reset on edge %0d after the second reply's last byte and %0d after the first's, extrinsic headers between them: %0d",
+               trial, 2500 + 500 * trial, datapath_reset_stamp - second_reply_stamp,
+               datapath_reset_stamp - reply_last_stamp[replies_before],
+               reply_heads[replies_before + 1] - reply_heads[replies_before]);
+      judge("chain datapath reset", datapath_reset_stamp - second_reply_stamp, -20, 0, chain_low, chain_high);
+      chain_passed_heads += reply_heads[replies_before + 1] - reply_heads[replies_before];
+    end
+
+    $display("CTRL write on edges %0d to %0d, capture reset %0d to %0d, datapath reset %0d to %0d, bist_done %0d to %0d, held datapath reset %0d to %0d, held bist_done %0d to %0d, chain datapath reset %0d to %0d with %0d headers between the first two replies",
              write_low, write_high, capture_low, capture_high, datapath_low, datapath_high, done_low, done_high,
-             held_low, held_high, held_done_low, held_done_high);
+             held_low, held_high, held_done_low, held_done_high, chain_low, chain_high, chain_passed_heads);
     if (failures == 0)
       $display("COMMAND LATENCY PASS");
     else
