@@ -57,4 +57,5 @@ R35  b501390  recordings, 4     +1.052    0         +0.135     0           0    
 R36  900064a  held latency      --        --        --         --          --   --
 R37  ebc0d12  mutant proofs     --        --        --         --          --   --
 R38  02ee974  release run       +0.025    0         +0.140     0           0    1.641
+R39  9fd074e  read chain        --        --        --         --          --   --
 ===  =======  ================  ========  ========  =========  ==========  ===  ===========

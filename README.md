@@ -56,7 +56,7 @@ The table gives the figures of runs R34 and R35: the layouts built from
 the sources of commit 539fcb2 (no layout input changed after it), signed
 off with the configurations, views and testbench of commit b501390.
 Commits after it change the documents, this README, the run records,
-the pending rows' text, the command-latency testbench (R36), two
+the pending rows' text, the command-latency testbench (R36, R39), two
 prerequisite lines of the Makefile and the order of the SDF copy
 script's checks, none of which moves a figure of the table.
 The README's text is that of commit 922217a, brought up to date with
@@ -248,7 +248,11 @@ Closed since: the interface specification states that a second read
 while a reply waits holds the link until that reply goes out, and gives
 the latency of a packet held behind it from the `host_clk` edge that
 takes the waiting reply's last byte. `make command-latency` measures it
-on the RTL of releases 1.0 and 1.1 and of the derivative (R36).
+on the RTL of releases 1.0 and 1.1 and of the derivative (R36). Behind a
+chain of reads a packet is counted from the reply ahead of the last
+read, since that reply can wait for a whole extrinsic packet begun after
+the reply before it, and the same command measures a chain of three
+reads in blocks of two passes (R39).
 
 Still open:
 
@@ -284,10 +288,10 @@ Still open:
   of a pass header checked only through the parse of the bytes after
   them, and power-ups that never place a frame on the uncertain third
   `smp_clk` edge after the core leaves reset.
-- Weaknesses of the held-packet latency run (R36): a host that takes
-  every byte at once, one waiting reply rather than a chain of reads,
-  115 MHz only, and no command whose last byte arrives while the
-  waiting reply is already going out.
+- Weaknesses of the held-packet latency runs (R36, R39): a host that
+  takes every byte at once, chains of at most three reads, one block at
+  a time in the chain trials, 115 MHz only, and no command whose last
+  byte arrives while the waiting reply is already going out.
 
 ## RTL freeze
 
