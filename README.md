@@ -49,8 +49,12 @@ open item of each. Every project check passed on all four databases. A
 release run of a clean clone (`make signoff SIGNOFF_FLAGS=--release`),
 R38, rebuilt releases 1.0, 1.1 and 1.2 from synthesis with the recorded
 figures and views, and failed each on the mutant score alone. It was
-stopped for time during the grade's power runs, so the grade's project
-checks and the whole of the derivative had no release run.
+stopped for time during the grade's power runs. R40 ran the rest in
+clean clones: the grade's power runs and project checks, and the
+derivative's whole part, whose command also failed on the mutant score
+alone. Every project check passed there with the recorded figures, so
+every part of a release run has now been run on every configuration,
+though not in one run.
 
 The table gives the figures of runs R34 and R35: the layouts built from
 the sources of commit 539fcb2 (no layout input changed after it), signed
@@ -266,9 +270,9 @@ Still open:
   fixed time after the pass header (R32). The derivative's is 16 of 20
   since R35, where its control mutant 103 on the same term escapes; this
   was not traced.
-- The release run R38 was stopped for time before the grade's project
-  checks and before the derivative's part, so those rest on R34 and
-  R35 alone.
+- No single release run covers all four configurations. R38 covers
+  releases 1.0, 1.1 and the grade's sign-off, and R40 the grade's
+  project checks and the derivative, each from a clean clone.
 - The parts laid out anew keep their IDs (0xAE02, 0xAE12, 0xAE03), so
   software cannot tell a part with the mends from one without.
 - The testbench's twelve runs take about 59 s together (R34), over the
