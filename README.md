@@ -268,8 +268,10 @@ Still open:
 - The speed grade's control score is 16 of 20: control mutant 102
   escapes the drops run at 7.692 ns, whose overrun burst stands at a
   fixed time after the pass header (R32). The derivative's is 16 of 20
-  since R35, where its control mutant 103 on the same term escapes; this
-  was not traced.
+  since R35, where its control mutant 103 on the same term escapes. It
+  holds the comparison with a third loss held at once at 0, and at
+  three lanes the drops run's burst never holds three losses, at any of
+  13 delays tried (R41). No test reaches that case at three lanes yet.
 - No single release run covers all four configurations. R38 covers
   releases 1.0, 1.1 and the grade's sign-off, and R40 the grade's
   project checks and the derivative, each from a clean clone.
