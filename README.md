@@ -63,9 +63,9 @@ Commits after it change the documents, this README, the run records,
 the pending rows' text, the command-latency testbench (R36, R39), two
 prerequisite lines of the Makefile and the order of the SDF copy
 script's checks, none of which moves a figure of the table.
-The README's text is that of commit 922217a, brought up to date with
-run R38. The commit after it adds this pointer and the run name R38 to
-the pending rows, which move no figure.
+The README's text is that of commit 4995d2c, brought up to date with
+runs R39 to R41. The commit after it adds this pointer, which moves no
+figure.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 (130 MHz) | Release 2.0 (three lanes) |
 |---|---|---|---|---|---|
