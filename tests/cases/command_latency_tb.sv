@@ -321,7 +321,9 @@ module command_latency_tb;
       int replies_before;
       int frames_before;
       int pass_one_stamp;
+      int read_delay;
       int second_reply_stamp;
+      int passed_heads;
       heads_before   = heads_read;
       replies_before = replies_done;
       frames_before  = frames_started;
@@ -339,18 +341,19 @@ module command_latency_tb;
       host.send(8'h02);
       for (int index = 0; index < 2 * 256; index++)
         host.send(8'(index * 37 + 11));
-      wait (core_count >= pass_one_stamp + 2500 + 500 * trial);
+      read_delay = 2500 + 500 * trial;
+      wait (core_count >= pass_one_stamp + read_delay);
       datapath_reset_stamp = -1;
       host.send_packet('{8'h20, 8'h10, 8'h20, 8'h11, 8'h20, 8'h10, 8'h10, 8'h02, 8'h00, 8'h02});
       wait (replies_done >= replies_before + 3);
       repeat (20) @(posedge core_clk);
       second_reply_stamp = reply_last_stamp[replies_before + 1];
+      passed_heads       = reply_heads[replies_before + 1] - reply_heads[replies_before];
       $display("chain trial %0d: reads %0d edges after the pass 1 header, datapath reset on edge %0d after the second reply's last byte and %0d after the first's, extrinsic headers between them: %0d",
-               trial, 2500 + 500 * trial, datapath_reset_stamp - second_reply_stamp,
-               datapath_reset_stamp - reply_last_stamp[replies_before],
-               reply_heads[replies_before + 1] - reply_heads[replies_before]);
+               trial, read_delay, datapath_reset_stamp - second_reply_stamp,
+               datapath_reset_stamp - reply_last_stamp[replies_before], passed_heads);
       judge("chain datapath reset", datapath_reset_stamp - second_reply_stamp, -20, 0, chain_low, chain_high);
-      chain_passed_heads += reply_heads[replies_before + 1] - reply_heads[replies_before];
+      chain_passed_heads += passed_heads;
     end
 
     $display("CTRL write on edges %0d to %0d, capture reset %0d to %0d, datapath reset %0d to %0d, bist_done %0d to %0d, held datapath reset %0d to %0d, held bist_done %0d to %0d, chain datapath reset %0d to %0d with %0d headers between the first two replies",
