@@ -59,5 +59,5 @@ R37  ebc0d12  mutant proofs     --        --        --         --          --   
 R38  02ee974  release run       +0.025    0         +0.140     0           0    1.641
 R39  9fd074e  read chain        --        --        --         --          --   --
 R40  6914a4e  release run 2.0   +0.965    0         +0.129     0           0    1.958
-R41  6914a4e  mutant 103 trace   --        --        --         --          --   --
+R41  6914a4e  mutant 103 trace  --        --        --         --          --   --
 ===  =======  ================  ========  ========  =========  ==========  ===  ===========

@@ -64,8 +64,10 @@ the pending rows' text, the command-latency testbench (R36, R39), two
 prerequisite lines of the Makefile and the order of the SDF copy
 script's checks, none of which moves a figure of the table.
 The README's text is that of commit 4995d2c, brought up to date with
-runs R39 to R41. The commit after it adds this pointer, which moves no
-figure.
+runs R39 to R41. The commits after it add this pointer, compute two
+values of the command-latency testbench's chain part once instead of
+twice, with the same output, and align a row of the runs table. None
+moves a figure.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 (130 MHz) | Release 2.0 (three lanes) |
 |---|---|---|---|---|---|
